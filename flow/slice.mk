@@ -1,8 +1,8 @@
 # nlc_slice flow targets
 
 SLICE_BUILD := build/nlc_slice
-SLICE_THREADS := 6
-SLICE_STAGES := floorplan macros pins taps pdn scan gpl repair dpl cts cts_repair grt drt final
+SLICE_THREADS := 8
+SLICE_STAGES := floorplan macros pins taps pdn scan gpl repair dpl cts cts_repair grt drt eco final
 SLICE_COMMON := flow/common/platform.tcl flow/common/stage.tcl flow/common/derates.tcl \
     flow/nlc_slice/settings.tcl constraints/nlc_slice.sdc
 SLICE_INPUTS_pins := flow/nlc_slice/pin_order.tcl
@@ -12,10 +12,12 @@ SLICE_INPUTS_cts := flow/common/tree.tcl
 SLICE_INPUTS_cts_repair := flow/common/tree.tcl
 SLICE_INPUTS_grt := flow/common/tree.tcl
 SLICE_INPUTS_drt := flow/common/tree.tcl
+SLICE_INPUTS_eco := flow/common/tree.tcl flow/common/eco.tcl
 SLICE_INPUTS_final := flow/common/tree.tcl
 SLICE_RTL = $(shell $(PYTHON_EXE) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
     designs/nlc_slice.json)
 SLICE_OPENROAD := openroad -no_init -exit -threads $(SLICE_THREADS)
+SLICE_VIEWS := $(SLICE_BUILD)/final/nlc_slice.lef $(foreach corner,SS FF TT,$(SLICE_BUILD)/final/nlc_slice_$(corner).lib)
 
 # The platform overwrites DONT_USE_CELLS, so it is given on the command line.
 # DFFHQx4 has no scan twin, so every flop must map to DFFHQN.
@@ -62,7 +64,6 @@ $(foreach stage,$(SLICE_STAGES),$(eval $(call slice_stage,$(stage),$(if $(filter
 $(eval $(call slice_stage,report,$(SLICE_BUILD)/dpl/dpl.odb,$(SLICE_BUILD)/report/figures.txt))
 
 # GDS, abstract and one timing view per corner, each corner in a session of its own
-SLICE_VIEWS := $(SLICE_BUILD)/final/nlc_slice.lef $(foreach corner,SS FF TT,$(SLICE_BUILD)/final/nlc_slice_$(corner).lib)
 
 $(SLICE_BUILD)/final/nlc_slice.gds: $(SLICE_BUILD)/final/final.odb flow/nlc_slice/gds.sh
 	flow/nlc_slice/gds.sh > $(SLICE_BUILD)/final/gds.log 2>&1 || { tail -30 $(SLICE_BUILD)/final/gds.log; exit 1; }

@@ -2,7 +2,7 @@
 
 source flow/nlc_slice/settings.tcl
 source flow/common/tree.tcl
-open_tree_stage final drt
+open_tree_stage final eco
 
 # Fill the empty sites. Fill cells carry only the rails, so routed wires are not disturbed.
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

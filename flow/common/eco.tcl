@@ -1,0 +1,67 @@
+# Routed-database repair
+
+# Extract the routed wires and annotate them at each corner
+# With several corners loaded, a SPEF read once annotates only the first, so it is read
+# once for each.
+proc annotate_routed_parasitics {spef} {
+    global platform_dir
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $spef
+    foreach corner {SS FF} {
+        read_spef -corner $corner $spef
+    }
+}
+
+# Master, place and nets of every instance
+proc instance_states {} {
+    set states {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set nets {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                lappend nets [$net getName]
+            }
+        }
+        dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets]
+    }
+    return $states
+}
+
+# Take the wires off every net that an added, moved, resized or removed instance touches,
+# so that the incremental routers route those nets afresh
+proc destroy_changed_wires {before} {
+    set block [ord::get_db_block]
+    set after [instance_states]
+    set nets {}
+    dict for {name state} $after {
+        if {[dict exists $before $name] && [dict get $before $name] eq $state} continue
+        foreach net [lindex $state 3] {
+            dict set nets $net 1
+        }
+        if {[dict exists $before $name]} {
+            foreach net [lindex [dict get $before $name] 3] {
+                dict set nets $net 1
+            }
+        }
+    }
+    dict for {name state} $before {
+        if {![dict exists $after $name]} {
+            foreach net [lindex $state 3] {
+                dict set nets $net 1
+            }
+        }
+    }
+    set destroyed 0
+    foreach name [dict keys $nets] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr destroyed
+        }
+    }
+    return $destroyed
+}
