@@ -195,18 +195,31 @@ reset, which keeps the reset tree to the control registers.
 Clock tree
 ~~~~~~~~~~
 
-The macros' clock pins hang on an early branch of the slice's tree, ahead of
-the register leaves. The macro has one timing view, so it needs its 50 ps of
-hold at FF too, where buffer delays are about 0.55 of those at SS. The offset
-is therefore sized at FF: 50 ps of hold plus 8 ps of uncertainty at FF needs
-about 58 / 0.55, or about 90 ps at SS. The address and write registers feed
-the macros with no logic between, and the macro's 50 ps setup leaves about
-800 ps to spare on those paths, so setup can afford the offset. Room for hold
-buffers at the macro pins is kept all the same.
+Each macro's clock pins are driven by a buffer of their own beside the macro,
+which hangs on a nearby buffer of the register tree that is early enough. The
+macro has one timing view, so it needs its 50 ps of hold at FF too, where
+buffer delays are about 0.55 of those at SS. The lead over the registers that
+feed each macro is therefore sized at FF: 50 ps of hold plus 8 ps of
+uncertainty at FF needs about 58 / 0.55, or about 90 ps at SS. The address and
+write registers feed the macros with no logic between, and the macro's 50 ps
+setup leaves about 800 ps to spare on those paths, so setup can afford the
+lead. Hold buffers make up what a macro's lead falls short of. The driver
+keeps the 50 fF of the macro's two clock pins off the register tree.
 
-At the top level the trunk starts under the channel between slices 3 and 4
-and runs along the strip. It is balanced with each slice's own insertion
-delay, taken from the slice's timing view.
+Sign-off holds the registers on port paths to within 5 % of the period of the
+registers' mean clock arrival. After the tree is built, the slice's flow gives
+each group of early port registers on one leaf a delay buffer and moves each
+late one a level up the tree (for a register behind a clock gate, the gate
+moves), until every one is within 25 ps of the mean at SS.
+
+At the top level the slices' clock pins are fed by a binary tree of three
+levels in the strip, from the clock pin under the channel between slices 3
+and 4. Each of its buffers stands at the mean position of the pins that it
+feeds, so every slice pin is the same wire length from the clock pin. The
+top's own registers are delayed behind that branch until they trail the
+slices' pins by the slices' insertion delay, which is the mean clock arrival
+at the slices' registers in the slice's timing view. The slices' port
+registers and the strip's registers are then clocked at about the same time.
 
 Port budgets of the slice
 ~~~~~~~~~~~~~~~~~~~~~~~~~

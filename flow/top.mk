@@ -1,9 +1,12 @@
 # nlc flow targets
 
 TOP_BUILD := build/nlc
-TOP_THREADS := 4
+TOP_THREADS := 5
 TOP_STAGES := floorplan pins rows pdn scan gpl repair dpl
-TOP_TREE_STAGES := cts_repair grt drt final
+TOP_TREE_STAGES := cts_repair grt drt eco final
+# The last repair and the fill time the slices by their routed views
+TOP_INPUTS_eco = $(SLICE_VIEWS) flow/common/eco.tcl
+TOP_INPUTS_final = $(SLICE_VIEWS)
 TOP_COMMON := flow/common/platform.tcl flow/common/stage.tcl flow/common/derates.tcl \
     flow/common/scan.tcl flow/nlc/settings.tcl flow/nlc/bumps.tcl constraints/nlc.sdc
 TOP_RTL = $(sort $(wildcard rtl/*.sv))
@@ -18,14 +21,14 @@ TOP_SLICE_VIEWS := $(TOP_BUILD)/slice/nlc_slice.lef $(foreach corner,SS FF TT,$(
 # DFFHQx4 has no scan twin, so every flop must map to DFFHQN.
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-# Views of the slice after its clock tree, for the top's tree, which balances against the
-# insertion delay that they carry. The latest stage after the slice's tree is read.
-TOP_SLICE_TREE_DATABASE ?= $(firstword $(wildcard build/nlc_slice/final/final.odb build/nlc_slice/drt/drt.odb \
-    build/nlc_slice/grt/grt.odb build/nlc_slice/cts_repair/cts_repair.odb) build/nlc_slice/cts_repair/cts_repair.odb)
+# Views of the slice after its global route, for the top's tree, which balances against the
+# insertion delay that they carry. The top is then routed while the slice is, and its last
+# repair times the slices by their final views.
+TOP_SLICE_TREE_DATABASE ?= build/nlc_slice/grt/grt.odb
 TOP_TREE_VIEWS := $(TOP_BUILD)/slice_tree/nlc_slice.lef \
-    $(foreach corner,SS FF TT,$(TOP_BUILD)/slice_tree/nlc_slice_$(corner).lib)
+    $(foreach corner,SS FF TT,$(TOP_BUILD)/slice_tree/nlc_slice_$(corner).lib $(TOP_BUILD)/slice_tree/insertion_$(corner).txt)
 
-.PHONY: top-synth top-slice-views top-tree-views top-place top-cts top-route top-final top-ir top-picture FORCE
+.PHONY: top-eco top-synth top-slice-views top-tree-views top-place top-cts top-route top-final top-ir top-picture FORCE
 
 top-synth: $(TOP_BUILD)/synth/nlc.v
 top-slice-views: $(TOP_SLICE_VIEWS)
@@ -33,6 +36,7 @@ top-tree-views: $(TOP_TREE_VIEWS)
 top-place: $(TOP_BUILD)/report/figures.txt
 top-cts: $(TOP_BUILD)/cts/cts.odb
 top-route: $(TOP_BUILD)/drt/drt.odb
+top-eco: $(TOP_BUILD)/eco/eco.odb
 top-final: $(TOP_BUILD)/final/nlc.gds
 top-ir: $(TOP_BUILD)/dpl/dpl.odb
 	$(TOP_OPENROAD) scripts/ir_estimate.tcl
@@ -67,7 +71,7 @@ $(TOP_SLICE_VIEWS) &: $(TOP_BUILD)/slice/inputs.sha
 	        > $(TOP_BUILD)/slice/views_$$corner.log 2>&1 || { tail -30 $(TOP_BUILD)/slice/views_$$corner.log; exit 1; }; \
 	done
 
-$(TOP_BUILD)/slice_tree/inputs.sha: FORCE
+$(TOP_BUILD)/slice_tree/inputs.sha: $(TOP_SLICE_TREE_DATABASE) FORCE
 	@flow/common/stamp.sh $@ $(TOP_SLICE_TREE_DATABASE) flow/nlc/slice_views.tcl flow/common/platform.tcl
 
 $(TOP_TREE_VIEWS) &: $(TOP_BUILD)/slice_tree/inputs.sha
@@ -97,7 +101,7 @@ $(eval $(call top_stage,report,$(TOP_BUILD)/dpl/dpl.odb,$(TOP_BUILD)/report/figu
 # Clock tree and the stages after it, on the slice's views with its tree
 $(eval $(call top_stage,cts,$(TOP_BUILD)/dpl/dpl.odb $(TOP_TREE_VIEWS) flow/common/tree.tcl flow/nlc/tree_constraints.tcl,$(TOP_BUILD)/cts/cts.odb))
 top_previous := cts
-$(foreach stage,$(TOP_TREE_STAGES),$(eval $(call top_stage,$(stage),$(TOP_BUILD)/$(top_previous)/$(top_previous).odb $(TOP_TREE_VIEWS) flow/common/tree.tcl flow/nlc/tree_constraints.tcl,$(TOP_BUILD)/$(stage)/$(stage).odb))$(eval top_previous := $(stage)))
+$(foreach stage,$(TOP_TREE_STAGES),$(eval $(call top_stage,$(stage),$(TOP_BUILD)/$(top_previous)/$(top_previous).odb $(TOP_TREE_VIEWS) $(TOP_INPUTS_$(stage)) flow/common/tree.tcl flow/nlc/tree_constraints.tcl,$(TOP_BUILD)/$(stage)/$(stage).odb))$(eval top_previous := $(stage)))
 
 # GDS, with the slice's own GDS once it exists
 $(TOP_BUILD)/final/nlc.gds: $(TOP_BUILD)/final/final.odb flow/nlc/gds.sh $(wildcard build/nlc_slice/final/nlc_slice.gds)

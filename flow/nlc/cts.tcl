@@ -28,18 +28,44 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L B
     -sink_clustering_enable -repair_clock_nets -no_insertion_delay
 set tree_roots [lmap iterm [$clock_net getITerms] {$iterm getInst}]
 
-# Feed the slices from a branch of their own at the clock pin
+# Feed the slices from a branch of their own: a binary tree of three levels in the strip,
+# each buffer at the mean position of the slice clock pins that it feeds, so that every
+# slice pin is the same wire length from the clock pin. A tree left to the builder, or one
+# net buffered by repair, clocked the slices nearest the clock pin 300 ps before the
+# farthest ones (79 ps at u_slice_4 against 386 ps at u_slice_0, top run 15).
+set slice_branch_master BUFx12_ASAP7_75t_L
+set slice_branch_y [expr {[[$block getCoreArea] yMin] + 12 * $unit}]
+proc slice_branch {level net first count} {
+    global block db unit slice_pins slice_branch_master slice_branch_y
+    set sinks [lrange $slice_pins $first [expr {$first + $count - 1}]]
+    if {$count == 1} {
+        [lindex $sinks 0] connect $net
+        return
+    }
+    set x 0
+    foreach iterm $sinks {
+        set x [expr {$x + [[$iterm getBBox] xMin]}]
+    }
+    set x [expr {$x / $count}]
+    set buffer [odb::dbInst_create $block [$db findMaster $slice_branch_master] slice_clock_${level}_$first]
+    set output [odb::dbNet_create $block slice_clock_${level}_$first]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation [expr {round($x)}] $slice_branch_y
+    $buffer setPlacementStatus PLACED
+    set half [expr {$count / 2}]
+    slice_branch [expr {$level + 1}] $output $first $half
+    slice_branch [expr {$level + 1}] $output [expr {$first + $half}] $half
+}
 set slice_clock [odb::dbNet_create $block slice_clock]
 $slice_clock setSigType CLOCK
-set slice_root [odb::dbInst_create $block [$db findMaster BUFx12_ASAP7_75t_L] slice_clock_root]
+set slice_root [odb::dbInst_create $block [$db findMaster $slice_branch_master] slice_clock_root]
 [$slice_root findITerm A] connect $clock_net
 [$slice_root findITerm Y] connect $slice_clock
 $slice_root setLocation [$clock_pin xMin] [expr {[[$block getCoreArea] yMin] + $unit}]
 $slice_root setPlacementStatus PLACED
-foreach iterm $slice_pins {
-    $iterm connect $slice_clock
-}
-repair_clock_nets
+slice_branch 1 $slice_clock 0 8
 estimate_parasitics -placement
 set_propagated_clock [all_clocks]
 
@@ -54,19 +80,31 @@ proc symbol_register_pins {} {
     return $pins
 }
 
+# Clock arrival at each slice pin, and their spread
+set arrivals {}
+foreach iterm $slice_pins {
+    set name [[$iterm getInst] getName]
+    lappend arrivals [expr {1e12 * [mean_pin_arrival [get_pins $name/sym_clk]]}]
+    puts [format "%s clock pin at %.1f ps" $name [lindex $arrivals end]]
+}
+set slice_spread [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
+puts [format "slice clock pins spread over %.1f ps" $slice_spread]
+
 proc register_lead {} {
     set slices [mean_pin_arrival [get_pins u_slice_*/sym_clk]]
     return [expr {1e12 * ([mean_pin_arrival [symbol_register_pins]] - $slices)}]
 }
 
 # Delay the register tree behind the slices' branch
-# The slices' port registers sit 270 to 510 ps (SS) behind their clock pin, so the top's
-# registers are held back by delay buffers at the tree's root until they trail the slice
-# pins by slice_clock_lead. Hold on the paths out of the slices is then left to repair.
-# With no delay the lead is about 186 ps. A further 210 ps at FF (350 ps at SS) needs the least
-# hold padding over both directions, from the per-endpoint slacks of scripts/top_boundary.tcl
-# on the tree built with a lead of 0. Derive it again whenever the slice's views change.
-set slice_clock_lead 530
+# The top's registers are held back by delay buffers at the tree's root until they trail
+# the slice pins by the slices' own insertion delay, the mean clock arrival at the slices'
+# registers from their tree views at SS. The slices' registers on port paths lie within
+# 25 ps of that mean, so the paths across the slices' edges see a skew of that order.
+# Hold on those paths is then left to repair.
+set channel [open $slice_views/insertion_SS.txt]
+set slice_clock_lead [string trim [read $channel]]
+close $channel
+puts "slice insertion delay $slice_clock_lead ps at SS"
 set tree_delay_master BUFx2_ASAP7_75t_L
 set delay_cells 0
 set lead [register_lead]
@@ -103,7 +141,8 @@ set ::clock_tree_built 1
 read_constraints $sdc_file
 source flow/nlc/tree_constraints.tcl
 set lead [register_lead]
-save_stage [dict merge [clock_figures] [dict create register_lead_ps [format %.1f $lead] delay_buffers $delay_cells]]
+save_stage [dict merge [clock_figures] [dict create register_lead_ps [format %.1f $lead] delay_buffers $delay_cells \
+    slice_spread_ps [format %.1f $slice_spread]]]
 
 # Report latency and skew with the slices' insertion delay counted
 report_clock_latency -include_internal_latency -digits 1 > $build_dir/cts/latency.rpt

@@ -2,8 +2,8 @@
 
 source flow/nlc/settings.tcl
 source flow/common/tree.tcl
-set slice_views $build_dir/slice_tree
-open_tree_stage final drt
+set slice_views build/nlc_slice/final
+open_tree_stage final eco
 source flow/nlc/tree_constraints.tcl
 
 # Fill the empty sites. Fill cells carry only the rails, so routed wires are not disturbed.

@@ -32,6 +32,18 @@ if {$tree_buffers} {
 puts "$tree_buffers clock tree buffers"
 estimate_parasitics -placement
 
+# The slice's own insertion delay: the mean clock arrival at its registers, which the top's
+# tree matches with its register lead. The slice's tree keeps its registers on port paths
+# within 25 ps of this mean at SS.
+if {$tree_buffers} {
+    source flow/common/tree.tcl
+    set insertion [expr {1e12 * [mean_pin_arrival [register_clock_pins]]}]
+    set channel [open $slice_views/insertion_$corner.txt w]
+    puts $channel [format %.1f $insertion]
+    close $channel
+    puts [format "slice insertion delay %.1f ps at %s" $insertion $corner]
+}
+
 write_timing_model -library_name nlc_slice_$corner -cell_name nlc_slice $slice_views/nlc_slice_$corner.lib
 if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $slice_views/nlc_slice.lef

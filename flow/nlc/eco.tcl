@@ -1,0 +1,35 @@
+# Top repair on the routed database
+
+source flow/nlc/settings.tcl
+source flow/common/tree.tcl
+source flow/common/eco.tcl
+
+# Time the slices by their routed views from here on
+set slice_views build/nlc_slice/final
+open_tree_stage eco drt
+source flow/nlc/tree_constraints.tcl
+
+# Time the routed wires
+annotate_routed_parasitics $build_dir/eco/drt.spef
+puts [format "routed: setup %.1f ps, hold %.1f ps" [expr {1e12 * [sta::worst_slack_cmd max]}] \
+    [expr {1e12 * [sta::worst_slack_cmd min]}]]
+
+# Repair, and route the changed nets again
+set before [instance_states]
+global_route -start_incremental
+repair_design
+repair_timing -setup -skip_vt_swap
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
+repair_timing -hold -hold_margin 5
+detailed_placement
+check_placement
+set rerouted [destroy_changed_wires $before]
+puts "$rerouted nets to route again"
+global_route -end_incremental -congestion_report_file $build_dir/eco/congestion.rpt -allow_congestion
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+detailed_route -output_drc $build_dir/eco/drc.rpt -verbose 1
+set violations [detailed_route_num_drvs]
+
+# Time the result on its own wires
+annotate_routed_parasitics $build_dir/eco/eco.spef
+save_stage [dict merge [clock_figures] [dict create drc_count $violations rerouted_nets $rerouted]]
