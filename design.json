@@ -65,7 +65,8 @@
       "+test=offsets",
       "+test=network",
       "+test=cfg_reset",
-      "+test=sym_reset"
+      "+test=sym_reset",
+      "+test=long_window"
     ]
   },
   "spec": "doc/interface.rst",

@@ -36,5 +36,5 @@ traffic with non-zero overlap on the pins.
 Run                       Commit       Bench runs passed
 ========================= ============ ==========================
 bench0                    e861f1a      8 of 9
-lead-1                    92dfce2      9 of 9
+run-1                     92dfce2      9 of 9
 ========================= ============ ==========================

@@ -582,7 +582,10 @@ module nlc_tb;
       // Check the corrected groups
       quiet = step >= srst_edge && step < srst_edge + 4;
       due = due_step_q.size() > 0 && due_step_q[0] == step;
-      if (!quiet) begin
+      if (quiet) begin
+        // Keep a group that still leaves while the reset is synchronized
+        if (corr_out_valid === 1'b1) last_data = corr_out_data;
+      end else begin
         if (corr_out_valid !== due)
           fail($sformatf("corr_out_valid is %b, expected %b", corr_out_valid, due));
         if (due) begin
@@ -594,7 +597,8 @@ module nlc_tb;
             last_output_step = step;
             outputs_since_reset++;
           end
-        end else if (outputs_since_reset > 0 && last_output_step >= srst_edge && corr_out_data !== last_data) begin
+        end else if (outputs_seen > 0 && corr_out_data !== last_data) begin
+          // The output register holds through a symbol reset and its clear as well
           fail("corr_out_data changed while corr_out_valid was low");
         end
       end

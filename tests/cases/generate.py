@@ -109,7 +109,7 @@ def ring(case):
 
 
 def under_traffic(case, slice_number, words_for, send_index, valid=EVERY, valid_parameter=0, warm_up=100,
-                  steps=60, data=QAM, data_parameter=0x48):
+                  steps=60, data=QAM, data_parameter=0x48, after=0):
     """One epoch with a request that lands at an edge of the design's choosing."""
     case.sym(warm_up, valid, valid_parameter, data=data, data_parameter=data_parameter)
     case.idle()
@@ -127,6 +127,10 @@ def under_traffic(case, slice_number, words_for, send_index, valid=EVERY, valid_
         readback = readback[:1] + [m.header_fields(words[0])["address"]]
     read_tables(case, slice_number, 3, readback)
     case.wait_cfg()
+    if after:
+        case.sym(after, valid, valid_parameter, data=data, data_parameter=data_parameter)
+        read_stats(case, slice_number)
+        case.wait_cfg()
     case.sym(8, NONE, events=[(0, "srst", 4)])
 
 
@@ -167,6 +171,10 @@ def loop(case):
     case.log("R2 enable set under traffic")
     enable(case, (2,), step=5)
     under_traffic(case, 5, lambda case: request(0, m.OP_WRITE, 5, m.ADAPT, 1), 21, GAPS, 2)
+    # A window of two groups ends at the group after the restart, and a late landing
+    # is told apart by more groups once the write has certainly landed
+    case.log("statistics window written under traffic")
+    under_traffic(case, 4, lambda case: request(0, m.OP_WRITE, 4, m.STATS_WINDOW, 2), 24, after=5)
 
 
 def steps(case):
@@ -568,6 +576,31 @@ def sym_reset(case):
         read_tables(case, slice_number, 3)
 
 
+def long_window(case):
+    # The window end is compared with the window minus two while groups arrive back to back,
+    # and with the window minus one after a pause. Bit 12 of the group count takes part first
+    # at windows of 4,098 and 4,099 groups.
+    case.log("statistics windows of 4,098 and 4,099 groups")
+    enable(case, range(8), step=9)
+    for slice_number in range(8):
+        case.write(slice_number, m.STATS_WINDOW, 4098 if slice_number < 4 else 4099)
+    case.sym(4099, EVERY, data=QAM, data_parameter=0x5C)
+
+    # Slices 0 to 3 end their window in traffic, slices 4 to 7 are one group short
+    case.log("4,098 groups corrected")
+    for slice_number in range(8):
+        read_stats(case, slice_number)
+    done = [bool(case.model.slices[slice_number].read_stats(0)) for slice_number in range(8)]
+    assert done == [True] * 4 + [False] * 4, "windows ended at the wrong group"
+
+    # One group after the pause ends the windows of slices 4 to 7
+    case.sym(1, EVERY, data=QAM, data_parameter=0x5C)
+    case.log("4,099 groups corrected")
+    for slice_number in range(8):
+        read_stats(case, slice_number)
+    assert all(case.model.slices[slice_number].read_stats(0) for slice_number in range(8)), "no window ended"
+
+
 # run: builder, seed, cfg_clk offset in ps, sustained workload
 RUNS = {
     "workload": (workload, 1, 137, True),
@@ -579,6 +612,7 @@ RUNS = {
     "network": (network, 5, 389, False),
     "cfg_reset": (cfg_reset, 6, 2207, False),
     "sym_reset": (sym_reset, 7, 1063, False),
+    "long_window": (long_window, 10, 1607, False),
 }
 
 
