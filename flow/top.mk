@@ -28,7 +28,7 @@ TOP_SLICE_TREE_DATABASE ?= build/nlc_slice/grt/grt.odb
 TOP_TREE_VIEWS := $(TOP_BUILD)/slice_tree/nlc_slice.lef \
     $(foreach corner,SS FF TT,$(TOP_BUILD)/slice_tree/nlc_slice_$(corner).lib $(TOP_BUILD)/slice_tree/insertion_$(corner).txt)
 
-.PHONY: top-eco top-synth top-slice-views top-tree-views top-place top-cts top-route top-final top-ir top-picture FORCE
+.PHONY: top-sources top-eco top-synth top-slice-views top-tree-views top-place top-cts top-route top-final top-ir top-picture FORCE
 
 top-synth: $(TOP_BUILD)/synth/nlc.v
 top-slice-views: $(TOP_SLICE_VIEWS)
@@ -117,3 +117,7 @@ top-boundary-%: FORCE
 	done
 
 FORCE:
+
+# Sign-off's supply sources under the bumps, from the top's grid
+top-sources: $(TOP_BUILD)/pdn/pdn.odb
+	DATABASE=$< SOURCES=signoff/nlc.sources.toml $(TOP_OPENROAD) scripts/bump_sources.tcl

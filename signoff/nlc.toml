@@ -1,4 +1,4 @@
-include = "signoff/nlc.limits.toml"
+include = ["signoff/nlc.limits.toml", "signoff/nlc.sources.toml"]
 design = "design.json"
 
 [files]
