@@ -65,3 +65,22 @@ proc destroy_changed_wires {before} {
     }
     return $destroyed
 }
+
+# Rename every net that shares its name with an instance
+# The tree scripts named some buffers and their output nets alike, which a Verilog netlist
+# cannot hold in one scope.
+proc rename_clashing_nets {} {
+    set block [ord::get_db_block]
+    set renamed 0
+    foreach net [$block getNets] {
+        set name [$net getName]
+        if {[$block findInst $name] eq "NULL"} continue
+        set new_name ${name}_net
+        while {[$block findNet $new_name] ne "NULL"} {
+            append new_name _
+        }
+        $net rename $new_name
+        incr renamed
+    }
+    return $renamed
+}

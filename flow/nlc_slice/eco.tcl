@@ -11,22 +11,33 @@ annotate_routed_parasitics $build_dir/eco/drt.spef
 puts [format "routed: setup %.1f ps, hold %.1f ps" [expr {1e12 * [sta::worst_slack_cmd max]}] \
     [expr {1e12 * [sta::worst_slack_cmd min]}]]
 
-# Repair, and route the changed nets again
-set before [instance_states]
-global_route -start_incremental
-repair_design
-allow_slvt
-repair_timing -setup
-repair_timing -hold -hold_margin 5
-detailed_placement
-check_placement
-set rerouted [destroy_changed_wires $before]
-puts "$rerouted nets to route again"
-global_route -end_incremental -congestion_report_file $build_dir/eco/congestion.rpt -allow_congestion
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
-detailed_route -output_drc $build_dir/eco/drc.rpt -verbose 1
-set violations [detailed_route_num_drvs]
+# Repair, and route the changed nets again, unless the routed wires already meet timing
+if {![regexp -line {^drc_count\s+(\d+)$} [read_file $build_dir/drt/figures.txt] -> violations]} {
+    error "eco: no drc_count in $build_dir/drt/figures.txt"
+}
+set rerouted 0
+if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {
+    set before [instance_states]
+    global_route -start_incremental
+    repair_design
+    allow_slvt
+    repair_timing -setup
+    repair_timing -hold -hold_margin 5
+    detailed_placement
+    check_placement
+    set rerouted [destroy_changed_wires $before]
+    puts "$rerouted nets to route again"
+    global_route -end_incremental -congestion_report_file $build_dir/eco/congestion.rpt -allow_congestion
+    set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+    detailed_route -output_drc $build_dir/eco/drc.rpt -verbose 1
+    set violations [detailed_route_num_drvs]
+}
+
+# Keep the netlist writable
+puts "[rename_clashing_nets] nets renamed apart from instances"
 
 # Time the result on its own wires
-annotate_routed_parasitics $build_dir/eco/eco.spef
+if {$rerouted} {
+    annotate_routed_parasitics $build_dir/eco/eco.spef
+}
 save_stage [dict merge [tree_figures] [dict create drc_count $violations rerouted_nets $rerouted]]
