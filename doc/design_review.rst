@@ -78,7 +78,8 @@ covers it. Bench runs are those of ``tb/nlc_tb.sv`` listed in
        are sized for 13 mA a bump, and the limit is shared as 1.8 % top and
        0.7 % slice.
      - Run: early IR analysis of the top grid (``scripts/ir_estimate.tcl``);
-       ``signoff`` ir at both levels.
+       ``signoff`` ir at both levels, the top's fed at the bump pads listed
+       in ``signoff/nlc.sources.toml`` (``scripts/bump_sources.tcl``).
    * - R8
      - A table read leaves one term out of lane 0's correction, but its biased
        residual still steps the tables and enters the statistics.
@@ -127,9 +128,12 @@ covers it. Bench runs are those of ``tb/nlc_tb.sv`` listed in
      - A 50 ps early macro clock at SS is about 28 ps at FF, and the macro's
        address registers miss hold by about 11 ps there.
      - minor
-     - The offset is sized at FF, about 90 ps at SS, and room for hold buffers
-       is kept at the macro pins.
-     - ``signoff`` hold at FF on the slice (first full pass).
+     - The lead is sized at FF, about 90 ps at SS, and room for hold buffers
+       is kept at the macro pins. Each macro has its own clock driver on a
+       nearby tree buffer that leads the registers feeding it.
+     - Slice run 7: every macro leads its feeding registers by 35 to 154 ps
+       at SS, and macro hold at FF is +5.7 ps after global route;
+       ``signoff`` hold at FF on the routed slice.
    * - R15
      - Scan pins of every chain in the centre channel would put 168 pins in
        10 um and run scan nets 270 um through the strip.

@@ -239,3 +239,53 @@ not make. The records beside this table give the causes and fixes.
      - -
      - -
      - :doc:`slice_ir`
+   * - nlc_slice
+     - 7
+     - cts_repair
+     - -23.3
+     - -28.3
+     - 9.9 (FF)
+     - -
+     - -
+     - 9,519.1
+     - :doc:`slice_route_run7`
+   * - nlc_slice
+     - 7
+     - grt
+     - -43.4
+     - -355.2
+     - 4.6 (FF)
+     - 1
+     - -
+     - 9,601.2
+     - :doc:`slice_route_run7`
+   * - nlc
+     - 17
+     - dpl
+     - -0.4
+     - -0.4
+     - 12.1
+     - -
+     - -
+     - 4,840.8
+     - :doc:`top_route_run18`
+   * - nlc
+     - 18
+     - cts_repair
+     - +2.0
+     - 0.0
+     - 9.5 (FF)
+     - -
+     - -
+     - 5,948.8
+     - :doc:`top_route_run18`
+   * - nlc
+     - 18
+     - grt
+     - +10.3
+     - 0.0
+     - 4.2 (FF)
+     - 0
+     - -
+     - 6,286.2
+     - :doc:`top_route_run18`

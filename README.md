@@ -21,34 +21,43 @@ run 15: eight slices over the strip along the south edge.
 
 ## Status
 
-The figures below were collected at commit cc91d5f, and each names its run
-(records in `runs/`, where each record says which RTL it ran on). The design is
-**not signed off**: no level has been through a whole `signoff run` yet.
+The figures below were collected at commit ebace6c, and each names its run
+(records in `runs/`). The design is **not signed off**: neither level has
+been through a whole `signoff run` yet, and neither has a GDS.
 
 | Item | State |
 |---|---|
-| Specification, reference model, review table | written; each review finding and each case of the second reading names the run that covers it |
-| RTL at full size (`TABLES_PER_LANE` = 2, 128 macros) | complete and proven equal to the first RTL where restructured; not frozen |
-| Bench (9 runs, 12.2 s of simulation) | BENCH PASS in every run under `signoff` |
-| Mutants, coverage | 28 of 30 and 15 of 20 (control) caught; 99.7 % of lines and 98.0 % of branches |
-| Slice placed at SS | -3.8 ps at 1.0 GHz (slice run 5; the target is within -50 ps) |
-| Top placed at SS | -7.7 ps on `sym_clk`, +901 ps on `cfg_clk` (top run 9; targets -50 and -125 ps) |
-| Early sign-off, both levels | SIGNOFF PARTIAL with nothing failed |
-| `make ci` | passed in a fresh clone of f711860 in 20.9 minutes, with an empty HOME |
-| Clock trees and global route | slice run 4: -8.7 ps, hold -3.7 ps at FF, no overflow; top run 15: -46.6 ps, hold met at FF, no overflow. Both on earlier databases than the placed figures above |
-| Detailed routing, GDS, hand-off views | open: detailed routing was stopped at both levels (slice: 25,927 violations after its first pass, mostly M2; top: not finished in time) |
-| Whole `signoff run`, either level | not run, since neither level has a final database |
-| Static IR drop | estimates only: the top 0.90 % against 1.8 %, the slice 0.21 % against 0.7 % at the plan's power; the slice is at risk if its power is nearer the timer's vectorless figure, 3.5 times the plan's |
-| Flat timing across the levels | open: hold at FF misses by 12.7 ps at the macro address pins, on the placed levels before any clock tree |
-| Slice utilization | open: 44.6 % placed against 53 % routed; the outline is resized at RTL freeze |
-| RTL freeze, kit-update ECO | not started |
+| Specification, reference model, review table | written; each review finding names the run that covers it |
+| RTL at full size (`TABLES_PER_LANE` = 2, 128 macros) | complete; frozen at 9cade25 (below) |
+| Bench (10 runs, 13.3 s of simulation) | BENCH PASS in every run under `signoff` |
+| Mutants, coverage | 29 of 30 and 15 of 20 (control) caught; 100 % of lines and 98.4 % of branches (run bench-3) |
+| Slice clock tree | registers on port paths within 23.7 ps of the mean arrival at SS; every macro 35 to 154 ps ahead of its feeding registers (slice run 7) |
+| Slice global route | -43.4 ps, hold +4.6 ps at FF, one overflow on M3 (slice run 7) |
+| Top clock tree | slice clock pins within 1.9 ps; top registers 356.5 ps behind them, the slices' insertion delay (top run 18) |
+| Top global route | +10.3 ps on `sym_clk`, +762.5 ps on `cfg_clk`, hold +4.2 ps at FF, no overflow (top run 18) |
+| Detailed routing | running at both levels when these figures were taken: slice run 7 from 21,536 violations after the first pass to 3,148 after the second; top run 18 at 21,294 after its first pass, most on M2 in the strip |
+| GDS, hand-off views, whole `signoff run` | open: they follow detailed routing |
+| Scan | 8 slice chains (769 and 770 flops) shift in the simulation of slice run 7's routed netlist; the top's routed netlist is not simulated yet |
+| Static IR drop | estimates only: the top 0.90 % against 1.8 %, the slice 0.21 % against 0.7 % at the plan's power; sign-off now feeds the top from its bumps |
+| `make ci` | last passed in a fresh clone of f711860 (20.9 minutes); a fresh-clone run of fac53f3 was stopped part way to free memory for detailed routing |
 
 Open items are listed in `signoff/pending`. Known weaknesses: the scan shift
-simulation is zero-delay; the write-back check sends single updates; the
+simulation is zero-delay; the write-back check sends single updates; six
 mutant survivors listed in `runs/mutants.rst` have no test that reaches them;
-the flow's mode times `scan_en` at 1.0 ns, which cannot hold at the slices'
-`scan_en` pins once the top's tree gives the slices their lead, so those paths
-will show in the next top run.
+after the clock tree the flow's own mode gives `scan_en` the 10 ns shift cycle
+(`flow/nlc/tree_constraints.tcl`), and no sign-off mode times its transitions;
+the top's hold repair adds about 7,200 buffers to the strip, whose density is
+the likely cause of the top's detailed-routing violations.
+
+## RTL freeze
+
+The RTL is frozen at commit 9cade25. Later changes need a reason from a
+report, a review or a failing test. The slice's cells take 9,601 um2 after
+global route (slice run 7), and the 16 macros 3,745 um2, so 53 % utilization
+implies a core of about 25,180 um2. Keeping the top's 2:1 die with the same
+channels and strip, that is a slice outline of about 76.2 x 336.2 um and a
+top die of about 707 x 354 um, against 81.0 x 355.3 um and 745.2 x 372.6 um
+now. The outline is resized once the routed area is known.
 
 ## Targets
 
@@ -58,20 +67,20 @@ figure below comes from a detailed-routed database, and none is signed off.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Symbol clock | 1.0 GHz, 30 ps setup uncertainty | slice -3.8 ps placed, -8.7 ps at global route; top -7.7 ps placed, -46.6 ps at global route | slice runs 5 and 4, top runs 9 and 15 |
-| Configuration clock | 400 MHz, 75 ps setup uncertainty | +901 ps placed, +772 ps at global route | top runs 9 and 15 |
-| Hold at FF | met | slice -3.7 ps and top +1.4 ps at global route; -12.7 ps flat on the placed levels | slice run 4, top run 15, `make checks-top` |
+| Symbol clock | 1.0 GHz, 30 ps setup uncertainty | slice -3.8 ps placed, -43.4 ps at global route; top -0.4 ps placed, +10.3 ps at global route | slice run 7, top runs 17 and 18 |
+| Configuration clock | 400 MHz, 75 ps setup uncertainty | +899.9 ps placed, +762.5 ps at global route | top runs 17 and 18 |
+| Hold at FF | met | slice +4.6 ps and top +4.2 ps at global route; -12.7 ps flat on the placed levels before any tree | slice run 7, top run 18, `make checks-top` |
+| Registers on port paths | within 5 % of the period of the mean arrival | slice 23.7 ps at SS after its tree | slice run 7 |
 | Throughput | 32 symbols a cycle | 32.0 | bench `test=workload` |
-| Scan | full scan, chains of at most 1,000 flops | slice 8 chains of at most 770, top 12 of at most 886; every chain shifts | slice run 4, top run 9, scan shift simulation |
-| Outline | 2:1, long side south | 745.2 x 372.6 um | top run 9 |
-| Slice utilization | 53 % | 44.6 % placed (run 5), 48.2 % at global route (run 4) | slice runs 5 and 4 |
-| Channels between slices | at most 12 um | 10.152 um | top run 9 |
-| Layers | slice M1 to M6, top M1 to M7, supply M8 and M9 | as set; not yet routed | |
-| SLVT share | at most 32 % | slice 0.0 % placed, 1.5 % at global route; top 0.1 % at global route | slice runs 5 and 4, top run 15 |
+| Scan | full scan, chains of at most 1,000 flops | slice 8 chains of at most 770, top 12 of at most 886; the slice's routed netlist shifts | slice run 7, top run 9, scan shift simulation |
+| Outline | 2:1, long side south | 745.2 x 372.6 um | top run 17 |
+| Slice utilization | 53 % | 44.6 % placed, 47.1 % at global route | slice run 7 |
+| Channels between slices | at most 12 um | 10.152 um | top run 17 |
+| Layers | slice M1 to M6, top M1 to M7, supply M8 and M9 | as set; detailed routing not finished | |
+| SLVT share | at most 32 % | slice 2.2 %, top 0.0 % at global route | slice run 7, top run 18 |
 | Static IR drop | at most 2.5 % a rail (1.8 % top, 0.7 % slice) | top 0.90 %, slice 0.21 % (both estimates at the plan's power) | top IR-2, slice run 6 |
 | Write-back bound | 7 cycles | 7 cycles; assertion on in every bench run | `scripts/checks/targets.tcl` |
 | Placed cells | about 222,000 and 128 macros | 575,552 placed and 128 macros; the plan's size is corrected | slice run 4, top run 9 |
-
 
 ## Using the repository
 
@@ -80,7 +89,9 @@ figure below comes from a detailed-routed database, and none is signed off.
 | `make ci` | the test command: model tests, the bench with mutants and coverage under `signoff`, the four-state simulation, the slice through global placement with its floorplan check, and early sign-off of both levels |
 | `make bench` | the bench alone under `signoff` |
 | `make slice-place`, `make top-place` | each level through detailed placement |
-| `make slice-final` | the slice routed, with its GDS, abstract and timing views |
+| `make slice-route`, `make top-route` | each level through its clock tree, global route and detailed route |
+| `make slice-final`, `make top-final` | each level after the routed ECO stage and fill, with its GDS (and for the slice its abstract and timing views) |
+| `make top-sources` | write `signoff/nlc.sources.toml`, the bump feed points for sign-off's IR run, from the top's grid |
 | `make top-ir` | the early static IR estimate of the top grid |
 | `make checks-slice`, `make checks-top`, `make checks-bad` | the project's own checks (scan shift, flat timing, targets) and their bad-input tests |
 | `make signoff` | both levels from a clean checkout to GDS, then `signoff run` on each and the project's checks |
