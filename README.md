@@ -54,10 +54,11 @@ the likely cause of the top's detailed-routing violations.
 The RTL is frozen at commit 9cade25. Later changes need a reason from a
 report, a review or a failing test. The slice's cells take 9,601 um2 after
 global route (slice run 7), and the 16 macros 3,745 um2, so 53 % utilization
-implies a core of about 25,180 um2. Keeping the top's 2:1 die with the same
-channels and strip, that is a slice outline of about 76.2 x 336.2 um and a
-top die of about 707 x 354 um, against 81.0 x 355.3 um and 745.2 x 372.6 um
-now. The outline is resized once the routed area is known.
+implies a core of about 25,180 um2. At the slice's present width that is an
+outline of about 81.0 x 316.2 um, against 81.0 x 355.3 um now. The top's die
+then stays 745.2 x 372.6 um at 2:1, and its strip grows from 15.1 um to about
+54 um, which is the room that the top's detailed routing lacks (top run 18).
+The outline is resized once the routed area is known.
 
 ## Targets
 
