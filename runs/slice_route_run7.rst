@@ -57,3 +57,17 @@ on M3 (M2 41.9 %, M3 53.8 %, M4 18.4 %, M5 46.3 %, M6 2.4 % used, 749,680 um
 of wire). The worst setup paths are the triplet former's sum in lane 2
 (``g_lane[2].u_triplet/sum_s2[7]``, -43.4 ps), the same adder tree that bound
 run 4.
+
+Detailed route
+--------------
+
+The first pass ended with 21,536 violations (run 4: 25,927), most of them
+end-of-line keep-out on M2, and the following passes brought them down
+quickly::
+
+    pass             1       2      3     4    5    6    7
+    violations  21,536   3,148  2,291   74   11    7    6
+
+The first three passes took 35, 55 and about 40 minutes on eight threads at
+up to 24 GB, and the passes over the remaining stubborn tiles about 15 minutes
+each.
