@@ -71,3 +71,16 @@ quickly::
 The first three passes took 35, 55 and about 40 minutes on eight threads at
 up to 24 GB, and the passes over the remaining stubborn tiles about 15 minutes
 each.
+
+Routed ECO
+----------
+
+The ECO stage (``flow/nlc_slice/eco.tcl``) extracts the routed wires and reads
+them at each corner::
+
+    routed: setup -25.1 ps, hold -9.4 ps
+
+It resized 10 cells, added 103 hold buffers and took the wires off the 615
+nets that they touch, which detailed routing then routes again. The
+incremental detailed route walks the whole slice again (about 3 minutes for
+each tenth on eight threads).

@@ -43,3 +43,21 @@ grt          10.3    0.0     4.2 (FF)  0        39,769  762.5
 ``cts_repair`` added 7,206 hold buffers and ``grt`` five more. Global route,
 with 8 % of each layer held back, used M2 10.8 %, M4 14.3 % and M6 16.0 %,
 with no overflow.
+
+Detailed route
+--------------
+
+Pin access took 6 minutes (13 in run 16). The first pass ended with 21,294
+violations, most of them on M2 in the strip (2,795 shorts, 3,228 end-of-line
+keep-out and 3,197 rechecks on M2), and the passes after it cleared them down
+to a few stubborn ones::
+
+    pass            1      2      3     4     5    6    7    8
+    violations 21,294  4,314  3,555   299   109   40   19   19
+    minutes        43     40     28    15     5    3    5    2
+
+The strip holds the top's 40,700 cells and 7,211 hold buffers in 15.1 um
+under eight slices that block M1 to M6, so every horizontal route runs there.
+Global route saw no overflow with 8 % of each layer held back, but the
+detailed router needed many passes on M2. The strip gets about 54 um once the
+slice's outline is resized to 53 % at its present width (README, RTL freeze).

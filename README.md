@@ -10,18 +10,20 @@ configuration packet network. Eight placed copies of the hardened partition
 `nlc_slice` each correct four positions on both polarizations, with 16
 `fakeregfile_64x64` table macros each, 128 in all. The process is ASAP7.
 
-<img src="doc/pictures/nlc_slice_placed.png" alt="Placed slice" width="120" align="right">
+<img src="doc/pictures/nlc_slice_routed.png" alt="Routed slice" width="120" align="right">
 
-The picture shows the placed slice of slice run 5 (81.0 x 355.3 um): the 16
-table macros in two columns with their pins facing the logic, X polarization
-in the lower half, and the unused band at the top that the outline still has
-before RTL freeze. It was drawn by `scripts/slice_picture.tcl` and reduced with
-ImageMagick. `doc/pictures/nlc_global_routed.png` shows the top level of top
+The picture shows the routed slice of slice run 7 (81.0 x 355.3 um) before
+its ECO stage, with the supply grid left out: the 16 table macros in two
+columns along the edges with their pins facing the logic, the M5 wires that
+dominate the view, and the unused band at the top that the outline still has
+before it is resized. It was drawn by `scripts/routed_picture.tcl` and reduced
+with ImageMagick; `doc/pictures/nlc_slice_placed.png` shows the same slice
+placed. `doc/pictures/nlc_global_routed.png` shows the top level of top
 run 15: eight slices over the strip along the south edge.
 
 ## Status
 
-The figures below were collected at commit ebace6c, and each names its run
+The figures below were collected at commit 9fd9030 and the runs that it started, and each names its run
 (records in `runs/`). The design is **not signed off**: neither level has
 been through a whole `signoff run` yet, and neither has a GDS.
 
@@ -33,10 +35,11 @@ been through a whole `signoff run` yet, and neither has a GDS.
 | Mutants, coverage | 29 of 30 and 15 of 20 (control) caught; 100 % of lines and 98.4 % of branches (run bench-3) |
 | Slice clock tree | registers on port paths within 23.7 ps of the mean arrival at SS; every macro 35 to 154 ps ahead of its feeding registers (slice run 7) |
 | Slice global route | -43.4 ps, hold +4.6 ps at FF, one overflow on M3 (slice run 7) |
+| Slice detailed route | no violation left after 8 passes (2.75 hours on eight threads); extracted, setup -25.1 ps and hold -9.4 ps at FF before the ECO stage, which was running when these figures were taken (slice run 7) |
 | Top clock tree | slice clock pins within 1.9 ps; top registers 356.5 ps behind them, the slices' insertion delay (top run 18) |
 | Top global route | +10.3 ps on `sym_clk`, +762.5 ps on `cfg_clk`, hold +4.2 ps at FF, no overflow (top run 18) |
-| Detailed routing | running at both levels when these figures were taken: slice run 7 from 21,536 violations after the first pass to 3,148 after the second; top run 18 at 21,294 after its first pass, most on M2 in the strip |
-| GDS, hand-off views, whole `signoff run` | open: they follow detailed routing |
+| Top detailed route | running when these figures were taken: from 21,294 violations after the first pass, most on M2 in the strip, to 19 after the seventh (top run 18) |
+| GDS, hand-off views, whole `signoff run` | open: they follow the ECO stage at each level |
 | Scan | 8 slice chains (769 and 770 flops) shift in the simulation of slice run 7's routed netlist; the top's routed netlist is not simulated yet |
 | Static IR drop | estimates only: the top 0.90 % against 1.8 %, the slice 0.21 % against 0.7 % at the plan's power; sign-off now feeds the top from its bumps |
 | `make ci` | last passed in a fresh clone of f711860 (20.9 minutes); a fresh-clone run of fac53f3 was stopped part way to free memory for detailed routing |
@@ -63,21 +66,22 @@ The outline is resized once the routed area is known.
 ## Targets
 
 Targets hold at SS (0.63 V, 100 C) with 5 % OCV unless the row says otherwise.
-Macro figures rest on the macro's typical-only view and are estimates. No
-figure below comes from a detailed-routed database, and none is signed off.
+Macro figures rest on the macro's typical-only view and are estimates. Only the
+slice's extracted figures come from a detailed-routed database, and none is
+signed off.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Symbol clock | 1.0 GHz, 30 ps setup uncertainty | slice -3.8 ps placed, -43.4 ps at global route; top -0.4 ps placed, +10.3 ps at global route | slice run 7, top runs 17 and 18 |
+| Symbol clock | 1.0 GHz, 30 ps setup uncertainty | slice -3.8 ps placed, -43.4 ps at global route, -25.1 ps routed and extracted before its ECO; top -0.4 ps placed, +10.3 ps at global route | slice run 7, top runs 17 and 18 |
 | Configuration clock | 400 MHz, 75 ps setup uncertainty | +899.9 ps placed, +762.5 ps at global route | top runs 17 and 18 |
-| Hold at FF | met | slice +4.6 ps and top +4.2 ps at global route; -12.7 ps flat on the placed levels before any tree | slice run 7, top run 18, `make checks-top` |
+| Hold at FF | met | slice +4.6 ps at global route and -9.4 ps routed before its ECO, top +4.2 ps at global route; -12.7 ps flat on the placed levels before any tree | slice run 7, top run 18, `make checks-top` |
 | Registers on port paths | within 5 % of the period of the mean arrival | slice 23.7 ps at SS after its tree | slice run 7 |
 | Throughput | 32 symbols a cycle | 32.0 | bench `test=workload` |
 | Scan | full scan, chains of at most 1,000 flops | slice 8 chains of at most 770, top 12 of at most 886; the slice's routed netlist shifts | slice run 7, top run 9, scan shift simulation |
 | Outline | 2:1, long side south | 745.2 x 372.6 um | top run 17 |
-| Slice utilization | 53 % | 44.6 % placed, 47.1 % at global route | slice run 7 |
+| Slice utilization | 53 % | 44.6 % placed, 47.1 % routed | slice run 7 |
 | Channels between slices | at most 12 um | 10.152 um | top run 17 |
-| Layers | slice M1 to M6, top M1 to M7, supply M8 and M9 | as set; detailed routing not finished | |
+| Layers | slice M1 to M6, top M1 to M7, supply M8 and M9 | slice routed on M2 to M6 with no violation; top not finished | slice run 7, top run 18 |
 | SLVT share | at most 32 % | slice 2.2 %, top 0.0 % at global route | slice run 7, top run 18 |
 | Static IR drop | at most 2.5 % a rail (1.8 % top, 0.7 % slice) | top 0.90 %, slice 0.21 % (both estimates at the plan's power) | top IR-2, slice run 6 |
 | Write-back bound | 7 cycles | 7 cycles; assertion on in every bench run | `scripts/checks/targets.tcl` |
