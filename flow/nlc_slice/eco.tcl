@@ -12,11 +12,14 @@ puts [format "routed: setup %.1f ps, hold %.1f ps" [expr {1e12 * [sta::worst_sla
     [expr {1e12 * [sta::worst_slack_cmd min]}]]
 
 # Repair, and route the changed nets again, unless the routed wires already meet timing
+# Repair is off: in slice run 7 the incremental detailed route after it reported 1,002,759
+# violations at 30 % of its first pass, so the routed wires were being rebuilt, not patched.
+set eco_repair 0
 if {![regexp -line {^drc_count\s+(\d+)$} [read_file $build_dir/drt/figures.txt] -> violations]} {
     error "eco: no drc_count in $build_dir/drt/figures.txt"
 }
 set rerouted 0
-if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {
+if {$eco_repair && ([sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0)} {
     set before [instance_states]
     global_route -start_incremental
     repair_design
