@@ -6,8 +6,9 @@ set slice_views build/nlc_slice/final
 open_tree_stage final eco
 source flow/nlc/tree_constraints.tcl
 
-# Fill the empty sites. Fill cells carry only the rails, so routed wires are not disturbed.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Fill the empty sites with fill of each row's Vt. Fill cells carry only the rails, so routed
+# wires are not disturbed.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement
 
 estimate_parasitics -global_routing

@@ -4,8 +4,9 @@ source flow/nlc_slice/settings.tcl
 source flow/common/tree.tcl
 open_tree_stage final eco
 
-# Fill the empty sites. Fill cells carry only the rails, so routed wires are not disturbed.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Fill the empty sites with fill of each row's Vt. Fill cells carry only the rails, so routed
+# wires are not disturbed.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement
 
 estimate_parasitics -global_routing
