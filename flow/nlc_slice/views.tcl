@@ -11,8 +11,12 @@ read_db $final/final.odb
 set_platform_rules
 
 # Extract the routed wires
+# The extraction is only timed once read back: without read_spef the view had ideal wires
+# and came out about 300 ps early (slice run 7).
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $final/nlc_slice_$corner.spef
+read_spef $final/nlc_slice_$corner.spef
 
 # Time from the clock alone. The slice SDC gives sym_clk and the inputs a driving cell,
 # which would enter every arc of the view, so it is not read here.
