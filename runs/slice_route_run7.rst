@@ -84,3 +84,23 @@ It resized 10 cells, added 103 hold buffers and took the wires off the 615
 nets that they touch, which detailed routing then routes again. The
 incremental detailed route walks the whole slice again (about 3 minutes for
 each tenth on eight threads).
+
+The incremental route reported 1,002,759 violations at 30 % of its first pass
+and was stopped (``build/nlc_slice/runs/eco-run7-stopped.log``). Taking the
+wires off the touched nets in a session that has no global routes of the
+other nets appears to make the router rebuild far more than those nets; that
+is not yet understood. The ECO stage's repair is therefore off, and the final
+database is the detailed route's, with its -25.1 ps setup and -9.4 ps hold at
+FF.
+
+Fill, GDS and views
+-------------------
+
+Fill stopped first with ``DPL-0050 No fillers found for SLVTN``, since repair
+had placed SLVT cells; the final stage now fills with SLVT fillers too. The GDS
+has no orphan cells, and the table macro is left empty because the kit gives
+it no layout. The first timing views were written from the extraction without
+reading it back, so the timer used ideal wires: ``corr_data[0]`` came out at
+334 ps from the clock at SS against 629 ps in the global-route view, and the
+top read -300.9 ps setup and -346.0 ps hold against them. With the SPEF read
+back in each corner's session the arc is 635 ps.

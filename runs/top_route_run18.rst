@@ -61,3 +61,8 @@ under eight slices that block M1 to M6, so every horizontal route runs there.
 Global route saw no overflow with 8 % of each layer held back, but the
 detailed router needed many passes on M2. The strip gets about 54 um once the
 slice's outline is resized to 53 % at its present width (README, RTL freeze).
+
+The last passes ran over stubborn tiles (3 violations after the ninth, none
+after the tenth). The whole detailed route took 3.05 hours on five threads.
+On global-route parasitics and the slice's global-route views it reads +32.5
+ps setup and -25.5 ps hold on ``sym_clk`` (both corners in one session).

@@ -25,7 +25,7 @@ run 15: eight slices over the strip along the south edge.
 
 The figures below were collected at commit 9fd9030 and the runs that it started, and each names its run
 (records in `runs/`). The design is **not signed off**: neither level has
-been through a whole `signoff run` yet, and neither has a GDS.
+been through a whole `signoff run` yet, and only the slice has a GDS.
 
 | Item | State |
 |---|---|
@@ -35,11 +35,12 @@ been through a whole `signoff run` yet, and neither has a GDS.
 | Mutants, coverage | 29 of 30 and 15 of 20 (control) caught; 100 % of lines and 98.4 % of branches (run bench-3) |
 | Slice clock tree | registers on port paths within 23.7 ps of the mean arrival at SS; every macro 35 to 154 ps ahead of its feeding registers (slice run 7) |
 | Slice global route | -43.4 ps, hold +4.6 ps at FF, one overflow on M3 (slice run 7) |
-| Slice detailed route | no violation left after 8 passes (2.75 hours on eight threads); extracted, setup -25.1 ps and hold -9.4 ps at FF before the ECO stage, which was running when these figures were taken (slice run 7) |
+| Slice detailed route | no violation left after 8 passes (2.75 hours on eight threads); extracted, setup -25.1 ps and hold -9.4 ps at FF. The ECO stage's repair was stopped when its incremental route reported a million violations, and is off, so these misses stand (slice run 7) |
+| Slice GDS and hand-off views | written from slice run 7: GDS (the table macro left empty, as the kit has no layout for it), abstract, and SS, TT and FF views, each from a session of its own with the extraction read back |
 | Top clock tree | slice clock pins within 1.9 ps; top registers 356.5 ps behind them, the slices' insertion delay (top run 18) |
 | Top global route | +10.3 ps on `sym_clk`, +762.5 ps on `cfg_clk`, hold +4.2 ps at FF, no overflow (top run 18) |
-| Top detailed route | running when these figures were taken: from 21,294 violations after the first pass, most on M2 in the strip, to 19 after the seventh (top run 18) |
-| GDS, hand-off views, whole `signoff run` | open: they follow the ECO stage at each level |
+| Top detailed route | no violation left after 10 passes (3.05 hours on five threads), from 21,294 after the first, most on M2 in the strip (top run 18); its ECO stage, fill and GDS were running when these figures were taken |
+| Whole `signoff run` | the slice's was running when these figures were taken; the top's follows its GDS |
 | Scan | 8 slice chains (769 and 770 flops) shift in the simulation of slice run 7's routed netlist; the top's routed netlist is not simulated yet |
 | Static IR drop | estimates only: the top 0.90 % against 1.8 %, the slice 0.21 % against 0.7 % at the plan's power; sign-off now feeds the top from its bumps |
 | `make ci` | last passed in a fresh clone of f711860 (20.9 minutes); a fresh-clone run of fac53f3 was stopped part way to free memory for detailed routing |
