@@ -9,6 +9,11 @@ set slice_views build/nlc_slice/final
 open_tree_stage eco drt
 source flow/nlc/tree_constraints.tcl
 
+# Keep the netlist writable
+# A SPEF net named like an instance is not annotated, so the renaming comes first: the
+# slice clock branch was otherwise timed on ideal wires, 195 ps early at u_slice_4.
+puts "[rename_clashing_nets] nets renamed apart from instances"
+
 # Time the routed wires
 annotate_routed_parasitics $build_dir/eco/drt.spef
 puts [format "routed: setup %.1f ps, hold %.1f ps" [expr {1e12 * [sta::worst_slack_cmd max]}] \
@@ -38,9 +43,6 @@ if {$eco_repair && ([sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min]
     detailed_route -output_drc $build_dir/eco/drc.rpt -verbose 1
     set violations [detailed_route_num_drvs]
 }
-
-# Keep the netlist writable
-puts "[rename_clashing_nets] nets renamed apart from instances"
 
 # Time the result on its own wires
 if {$rerouted} {
