@@ -20,6 +20,13 @@ gds = "build/nlc_slice/final/nlc_slice.gds"
 lib = { slow = "build/nlc_slice/final/nlc_slice_SS.lib", typical = "build/nlc_slice/final/nlc_slice_TT.lib", fast = "build/nlc_slice/final/nlc_slice_FF.lib" }
 
 # Modes
+# Scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flop for a scan flop and stitches the chains after synthesis"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/nlc.sdc"]
