@@ -14,6 +14,9 @@ source flow/nlc/tree_constraints.tcl
 # slice clock branch was otherwise timed on ideal wires, 195 ps early at u_slice_4.
 puts "[rename_clashing_nets] nets renamed apart from instances"
 
+# Save the routed database ahead of extraction, which drops the router's patches
+write_db $build_dir/eco/eco.odb
+
 # Time the routed wires
 annotate_routed_parasitics $build_dir/eco/drt.spef
 puts [format "routed: setup %.1f ps, hold %.1f ps" [expr {1e12 * [sta::worst_slack_cmd max]}] \
@@ -46,6 +49,7 @@ if {$eco_repair && ([sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min]
 
 # Time the result on its own wires
 if {$rerouted} {
+    write_db $build_dir/eco/eco.odb
     annotate_routed_parasitics $build_dir/eco/eco.spef
 }
-save_stage [dict merge [clock_figures] [dict create drc_count $violations rerouted_nets $rerouted]]
+report_stage [dict merge [clock_figures] [dict create drc_count $violations rerouted_nets $rerouted]]

@@ -6,6 +6,13 @@ source flow/common/eco.tcl
 
 open_tree_stage eco drt
 
+# Keep the netlist writable
+# A SPEF net named like an instance is not annotated, so the renaming comes first.
+puts "[rename_clashing_nets] nets renamed apart from instances"
+
+# Save the routed database ahead of extraction, which drops the router's patches
+write_db $build_dir/eco/eco.odb
+
 # Time the routed wires
 annotate_routed_parasitics $build_dir/eco/drt.spef
 puts [format "routed: setup %.1f ps, hold %.1f ps" [expr {1e12 * [sta::worst_slack_cmd max]}] \
@@ -36,11 +43,9 @@ if {$eco_repair && ([sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min]
     set violations [detailed_route_num_drvs]
 }
 
-# Keep the netlist writable
-puts "[rename_clashing_nets] nets renamed apart from instances"
-
 # Time the result on its own wires
 if {$rerouted} {
+    write_db $build_dir/eco/eco.odb
     annotate_routed_parasitics $build_dir/eco/eco.spef
 }
-save_stage [dict merge [tree_figures] [dict create drc_count $violations rerouted_nets $rerouted]]
+report_stage [dict merge [tree_figures] [dict create drc_count $violations rerouted_nets $rerouted]]
