@@ -44,8 +44,8 @@ ECO stage saved its database after ``extract_parasitics``, which drops the
 router's patches, so the routing check found 15,707 M2 and 769 M3 min-area
 markers and 6,510 corner-spacing ones ("no wire has a patch"); the DRC
 markers above likely share that cause. With ``[[allow]]`` for the unread
-inputs and ``[[inserted]]`` for the scan, structure and equiv pass on the same
-database (run ``slice-equiv-1``).
+inputs and ``[[inserted]]`` for the scan, structure, equiv and rtl pass on the
+same database (run ``slice-equiv-1``).
 
 Top
 ---
