@@ -23,9 +23,12 @@ run 15: eight slices over the strip along the south edge.
 
 ## Status
 
-The figures below were collected at commit 9fd9030 and the runs that it started, and each names its run
-(records in `runs/`). The design is **not signed off**: neither level has
-been through a whole `signoff run` yet, and only the slice has a GDS.
+The figures below were collected at commit 9fd9030 and the runs that it and
+the commits after it started (records in `runs/`). The design is **not
+signed off**. The slice has been through one whole `signoff run`, which
+failed; the top's first whole run was stopped part way. Every miss stands in
+`signoff/pending` with its figure, and `runs/signoff_pass1.rst` sorts them by
+class with their fixes.
 
 | Item | State |
 |---|---|
@@ -34,24 +37,25 @@ been through a whole `signoff run` yet, and only the slice has a GDS.
 | Bench (10 runs, 13.3 s of simulation) | BENCH PASS in every run under `signoff` |
 | Mutants, coverage | 29 of 30 and 15 of 20 (control) caught; 100 % of lines and 98.4 % of branches (run bench-3) |
 | Slice clock tree | registers on port paths within 23.7 ps of the mean arrival at SS; every macro 35 to 154 ps ahead of its feeding registers (slice run 7) |
-| Slice global route | -43.4 ps, hold +4.6 ps at FF, one overflow on M3 (slice run 7) |
-| Slice detailed route | no violation left after 8 passes (2.75 hours on eight threads); extracted, setup -25.1 ps and hold -9.4 ps at FF. The ECO stage's repair was stopped when its incremental route reported a million violations, and is off, so these misses stand (slice run 7) |
-| Slice GDS and hand-off views | written from slice run 7: GDS (the table macro left empty, as the kit has no layout for it), abstract, and SS, TT and FF views, each from a session of its own with the extraction read back |
+| Slice route | global route -43.4 ps with one overflow; detailed route with no violation after 8 passes (2.75 hours on eight threads); extracted, setup -25.1 ps at SS and hold -10.0 ps at FF (slice run 7) |
+| Slice GDS and hand-off views | GDS (the table macro left empty, as the kit has no layout for it), abstract, and SS, TT and FF views, each from a session of its own with the extraction read back (slice run 7) |
+| Slice sign-off | first whole run: SIGNOFF FAIL, 17 checks passed; failed structure, equiv and rtl (since passing with the scan declared), routing, drc and lvs (the ECO stage had dropped the router's patches; fixed), slack, clocks and electrical; ir open at 0.80 % against 0.7 %. A second whole run on the fixed database was running when these figures were taken |
 | Top clock tree | slice clock pins within 1.9 ps; top registers 356.5 ps behind them, the slices' insertion delay (top run 18) |
-| Top global route | +10.3 ps on `sym_clk`, +762.5 ps on `cfg_clk`, hold +4.2 ps at FF, no overflow (top run 18) |
-| Top detailed route | no violation left after 10 passes (3.05 hours on five threads), from 21,294 after the first, most on M2 in the strip (top run 18); its ECO stage, fill and GDS were running when these figures were taken |
-| Whole `signoff run` | the slice's was running when these figures were taken; the top's follows its GDS |
-| Scan | 8 slice chains (769 and 770 flops) shift in the simulation of slice run 7's routed netlist; the top's routed netlist is not simulated yet |
-| Static IR drop | estimates only: the top 0.90 % against 1.8 %, the slice 0.21 % against 0.7 % at the plan's power; sign-off now feeds the top from its bumps |
+| Top route | global route +10.3 ps with no overflow; detailed route with no violation after 10 passes (3.05 hours on five threads); extracted against the slices' routed views, setup -17.2 ps at SS and hold -31.9 ps at FF (top run 18) |
+| Top GDS | written from top run 18 with the slice's GDS; being written again on the database that keeps the router's patches |
+| Top sign-off | first whole run stopped part way: equiv (scan, since declared), crossings, electrical, slack and macros failed; routing, drc, lvs, ir and levels were not reached |
+| Scan | every chain shifts in the simulation of the routed netlists: 8 slice chains (769 and 770 flops) and 76 chains over the whole top (12 of the top's own and 8 in each slice) |
+| Static IR drop | slice 0.80 % (VDD) and 0.78 % (VSS) against 0.7 % in sign-off (slice run 7); the top's sign-off run, fed from its bumps, was not reached |
 | `make ci` | last passed in a fresh clone of f711860 (20.9 minutes); a fresh-clone run of fac53f3 was stopped part way to free memory for detailed routing |
 
-Open items are listed in `signoff/pending`. Known weaknesses: the scan shift
-simulation is zero-delay; the write-back check sends single updates; six
-mutant survivors listed in `runs/mutants.rst` have no test that reaches them;
-after the clock tree the flow's own mode gives `scan_en` the 10 ns shift cycle
-(`flow/nlc/tree_constraints.tcl`), and no sign-off mode times its transitions;
-the top's hold repair adds about 7,200 buffers to the strip, whose density is
-the likely cause of the top's detailed-routing violations.
+Known weaknesses: the scan shift simulation is zero-delay; the write-back
+check sends single updates; six mutant survivors listed in `runs/mutants.rst`
+have no test that reaches them; after the clock tree the flow's own mode
+gives `scan_en` the 10 ns shift cycle (`flow/nlc/tree_constraints.tcl`), and
+no sign-off mode times its transitions; the routed ECO stage's repair is off
+because its incremental route ran away (`runs/slice_route_run7.rst`), so the
+routed timing misses stand; the top's hold repair puts about 7,200 buffers in
+its 15 um strip, whose detailed route took ten passes.
 
 ## RTL freeze
 
@@ -67,24 +71,23 @@ The outline is resized once the routed area is known.
 ## Targets
 
 Targets hold at SS (0.63 V, 100 C) with 5 % OCV unless the row says otherwise.
-Macro figures rest on the macro's typical-only view and are estimates. Only the
-slice's extracted figures come from a detailed-routed database, and none is
-signed off.
+Macro figures rest on the macro's typical-only view and are estimates. None
+is signed off.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Symbol clock | 1.0 GHz, 30 ps setup uncertainty | slice -3.8 ps placed, -43.4 ps at global route, -25.1 ps routed and extracted before its ECO; top -0.4 ps placed, +10.3 ps at global route | slice run 7, top runs 17 and 18 |
+| Symbol clock | 1.0 GHz, 30 ps setup uncertainty | slice -3.8 ps placed, -43.4 ps at global route, -25.1 ps routed in sign-off; top -0.4 ps placed, +10.3 ps at global route, -17.2 ps routed and extracted | slice run 7, top runs 17 and 18 |
 | Configuration clock | 400 MHz, 75 ps setup uncertainty | +899.9 ps placed, +762.5 ps at global route | top runs 17 and 18 |
-| Hold at FF | met | slice +4.6 ps at global route and -9.4 ps routed before its ECO, top +4.2 ps at global route; -12.7 ps flat on the placed levels before any tree | slice run 7, top run 18, `make checks-top` |
-| Registers on port paths | within 5 % of the period of the mean arrival | slice 23.7 ps at SS after its tree | slice run 7 |
+| Hold at FF | met | slice -10.0 ps routed in sign-off, top -31.8 ps routed in sign-off; -12.7 ps flat on the placed levels before any tree | slice run 7, top run 18, `make checks-top` |
+| Registers on port paths | within 5 % of the period of the mean arrival | slice 52.4 ps at FF in sign-off (2 of 518 over 50 ps) | slice run 7 |
 | Throughput | 32 symbols a cycle | 32.0 | bench `test=workload` |
-| Scan | full scan, chains of at most 1,000 flops | slice 8 chains of at most 770, top 12 of at most 886; the slice's routed netlist shifts | slice run 7, top run 9, scan shift simulation |
+| Scan | full scan, chains of at most 1,000 flops | slice 8 chains of at most 770, top 12 of at most 886; every chain of the routed netlists shifts | slice run 7, top run 18, `make checks-scan-top CHECKS_STAGE=final` |
 | Outline | 2:1, long side south | 745.2 x 372.6 um | top run 17 |
 | Slice utilization | 53 % | 44.6 % placed, 47.1 % routed | slice run 7 |
 | Channels between slices | at most 12 um | 10.152 um | top run 17 |
-| Layers | slice M1 to M6, top M1 to M7, supply M8 and M9 | slice routed on M2 to M6 with no violation; top not finished | slice run 7, top run 18 |
+| Layers | slice M1 to M6, top M1 to M7, supply M8 and M9 | both routed with no violation in the flow; sign-off's own check of the slice found markers on a database without router patches | slice run 7, top run 18 |
 | SLVT share | at most 32 % | slice 2.2 %, top 0.0 % at global route | slice run 7, top run 18 |
-| Static IR drop | at most 2.5 % a rail (1.8 % top, 0.7 % slice) | top 0.90 %, slice 0.21 % (both estimates at the plan's power) | top IR-2, slice run 6 |
+| Static IR drop | at most 2.5 % a rail (1.8 % top, 0.7 % slice) | slice 0.80 % in sign-off; top 0.90 % (estimate at the plan's power) | slice run 7, top IR-2 |
 | Write-back bound | 7 cycles | 7 cycles; assertion on in every bench run | `scripts/checks/targets.tcl` |
 | Placed cells | about 222,000 and 128 macros | 575,552 placed and 128 macros; the plan's size is corrected | slice run 4, top run 9 |
 
