@@ -18,8 +18,9 @@ columns along the edges with their pins facing the logic, the M5 wires that
 dominate the view, and the unused band at the top that the outline still has
 before it is resized. It was drawn by `scripts/routed_picture.tcl` and reduced
 with ImageMagick; `doc/pictures/nlc_slice_placed.png` shows the same slice
-placed. `doc/pictures/nlc_global_routed.png` shows the top level of top
-run 15: eight slices over the strip along the south edge.
+placed. `doc/pictures/nlc_routed.png` shows the top level of top run 18 after
+detailed routing: eight slices over the 15 um strip along the south edge,
+where all of the top's own wiring runs.
 
 ## Status
 
