@@ -289,3 +289,43 @@ not make. The records beside this table give the causes and fixes.
      - -
      - 6,286.2
      - :doc:`top_route_run18`
+   * - nlc_slice
+     - 7
+     - drt
+     - -41.6
+     - -320.5
+     - 2.3 (FF)
+     - -
+     - 0
+     - 9,601.2
+     - :doc:`slice_route_run7`
+   * - nlc_slice
+     - 7
+     - eco (extracted)
+     - -25.1
+     - -
+     - -10.0 (FF)
+     - -
+     - 0
+     - 9,601.2
+     - :doc:`slice_route_run7`
+   * - nlc
+     - 18
+     - drt
+     - +32.5
+     - 0.0
+     - -25.5
+     - -
+     - 0
+     - 6,286.2
+     - :doc:`top_route_run18`
+   * - nlc
+     - 18
+     - eco (extracted)
+     - -17.2
+     - -
+     - -31.9
+     - -
+     - 0
+     - 6,286.2
+     - :doc:`top_route_run18`

@@ -66,3 +66,18 @@ The last passes ran over stubborn tiles (3 violations after the ninth, none
 after the tenth). The whole detailed route took 3.05 hours on five threads.
 On global-route parasitics and the slice's global-route views it reads +32.5
 ps setup and -25.5 ps hold on ``sym_clk`` (both corners in one session).
+
+Routed timing
+-------------
+
+The ECO stage extracts the routed wires and times the top against the slices'
+routed views, SS and FF in one session::
+
+    routed: setup -17.2 ps, hold -31.9 ps
+
+Two faults were found on the way. The slices' first routed views had been
+written on ideal wires and read -300.9 ps setup and -346.0 ps hold. Then the
+nets that share a name with an instance (the slice clock branch among them)
+were left out of the SPEF annotation, which read -145.1 ps and -153.5 ps with
+``u_slice_4``'s clock pin 195 ps early. Both are fixed. The stage's repair is
+off (``runs/slice_route_run7.rst``), so these misses stand.
