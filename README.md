@@ -40,11 +40,11 @@ class with their fixes.
 | Slice clock tree | registers on port paths within 23.7 ps of the mean arrival at SS; every macro 35 to 154 ps ahead of its feeding registers (slice run 7) |
 | Slice route | global route -43.4 ps with one overflow; detailed route with no violation after 8 passes (2.75 hours on eight threads); extracted, setup -25.1 ps at SS and hold -10.0 ps at FF (slice run 7) |
 | Slice GDS and hand-off views | GDS (the table macro left empty, as the kit has no layout for it), abstract, and SS, TT and FF views, each from a session of its own with the extraction read back (slice run 7) |
-| Slice sign-off | first whole run: SIGNOFF FAIL, 17 checks passed; failed structure, equiv and rtl (since passing with the scan declared), routing, drc and lvs (the ECO stage had dropped the router's patches; fixed), slack, clocks and electrical; ir open at 0.80 % against 0.7 %. A second whole run on the fixed database was running when these figures were taken |
+| Slice sign-off | second whole run, on the database that keeps the router's patches: 20 checks passed, among them routing, drc, lvs, equiv, rtl, timing's sdc and constraints, power, gatesim and mutants; open misses: slack (setup -25.1 ps at SS, hold -10.0 ps at FF), clocks (clock-pin slew 193 ps at TT, port skew 52.4 ps at FF), electrical (one pin at 332 ps, 7 unbuffered `scan_out`) and ir (0.80 % against 0.7 %). Its verdict reads SIGNOFF FAIL only because routing, drc and lvs still had pending rows, now removed |
 | Top clock tree | slice clock pins within 1.9 ps; top registers 356.5 ps behind them, the slices' insertion delay (top run 18) |
 | Top route | global route +10.3 ps with no overflow; detailed route with no violation after 10 passes (3.05 hours on five threads); extracted against the slices' routed views, setup -17.2 ps at SS and hold -31.9 ps at FF (top run 18) |
 | Top GDS | written from top run 18 with the slice's GDS; being written again on the database that keeps the router's patches |
-| Top sign-off | first whole run stopped part way: equiv (scan, since declared), crossings, electrical, slack and macros failed; routing, drc, lvs, ir and levels were not reached |
+| Top sign-off | first whole run stopped part way when the routed databases were found to have lost their patches; a run of every check but drc and the function group (which CI runs) on the fixed database: equiv, structure, grid, placement, power and corners pass; crossings (118 without an entry), electrical, slack (setup -19.3 ps, hold -31.8 ps at FF), clocks (port skew 134 ps) and macros (abstract mismatch) miss; routing, lvs, ir and levels were still running when these figures were taken |
 | Scan | every chain shifts in the simulation of the routed netlists: 8 slice chains (769 and 770 flops) and 76 chains over the whole top (12 of the top's own and 8 in each slice) |
 | Static IR drop | slice 0.80 % (VDD) and 0.78 % (VSS) against 0.7 % in sign-off (slice run 7); the top's sign-off run, fed from its bumps, was not reached |
 | `make ci` | last passed in a fresh clone of f711860 (20.9 minutes); a fresh-clone run of fac53f3 was stopped part way to free memory for detailed routing |
