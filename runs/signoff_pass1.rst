@@ -93,3 +93,8 @@ The top's second run covered every check but drc and the function group
 (``build/signoff/nlc-pass1``). Equiv passed with the scan declared, and clocks
 found port skew of 133.9 ps at SS on 9 of 2,313 port registers and clock-pin
 slew of 153 ps at TT on 72 pins.
+
+The top's rtl check found 2 of 9,986 registers that differ from the RTL
+(``bus_valid`` and ``u_cfg_port.cfg_in_ready``) and 15 registers of the final
+netlist with no partner (among them each strip's ``corr_out_valid``), which
+points to registers that synthesis merged or split. That is not traced yet.

@@ -26,8 +26,8 @@ where all of the top's own wiring runs.
 
 The figures below were collected at commit 9fd9030 and the runs that it and
 the commits after it started (records in `runs/`). The design is **not
-signed off**. The slice has been through one whole `signoff run`, which
-failed; the top's first whole run was stopped part way. Every miss stands in
+signed off**. The slice has been through two whole `signoff run`s, and the
+top through most of one. Every miss stands in
 `signoff/pending` with its figure, and `runs/signoff_pass1.rst` sorts them by
 class with their fixes.
 
