@@ -98,3 +98,17 @@ The top's rtl check found 2 of 9,986 registers that differ from the RTL
 (``bus_valid`` and ``u_cfg_port.cfg_in_ready``) and 15 registers of the final
 netlist with no partner (among them each strip's ``corr_out_valid``), which
 points to registers that synthesis merged or split. That is not traced yet.
+
+The rest of the top's second run: ir passed at 1.20 % (7.57 mV) against 1.8 %,
+fed at the 1,290 VDD and 1,275 VSS points under the bumps, with the slices'
+power taken from their Liberty and the macros' stated 2 mW, so it is an
+estimate. Routing found 8 shorts of VSS to each slice's obstruction on M2 at
+the slices' south edge (y 16.204 um, beside each slice's clock pin), and lvs
+one VDD-to-VSS short through ``u_slice_0`` and ``u_slice_1``, likely the same
+contact. Levels found no run of the slice's own that judged this GDS::
+
+    SIGNOFF FAIL nlc (not signed off): 8 passed; failed: equiv, rtl, routing,
+    lvs, clocks; open: crossings, macros, slack, electrical, levels
+
+Equiv is in that list only because its pending row was still there when the
+run began. Not run at the top: drc, and the function group that CI runs.

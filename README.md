@@ -44,9 +44,9 @@ class with their fixes.
 | Top clock tree | slice clock pins within 1.9 ps; top registers 356.5 ps behind them, the slices' insertion delay (top run 18) |
 | Top route | global route +10.3 ps with no overflow; detailed route with no violation after 10 passes (3.05 hours on five threads); extracted against the slices' routed views, setup -17.2 ps at SS and hold -31.9 ps at FF (top run 18) |
 | Top GDS | written from top run 18 with the slice's GDS; being written again on the database that keeps the router's patches |
-| Top sign-off | first whole run stopped part way when the routed databases were found to have lost their patches; a run of every check but drc and the function group (which CI runs) on the fixed database: equiv, structure, grid, placement, power and corners pass; crossings (118 without an entry), electrical, slack (setup -19.3 ps, hold -31.8 ps at FF), clocks (port skew 134 ps) and macros (abstract mismatch) miss; routing, lvs, ir and levels were still running when these figures were taken |
+| Top sign-off | first whole run stopped part way when the routed databases were found to have lost their patches; a run of every check but drc and the function group (which CI runs) on the fixed database: equiv, structure, grid, placement, power and corners pass; crossings (118 without an entry), electrical, slack (setup -19.3 ps, hold -31.8 ps at FF), clocks (port skew 134 ps), macros (abstract mismatch), rtl (2 registers), routing (8 VSS shorts to the slices' obstructions at their south edge), lvs (one VDD-VSS short through two slices) and levels miss; ir passes at 1.20 % from the bumps (an estimate, since the slices' power comes from their Liberty); drc not run |
 | Scan | every chain shifts in the simulation of the routed netlists: 8 slice chains (769 and 770 flops) and 76 chains over the whole top (12 of the top's own and 8 in each slice) |
-| Static IR drop | slice 0.80 % (VDD) and 0.78 % (VSS) against 0.7 % in sign-off (slice run 7); the top's sign-off run, fed from its bumps, was not reached |
+| Static IR drop | slice 0.80 % (VDD) and 0.78 % (VSS) against 0.7 % in sign-off (slice run 7); top 1.20 % against 1.8 %, fed from its bumps (top run 18, an estimate) |
 | `make ci` | last passed in a fresh clone of f711860 (20.9 minutes); a fresh-clone run of fac53f3 was stopped part way to free memory for detailed routing |
 
 Known weaknesses: the scan shift simulation is zero-delay; the write-back
@@ -88,7 +88,7 @@ is signed off.
 | Channels between slices | at most 12 um | 10.152 um | top run 17 |
 | Layers | slice M1 to M6, top M1 to M7, supply M8 and M9 | both routed with no violation in the flow; sign-off's own check of the slice found markers on a database without router patches | slice run 7, top run 18 |
 | SLVT share | at most 32 % | slice 2.2 %, top 0.0 % at global route | slice run 7, top run 18 |
-| Static IR drop | at most 2.5 % a rail (1.8 % top, 0.7 % slice) | slice 0.80 % in sign-off; top 0.90 % (estimate at the plan's power) | slice run 7, top IR-2 |
+| Static IR drop | at most 2.5 % a rail (1.8 % top, 0.7 % slice) | slice 0.80 % and top 1.20 % in sign-off, 2.0 % over both levels; the top's figure is an estimate | slice run 7, top run 18 |
 | Write-back bound | 7 cycles | 7 cycles; assertion on in every bench run | `scripts/checks/targets.tcl` |
 | Placed cells | about 222,000 and 128 macros | 575,552 placed and 128 macros; the plan's size is corrected | slice run 4, top run 9 |
 
