@@ -24,7 +24,7 @@ where all of the top's own wiring runs.
 
 ## Status
 
-The figures below were collected at commit 9fd9030 and the runs that it and
+The figures below come from runs started at commits 9fd9030 to 2f70a5b and
 the commits after it started (records in `runs/`). The design is **not
 signed off**. The slice has been through two whole `signoff run`s, and the
 top through most of one. Every miss stands in
