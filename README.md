@@ -24,8 +24,8 @@ where all of the top's own wiring runs.
 
 ## Status
 
-The figures below come from runs started at commits 9fd9030 to 2f70a5b and
-the commits after it started (records in `runs/`). The design is **not
+The figures below come from runs started at commits 9fd9030 to 2f70a5b
+(records in `runs/`). The design is **not
 signed off**. The slice has been through two whole `signoff run`s, and the
 top through most of one. Every miss stands in
 `signoff/pending` with its figure, and `runs/signoff_pass1.rst` sorts them by
