@@ -226,8 +226,18 @@ module nlc_update
     end
   end
 
-  // Check the write-back bound: every update is written exactly 7 cycles after its read edge, at its address
-  write_back_bound: assert property (@(posedge sym_clk) disable iff (reset)
+  // Check the write-back bound: every update is written exactly 7 cycles after its read edge, at its address.
+  // The check starts with the first reset, since a netlist powers up in any state and the
+  // top's reset reaches the slice four edges after power-up.
+  logic bound_armed = 1'b0;
+
+  always_ff @(posedge sym_clk) begin
+    if (reset) begin
+      bound_armed <= 1'b1;
+    end
+  end
+
+  write_back_bound: assert property (@(posedge sym_clk) disable iff (reset || !bound_armed)
     $past(clearing) || (write_enable == {T{$past(update_valid_s4, 6)}} && (!$past(update_valid_s4, 6) || write_addr == $past(lead_addr_s4, 6))));
 
 endmodule

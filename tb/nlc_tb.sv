@@ -158,7 +158,8 @@ module nlc_tb;
   int crst_done = 0;
   int crst_assert_edge = 1;
   int crst_release_edge = 1 << 30;
-  bit crst_flush = 1'b0;
+  // Flush at the power-up reset too, since outputs taken before it acted mean nothing
+  bit crst_flush = 1'b1;
   int flush_own = 0;
   int flush_fwd = 0;
   bit ready_wait = 1'b0;
