@@ -156,9 +156,22 @@ proc scan_stitch {clock chains limit chain_file {port_buffer BUFx2_ASAP7_75t_L}}
             [$inst findITerm SI] connect $previous
             set previous [pin_net $inst QN]
         }
+        set port [$block findBTerm "scan_out\[$chain\]"]
         set end [port_load "scan_out\[$chain\]"]
         set tie [$end getNet]
         $end disconnect
+
+        # Buffer scan_out at its pin, since buffer_ports skips a port that is tied off
+        if {$end eq $port} {
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer] "scan_out_buffer_$chain"]
+            set output [odb::dbNet_create $block "scan_out_buffer_$chain"]
+            $port connect $output
+            [$buffer findITerm Y] connect $output
+            set pin [[lindex [$port getBPins] 0] getBBox]
+            $buffer setLocation [$pin xMin] [[$block getCoreArea] yMin]
+            $buffer setPlacementStatus PLACED
+            set end [$buffer findITerm A]
+        }
         $end connect $previous
         if {$tie ne "NULL"} {
             remove_dead_tie $tie

@@ -34,9 +34,10 @@ set tree_roots [lmap iterm [$clock_net getITerms] {$iterm getInst}]
 # net buffered by repair, clocked the slices nearest the clock pin 300 ps before the
 # farthest ones (79 ps at u_slice_4 against 386 ps at u_slice_0, top run 15).
 set slice_branch_master BUFx12_ASAP7_75t_L
+set slice_branch_segment 100
 set slice_branch_y [expr {[[$block getCoreArea] yMin] + 12 * $unit}]
-proc slice_branch {level net first count} {
-    global block db unit slice_pins slice_branch_master slice_branch_y
+proc slice_branch {level net first count parent_x} {
+    global block db unit slice_pins slice_branch_master slice_branch_y slice_branch_segment
     set sinks [lrange $slice_pins $first [expr {$first + $count - 1}]]
     if {$count == 1} {
         [lindex $sinks 0] connect $net
@@ -47,16 +48,27 @@ proc slice_branch {level net first count} {
         set x [expr {$x + [[$iterm getBBox] xMin]}]
     }
     set x [expr {$x / $count}]
+    # Repeat a long segment at its middle, as every branch of a level has the same length
+    if {abs($x - $parent_x) > $slice_branch_segment * $unit} {
+        set repeater [odb::dbInst_create $block [$db findMaster $slice_branch_master] slice_clock_${level}_${first}_repeater]
+        set repeated [odb::dbNet_create $block slice_clock_${level}_${first}_repeated]
+        $repeated setSigType CLOCK
+        [$repeater findITerm A] connect $net
+        [$repeater findITerm Y] connect $repeated
+        $repeater setLocation [expr {round(($x + $parent_x) / 2)}] $slice_branch_y
+        $repeater setPlacementStatus PLACED
+        set net $repeated
+    }
     set buffer [odb::dbInst_create $block [$db findMaster $slice_branch_master] slice_clock_${level}_$first]
-    set output [odb::dbNet_create $block slice_clock_${level}_$first]
+    set output [odb::dbNet_create $block slice_clock_${level}_${first}_net]
     $output setSigType CLOCK
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $output
     $buffer setLocation [expr {round($x)}] $slice_branch_y
     $buffer setPlacementStatus PLACED
     set half [expr {$count / 2}]
-    slice_branch [expr {$level + 1}] $output $first $half
-    slice_branch [expr {$level + 1}] $output [expr {$first + $half}] $half
+    slice_branch [expr {$level + 1}] $output $first $half $x
+    slice_branch [expr {$level + 1}] $output [expr {$first + $half}] $half $x
 }
 set slice_clock [odb::dbNet_create $block slice_clock]
 $slice_clock setSigType CLOCK
@@ -65,7 +77,7 @@ set slice_root [odb::dbInst_create $block [$db findMaster $slice_branch_master] 
 [$slice_root findITerm Y] connect $slice_clock
 $slice_root setLocation [$clock_pin xMin] [expr {[[$block getCoreArea] yMin] + $unit}]
 $slice_root setPlacementStatus PLACED
-slice_branch 1 $slice_clock 0 8
+slice_branch 1 $slice_clock 0 8 [$clock_pin xMin]
 estimate_parasitics -placement
 set_propagated_clock [all_clocks]
 

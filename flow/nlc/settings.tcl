@@ -43,7 +43,7 @@ proc set_platform_rules {} {
 # M5 tracks.
 set channel_min 10.0
 set channel_max 12.0
-set strip_height 15.12
+set strip_height 51.84
 set core_margin 1.08
 set width_grid 0.432
 set slice_orient R0

@@ -31,7 +31,7 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink
 # Sign-off holds the registers on port paths to within 5 % of the period (50 ps) of the mean
 # arrival at every corner. The tree builder left 402 of the 521 such registers 50 to 75 ps
 # early and 32 of them 75 to 100 ps late at SS (run 4), so each early leaf group gets a
-# delay buffer of its own and each late register moves one level up its branch, in rounds,
+# delay buffer of its own and each late register is fed from one level up its branch, in rounds,
 # until every one is within port_register_band of the mean at SS.
 set port_register_band 25e-12
 set port_register_buffer BUFx4_ASAP7_75t_L
@@ -95,23 +95,42 @@ proc balance_port_registers {} {
         if {![dict size $early] && ![llength $late]} {
             return [list $added $moved [expr {1e12 * $worst}]]
         }
-        # A late register moves to the input of the buffer that drives it. Behind a clock
-        # gate, the gate's clock pin moves instead, so that gating is kept.
+        # A late register gets a buffer of its own at its clock pin, fed from the input of
+        # the buffer that drives it. Behind a clock gate, the gate's clock pin is fed
+        # instead, so that gating is kept. Hung on the upper net directly, the register
+        # saw that net's far-end slew (193 ps at TT on 17 pins in slice run 7). A sink that
+        # already has such a buffer moves that buffer's input one level further up.
         set lifted {}
         foreach iterm $late {
             set sink $iterm
             set driver [[$sink getNet] getFirstOutput]
             if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
                 set sink [[$driver getInst] findITerm CLK]
-                if {[dict exists $lifted $sink]} continue
-                dict set lifted $sink 1
                 set driver [[$sink getNet] getFirstOutput]
             }
+            if {$driver ne "NULL" && [string match port_clock_lift_* [[$driver getInst] getName]]} {
+                set sink [[$driver getInst] findITerm A]
+                set driver [[$sink getNet] getFirstOutput]
+            }
+            if {[dict exists $lifted $sink]} continue
+            dict set lifted $sink 1
             if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
             set upper [[[$driver getInst] findITerm A] getNet]
             if {$upper eq "NULL"} continue
             $sink disconnect
-            $sink connect $upper
+            if {[string match port_clock_lift_* [[$sink getInst] getName]]} {
+                $sink connect $upper
+            } else {
+                set buffer [odb::dbInst_create $block $master port_clock_lift_$moved]
+                set output [odb::dbNet_create $block port_clock_lift_${moved}_net]
+                $output setSigType CLOCK
+                [$buffer findITerm A] connect $upper
+                [$buffer findITerm Y] connect $output
+                $sink connect $output
+                set box [[$sink getInst] getBBox]
+                $buffer setLocation [$box xMin] [$box yMin]
+                $buffer setPlacementStatus PLACED
+            }
             incr moved
         }
         dict for {name group} $early {

@@ -3,12 +3,13 @@
 source flow/nlc_slice/settings.tcl
 open_stage floorplan synth
 
-# Size the core from the planned cell and macro area.
-# Synthesis of the whole RTL gives 9,370 um2 of cells, about 9,850 um2 with scan flops,
-# and the planned area allows 15 % of growth from there to routing. The outline's aspect
-# lets eight slices in a row, with their channels and the strip, fill the 2:1 die.
-set planned_cell_area 11300
-set aspect_ratio 4.44
+# Size the core from the routed cell area and the macro area.
+# The cells took 9,601 um2 after global route (slice run 7), and the wider hold margin
+# adds about 100 um2 of buffers. The aspect keeps the core 79.92 um wide, so that eight
+# slices in a row with their channels still span the top's 745.2 um die, and the 2:1
+# outline leaves the strip under them about 52 um.
+set planned_cell_area 9700
+set aspect_ratio 3.97
 set core_margin 0.54
 set master [[ord::get_db] findMaster $macro_master]
 set macro_count [llength [block_macros]]

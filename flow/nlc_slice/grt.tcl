@@ -13,22 +13,29 @@ set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4-$max_routing_layer 0.15
 global_route -congestion_report_file $build_dir/grt/congestion.rpt -allow_congestion
 
-# Repair what the routed wires' parasitics show, and route the changed nets again
+# Repair what the routed wires' parasitics show, and route the changed nets again.
+# Against these estimates, the extracted routing of slice run 7 gained 18 ps of setup and
+# lost 15 ps of hold, and the hold buffers with their new routes took 43 ps of setup. Hold
+# repair therefore aims 20 ps past zero, and a second round repairs setup once more.
 estimate_parasitics -global_routing
-global_route -start_incremental
-repair_design
-allow_slvt
-repair_timing -setup
-repair_timing -hold -hold_margin 5
-detailed_placement
-check_placement
-utl::redirectStringBegin
-set failed [catch {global_route -end_incremental -congestion_report_file $build_dir/grt/congestion.rpt -allow_congestion -verbose} message]
-set report [utl::redirectStringEnd]
-puts $report
-if {$failed} {
-    error $message
+for {set round 1} {$round <= 2} {incr round} {
+    if {$round > 1 && [sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0} break
+    global_route -start_incremental
+    repair_design -slew_margin 10 -cap_margin 10
+    allow_slvt
+    repair_timing -setup -setup_margin 5
+    repair_timing -hold -hold_margin 20
+    detailed_placement
+    check_placement
+    utl::redirectStringBegin
+    set failed [catch {global_route -end_incremental -congestion_report_file $build_dir/grt/congestion.rpt -allow_congestion -verbose} message]
+    set report [utl::redirectStringEnd]
+    puts $report
+    if {$failed} {
+        error $message
+    }
+    estimate_parasitics -global_routing
+    puts [format "round %d: setup %.1f ps, hold %.1f ps" $round [expr {1e12 * [sta::worst_slack_cmd max]}] \
+        [expr {1e12 * [sta::worst_slack_cmd min]}]]
 }
-
-estimate_parasitics -global_routing
 save_stage [dict merge [tree_figures] [dict create overflow [routing_overflow $report]]]
