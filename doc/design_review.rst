@@ -120,8 +120,8 @@ covers it. Bench runs are those of ``tb/nlc_tb.sv`` listed in
    * - R13
      - A 56 x 253 um slice would be at 56 to 60 % utilization once routed.
      - minor
-     - The outline is sized from the first synthesis of the whole RTL, 81.0 x
-       355.3 um, and fixed at RTL freeze from the routed area.
+     - The outline was sized from the first synthesis of the whole RTL, 81.0 x
+       355.3 um, and fixed at RTL freeze from the routed area, 81.0 x 318.6 um.
      - ``scripts/check_floorplan.tcl`` on the placed slice; utilization on
        the routed slice by ``scripts/checks/targets.tcl``.
    * - R14

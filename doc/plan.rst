@@ -91,24 +91,25 @@ The slice outline follows from a utilization of 53 % on the routed slice,
 counting standard cells (taps, clock tree and repair buffers included, fill
 and decap excluded) and macros over the core area. The first synthesis of the
 whole RTL gave 9,369 um2 of cells (see `Cell count`_), about three times the
-first estimate, so the outline is sized from it:
+first estimate. The outline was first sized from it, and then from the cell
+area of the first routed pass:
 
 =============================================== ==============
 Item                                            Area (um2)
 =============================================== ==============
 16 macros of 8.36 x 28.0 um                     3,745
 Cells at the first synthesis                    9,369
-Cells routed, allowing 20 % of growth           11,300
-Core at 53 %                                    28,380
+Cells after global route (slice run 7)          9,601
+Cells planned, with room for more hold buffers  9,700
+Core at 53 %                                    25,376
 =============================================== ==============
 
-The core is 79.92 x 354.24 um and the die 81.00 x 355.32 um, with a margin of
+The core is 79.92 x 317.52 um and the die 81.00 x 318.60 um, with a margin of
 0.54 um. The width is a multiple of the 0.432 um M5 pitch and the height of
 the 2.16 um row pair. The tall outline lets eight slices stand in a row over
-the strip and still make a 2:1 die. Later RTL versions are smaller (8,276 um2
-at the second synthesis), so the placed slice sits at 45 to 50 % before the
-clock tree. The outline is fixed at RTL freeze from the routed cell area of
-the first full pass.
+the strip and still make a 2:1 die. The outline was fixed at RTL freeze from
+the routed cell area of the first full pass: the first outline, a core of
+79.92 x 354.24 um sized for 11,300 um2 of cells, routed at 47.1 % (slice run 7).
 
 The 16 macros stand in two columns of eight along the west and east edges,
 with their pins (all on the macro's west edge, M4) facing the logic between
@@ -116,8 +117,8 @@ the columns, so the west column is mirrored. The X polarization uses the lower
 four rows of macros and the Y polarization the upper four. In each half the
 west column holds the four replicas of table 0 and the east column those of
 table 1, and each lane's logic lies between its two replicas. The eight
-macros of a column stand at a pitch of 43.2 um over the 354 um core, which
-leaves about 15 um between macros for the supply straps, the halo and the
+macros of a column stand at a pitch of 38.88 um over the 318 um core, which
+leaves about 11 um between macros for the supply straps, the halo and the
 hold buffers at the macro pins. The Y half's outputs are
 pipelined down to the south edge.
 
@@ -131,8 +132,9 @@ Top level
 The die is a rectangle of 2:1 with the long side south, 745.2 x 372.6 um.
 Eight slices of 81.0 um with seven plain channels of 10.152 um (the
 specification allows at most 12) take 719.1 um, which leaves side margins of
-12.96 um, and the strip of about 15 um runs along the south edge under all
-slices. Every slice stands directly above its own pins, so no symbol bus
+12.96 um, and the strip of 51.84 um runs along the south edge under all
+slices. The strip's top row, directly under the slices, holds no cells, so
+that its rails stay off the slices' edge. Every slice stands directly above its own pins, so no symbol bus
 crosses another slice. Window data moves sideways in the strip by at most two
 slice widths, because a window reaches eight positions (two slices) beyond its
 own. Only the configuration bus, the clock trunk and the overlap ends run the

@@ -12,12 +12,13 @@ SLICE_INPUTS_cts := flow/common/tree.tcl
 SLICE_INPUTS_cts_repair := flow/common/tree.tcl
 SLICE_INPUTS_grt := flow/common/tree.tcl
 SLICE_INPUTS_drt := flow/common/tree.tcl
-SLICE_INPUTS_eco := flow/common/tree.tcl flow/common/eco.tcl
+SLICE_INPUTS_eco := flow/common/tree.tcl flow/common/eco.tcl flow/common/extract.tcl
 SLICE_INPUTS_final := flow/common/tree.tcl
 SLICE_RTL = $(shell $(PYTHON_EXE) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
     designs/nlc_slice.json)
 SLICE_OPENROAD := openroad -no_init -exit -threads $(SLICE_THREADS)
-SLICE_VIEWS := $(SLICE_BUILD)/final/nlc_slice.lef $(foreach corner,SS FF TT,$(SLICE_BUILD)/final/nlc_slice_$(corner).lib)
+SLICE_VIEWS := $(SLICE_BUILD)/final/nlc_slice.lef \
+    $(foreach corner,SS FF TT,$(SLICE_BUILD)/final/nlc_slice_$(corner).lib $(SLICE_BUILD)/final/insertion_$(corner).txt)
 
 # The platform overwrites DONT_USE_CELLS, so it is given on the command line.
 # DFFHQx4 has no scan twin, so every flop must map to DFFHQN.

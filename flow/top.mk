@@ -4,35 +4,24 @@ TOP_BUILD := build/nlc
 TOP_THREADS := 5
 TOP_STAGES := floorplan pins rows pdn scan gpl repair dpl
 TOP_TREE_STAGES := cts_repair grt drt eco final
-# The last repair and the fill time the slices by their routed views
-TOP_INPUTS_eco = $(SLICE_VIEWS) flow/common/eco.tcl
-TOP_INPUTS_final = $(SLICE_VIEWS)
+TOP_INPUTS_eco := flow/common/eco.tcl flow/common/extract.tcl
 TOP_COMMON := flow/common/platform.tcl flow/common/stage.tcl flow/common/derates.tcl \
     flow/common/scan.tcl flow/nlc/settings.tcl flow/nlc/bumps.tcl constraints/nlc.sdc
 TOP_RTL = $(sort $(wildcard rtl/*.sv))
 TOP_OPENROAD := openroad -no_init -exit -threads $(TOP_THREADS)
-# Views come from the slice's detailed placement, or its global placement until that exists.
-# Earlier databases have no stitched chains, so their views leave scan_out unconstrained.
-TOP_SLICE_DATABASE ?= $(firstword $(wildcard build/nlc_slice/dpl/dpl.odb build/nlc_slice/gpl/gpl.odb) \
-    build/nlc_slice/dpl/dpl.odb)
-TOP_SLICE_VIEWS := $(TOP_BUILD)/slice/nlc_slice.lef $(foreach corner,SS FF TT,$(TOP_BUILD)/slice/nlc_slice_$(corner).lib)
+# Every stage works on copies of the slice's final views: its abstract, its timing at each
+# corner and its insertion delay, which the top's tree trails. The layout is then made with
+# the abstract that sign-off compares, and balanced to the routed slice's own clock.
+TOP_SLICE_VIEWS := $(patsubst $(SLICE_BUILD)/final/%,$(TOP_BUILD)/slice/%,$(SLICE_VIEWS))
 
 # The platform overwrites DONT_USE_CELLS, so it is given on the command line.
 # DFFHQx4 has no scan twin, so every flop must map to DFFHQN.
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-# Views of the slice after its global route, for the top's tree, which balances against the
-# insertion delay that they carry. The top is then routed while the slice is, and its last
-# repair times the slices by their final views.
-TOP_SLICE_TREE_DATABASE ?= build/nlc_slice/grt/grt.odb
-TOP_TREE_VIEWS := $(TOP_BUILD)/slice_tree/nlc_slice.lef \
-    $(foreach corner,SS FF TT,$(TOP_BUILD)/slice_tree/nlc_slice_$(corner).lib $(TOP_BUILD)/slice_tree/insertion_$(corner).txt)
-
-.PHONY: top-sources top-eco top-synth top-slice-views top-tree-views top-place top-cts top-route top-final top-ir top-picture FORCE
+.PHONY: top-sources top-eco top-synth top-slice-views top-place top-cts top-route top-final top-ir top-picture FORCE
 
 top-synth: $(TOP_BUILD)/synth/nlc.v
 top-slice-views: $(TOP_SLICE_VIEWS)
-top-tree-views: $(TOP_TREE_VIEWS)
 top-place: $(TOP_BUILD)/report/figures.txt
 top-cts: $(TOP_BUILD)/cts/cts.odb
 top-route: $(TOP_BUILD)/drt/drt.odb
@@ -60,27 +49,10 @@ $(TOP_BUILD)/synth/nlc.v: $(TOP_BUILD)/synth/inputs.sha
 	test -s $(TOP_BUILD)/synth/cells.txt
 	cp $(TOP_BUILD)/synth/orfs/results/asap7/nlc/base/1_2_yosys.v $@
 
-# Slice views from its placed database, one session a corner
-$(TOP_BUILD)/slice/inputs.sha: FORCE
-	@flow/common/stamp.sh $@ $(TOP_SLICE_DATABASE) flow/nlc/slice_views.tcl flow/common/platform.tcl
-
-$(TOP_SLICE_VIEWS) &: $(TOP_BUILD)/slice/inputs.sha
-	rm -f $(TOP_SLICE_VIEWS)
-	for corner in SS FF TT; do \
-	    CORNER=$$corner SLICE_DATABASE=$(TOP_SLICE_DATABASE) $(TOP_OPENROAD) flow/nlc/slice_views.tcl \
-	        > $(TOP_BUILD)/slice/views_$$corner.log 2>&1 || { tail -30 $(TOP_BUILD)/slice/views_$$corner.log; exit 1; }; \
-	done
-
-$(TOP_BUILD)/slice_tree/inputs.sha: $(TOP_SLICE_TREE_DATABASE) FORCE
-	@flow/common/stamp.sh $@ $(TOP_SLICE_TREE_DATABASE) flow/nlc/slice_views.tcl flow/common/platform.tcl
-
-$(TOP_TREE_VIEWS) &: $(TOP_BUILD)/slice_tree/inputs.sha
-	rm -f $(TOP_TREE_VIEWS)
-	for corner in SS FF TT; do \
-	    CORNER=$$corner SLICE_DATABASE=$(TOP_SLICE_TREE_DATABASE) SLICE_VIEWS=$(TOP_BUILD)/slice_tree \
-	        $(TOP_OPENROAD) flow/nlc/slice_views.tcl > $(TOP_BUILD)/slice_tree/views_$$corner.log 2>&1 \
-	        || { tail -30 $(TOP_BUILD)/slice_tree/views_$$corner.log; exit 1; }; \
-	done
+# Copies of the slice's final views
+$(TOP_SLICE_VIEWS) &: $(SLICE_VIEWS)
+	mkdir -p $(TOP_BUILD)/slice
+	cp $(SLICE_VIEWS) $(TOP_BUILD)/slice/
 
 # OpenROAD stages, each from the previous stage's database. The slice's timing views are an
 # input of every stage, since a new view can leave the databases alike but not the timing.
@@ -98,10 +70,10 @@ endef
 $(foreach stage,$(TOP_STAGES),$(eval $(call top_stage,$(stage),$(if $(filter floorplan,$(stage)),$(TOP_BUILD)/synth/nlc.v $(TOP_SLICE_VIEWS),$(TOP_BUILD)/$(top_previous)/$(top_previous).odb),$(TOP_BUILD)/$(stage)/$(stage).odb))$(eval top_previous := $(stage)))
 $(eval $(call top_stage,report,$(TOP_BUILD)/dpl/dpl.odb,$(TOP_BUILD)/report/figures.txt))
 
-# Clock tree and the stages after it, on the slice's views with its tree
-$(eval $(call top_stage,cts,$(TOP_BUILD)/dpl/dpl.odb $(TOP_TREE_VIEWS) flow/common/tree.tcl flow/nlc/tree_constraints.tcl,$(TOP_BUILD)/cts/cts.odb))
+# Clock tree and the stages after it
+$(eval $(call top_stage,cts,$(TOP_BUILD)/dpl/dpl.odb flow/common/tree.tcl flow/nlc/tree_constraints.tcl,$(TOP_BUILD)/cts/cts.odb))
 top_previous := cts
-$(foreach stage,$(TOP_TREE_STAGES),$(eval $(call top_stage,$(stage),$(TOP_BUILD)/$(top_previous)/$(top_previous).odb $(TOP_TREE_VIEWS) $(TOP_INPUTS_$(stage)) flow/common/tree.tcl flow/nlc/tree_constraints.tcl,$(TOP_BUILD)/$(stage)/$(stage).odb))$(eval top_previous := $(stage)))
+$(foreach stage,$(TOP_TREE_STAGES),$(eval $(call top_stage,$(stage),$(TOP_BUILD)/$(top_previous)/$(top_previous).odb $(TOP_INPUTS_$(stage)) flow/common/tree.tcl flow/nlc/tree_constraints.tcl,$(TOP_BUILD)/$(stage)/$(stage).odb))$(eval top_previous := $(stage)))
 
 # GDS, with the slice's own GDS once it exists
 $(TOP_BUILD)/final/nlc.gds: $(TOP_BUILD)/final/final.odb flow/nlc/gds.sh $(wildcard build/nlc_slice/final/nlc_slice.gds)

@@ -8,7 +8,6 @@ source flow/common/tree.tcl
 set stage $::env(STAGE)
 set corner $::env(CORNER)
 set parasitics [expr {[info exists ::env(PARASITICS)] ? $::env(PARASITICS) : "placement"}]
-set slice_views $build_dir/slice_tree
 set delay [expr {$corner eq "FF" ? "min" : "max"}]
 
 read_platform_libs $corner

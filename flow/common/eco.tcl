@@ -1,13 +1,14 @@
 # Routed-database repair
 
-# Extract the routed wires and annotate them at each corner
+# Extract a saved routed database and annotate it at each corner
+# Extraction drops the router's patches from the database in memory, and a detailed route
+# after it met about a million violations (slice run 7), so it runs in a session of its own.
 # With several corners loaded, a SPEF read once annotates only the first, so it is read
 # once for each.
-proc annotate_routed_parasitics {spef} {
-    global platform_dir
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $spef
+proc annotate_routed_parasitics {database spef} {
+    set ::env(DATABASE) $database
+    set ::env(SPEF) $spef
+    exec openroad -no_init -exit -threads 1 flow/common/extract.tcl > [file rootname $spef].log 2>@1
     foreach corner {SS FF} {
         read_spef -corner $corner $spef
     }

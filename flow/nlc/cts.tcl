@@ -3,8 +3,6 @@
 source flow/nlc/settings.tcl
 source flow/common/tree.tcl
 
-# Time the slices by their views from the slice's clock tree, whose arcs carry its insertion delay
-set slice_views $build_dir/slice_tree
 open_stage cts dpl
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -110,9 +108,9 @@ proc register_lead {} {
 # Delay the register tree behind the slices' branch
 # The top's registers are held back by delay buffers at the tree's root until they trail
 # the slice pins by the slices' own insertion delay, the mean clock arrival at the slices'
-# registers from their tree views at SS. The slices' registers on port paths lie within
-# 25 ps of that mean, so the paths across the slices' edges see a skew of that order.
-# Hold on those paths is then left to repair.
+# registers in their final views at SS, on the extracted wires. The slices' registers on
+# port paths lie within 25 ps of that mean, so the paths across the slices' edges see a
+# skew of that order. Hold on those paths is then left to repair.
 set channel [open $slice_views/insertion_SS.txt]
 set slice_clock_lead [string trim [read $channel]]
 close $channel

@@ -2,7 +2,6 @@
 
 source flow/nlc/settings.tcl
 source flow/common/tree.tcl
-set slice_views $build_dir/slice_tree
 open_tree_stage cts_repair cts
 source flow/nlc/tree_constraints.tcl
 estimate_parasitics -placement

@@ -2,7 +2,6 @@
 
 source flow/nlc/settings.tcl
 source flow/common/tree.tcl
-set slice_views $build_dir/slice_tree
 open_tree_stage drt grt
 source flow/nlc/tree_constraints.tcl
 

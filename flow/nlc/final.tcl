@@ -2,7 +2,6 @@
 
 source flow/nlc/settings.tcl
 source flow/common/tree.tcl
-set slice_views build/nlc_slice/final
 open_tree_stage final eco
 source flow/nlc/tree_constraints.tcl
 

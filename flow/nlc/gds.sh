@@ -11,7 +11,7 @@ slice_gds=build/nlc_slice/final/nlc_slice.gds
 
 echo "writing $final/klayout.lyt"
 cp $platform/lef/asap7_tech_1x_201209.lef $final/klayout_tech.lef
-cp build/nlc/slice_tree/nlc_slice.lef $final/nlc_slice.lef
+cp build/nlc/slice/nlc_slice.lef $final/nlc_slice.lef
 $PYTHON_EXE $FLOW_HOME/util/generate_klayout_tech.py --template $platform/KLayout/asap7.lyt \
     --output $final/klayout.lyt --reference-dir $final \
     --lef-files $final/klayout_tech.lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \

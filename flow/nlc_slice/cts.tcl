@@ -31,9 +31,12 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink
 # Sign-off holds the registers on port paths to within 5 % of the period (50 ps) of the mean
 # arrival at every corner. The tree builder left 402 of the 521 such registers 50 to 75 ps
 # early and 32 of them 75 to 100 ps late at SS (run 4), so each early leaf group gets a
-# delay buffer of its own and each late register is fed from one level up its branch, in rounds,
-# until every one is within port_register_band of the mean at SS.
+# delay buffer of its own and each late register moves to an earlier leaf net nearby, in
+# rounds, until every one is within port_register_band of the mean at SS, or none can move
+# and every one is within port_register_limit.
 set port_register_band 25e-12
+set port_register_limit 40e-12
+set port_register_reach 20.0
 set port_register_buffer BUFx4_ASAP7_75t_L
 proc port_register_clock_pins {} {
     set data_inputs {}
@@ -68,7 +71,7 @@ proc iterm_arrival {iterm} {
     return [mean_pin_arrival [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
 }
 proc balance_port_registers {} {
-    global port_register_band port_register_buffer
+    global port_register_band port_register_limit port_register_reach port_register_buffer
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $port_register_buffer]
     set iterms [port_register_clock_pins]
@@ -95,43 +98,48 @@ proc balance_port_registers {} {
         if {![dict size $early] && ![llength $late]} {
             return [list $added $moved [expr {1e12 * $worst}]]
         }
-        # A late register gets a buffer of its own at its clock pin, fed from the input of
-        # the buffer that drives it. Behind a clock gate, the gate's clock pin is fed
-        # instead, so that gating is kept. Hung on the upper net directly, the register
-        # saw that net's far-end slew (193 ps at TT on 17 pins in slice run 7). A sink that
-        # already has such a buffer moves that buffer's input one level further up.
+        # A late register moves to the leaf net of the tree buffer within reach whose output
+        # is nearest the mean and leads the register's clock by more than the band. Behind a
+        # clock gate, the gate's clock pin moves instead, so that gating is kept. Hung one
+        # level up its branch instead, a register saw that net's far-end slew (193 ps at TT
+        # on 17 pins, slice run 7), and a buffer of its own there gained nothing.
+        set changed [dict size $early]
+        if {[llength $late]} {
+            set taps {}
+            foreach tap [ungated_clock_buffers] {
+                if {![string match port_clock_delay_* [[lindex $tap 0] getName]]} {
+                    lappend taps $tap
+                }
+            }
+        }
         set lifted {}
         foreach iterm $late {
             set sink $iterm
             set driver [[$sink getNet] getFirstOutput]
             if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
                 set sink [[$driver getInst] findITerm CLK]
-                set driver [[$sink getNet] getFirstOutput]
-            }
-            if {$driver ne "NULL" && [string match port_clock_lift_* [[$driver getInst] getName]]} {
-                set sink [[$driver getInst] findITerm A]
-                set driver [[$sink getNet] getFirstOutput]
             }
             if {[dict exists $lifted $sink]} continue
             dict set lifted $sink 1
-            if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
-            set upper [[[$driver getInst] findITerm A] getNet]
-            if {$upper eq "NULL"} continue
-            $sink disconnect
-            if {[string match port_clock_lift_* [[$sink getInst] getName]]} {
-                $sink connect $upper
-            } else {
-                set buffer [odb::dbInst_create $block $master port_clock_lift_$moved]
-                set output [odb::dbNet_create $block port_clock_lift_${moved}_net]
-                $output setSigType CLOCK
-                [$buffer findITerm A] connect $upper
-                [$buffer findITerm Y] connect $output
-                $sink connect $output
-                set box [[$sink getInst] getBBox]
-                $buffer setLocation [$box xMin] [$box yMin]
-                $buffer setPlacementStatus PLACED
+            set arrival [iterm_arrival $sink]
+            set sink_box [[$sink getInst] getBBox]
+            set best ""
+            foreach tap $taps {
+                lassign $tap buffer tap_arrival
+                set output [[$buffer findITerm Y] getNet]
+                if {$output eq [$sink getNet] || $tap_arrival + $port_register_band > $arrival} continue
+                set box [$buffer getBBox]
+                set distance [ord::dbu_to_microns [expr {abs([$box xMin] - [$sink_box xMin]) + abs([$box yMin] - [$sink_box yMin])}]]
+                if {$distance > $port_register_reach} continue
+                if {$best eq "" || abs($tap_arrival - $mean) < abs([lindex $best 1] - $mean)} {
+                    set best [list $output $tap_arrival]
+                }
             }
+            if {$best eq ""} continue
+            $sink disconnect
+            $sink connect [lindex $best 0]
             incr moved
+            incr changed
         }
         dict for {name group} $early {
             set net [$block findNet $name]
@@ -154,6 +162,14 @@ proc balance_port_registers {} {
             $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
             $buffer setPlacementStatus PLACED
             incr added
+        }
+
+        # Stop when nothing more can be moved, within sign-off's limit
+        if {!$changed} {
+            if {abs($worst) > $port_register_limit} {
+                error [format "cts: a register on a port path is %.1f ps off the mean, and none can move" [expr {1e12 * $worst}]]
+            }
+            return [list $added $moved [expr {1e12 * $worst}]]
         }
     }
     error [format "cts: registers on port paths still outside %.0f ps of the mean after 16 rounds" [expr {1e12 * $port_register_band}]]

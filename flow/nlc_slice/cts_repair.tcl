@@ -12,7 +12,7 @@ allow_slvt
 repair_timing -setup
 
 # Repair hold at FF with a margin for the routed wire
-repair_timing -hold -hold_margin 20
+repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement
 

@@ -10,29 +10,24 @@ open_tree_stage eco drt
 # A SPEF net named like an instance is not annotated, so the renaming comes first.
 puts "[rename_clashing_nets] nets renamed apart from instances"
 
-# Save the routed database ahead of extraction, which drops the router's patches
-write_db $build_dir/eco/eco.odb
-
 # Time the routed wires
-annotate_routed_parasitics $build_dir/eco/drt.spef
+write_db $build_dir/eco/eco.odb
+annotate_routed_parasitics $build_dir/eco/eco.odb $build_dir/eco/drt.spef
 puts [format "routed: setup %.1f ps, hold %.1f ps" [expr {1e12 * [sta::worst_slack_cmd max]}] \
     [expr {1e12 * [sta::worst_slack_cmd min]}]]
 
 # Repair, and route the changed nets again, unless the routed wires already meet timing
-# Repair is off: in slice run 7 the incremental detailed route after it reported 1,002,759
-# violations at 30 % of its first pass, so the routed wires were being rebuilt, not patched.
-set eco_repair 0
 if {![regexp -line {^drc_count\s+(\d+)$} [read_file $build_dir/drt/figures.txt] -> violations]} {
     error "eco: no drc_count in $build_dir/drt/figures.txt"
 }
 set rerouted 0
-if {$eco_repair && ([sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0)} {
+if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {
     set before [instance_states]
     global_route -start_incremental
     repair_design
     allow_slvt
     repair_timing -setup
-    repair_timing -hold -hold_margin 5
+    repair_timing -hold -hold_margin 8
     detailed_placement
     check_placement
     set rerouted [destroy_changed_wires $before]
@@ -41,11 +36,11 @@ if {$eco_repair && ([sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min]
     set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
     detailed_route -output_drc $build_dir/eco/drc.rpt -verbose 1
     set violations [detailed_route_num_drvs]
-}
 
-# Time the result on its own wires
-if {$rerouted} {
+    # Time the result on its own wires
     write_db $build_dir/eco/eco.odb
-    annotate_routed_parasitics $build_dir/eco/eco.spef
+    annotate_routed_parasitics $build_dir/eco/eco.odb $build_dir/eco/eco.spef
+    puts [format "repaired: setup %.1f ps, hold %.1f ps" [expr {1e12 * [sta::worst_slack_cmd max]}] \
+        [expr {1e12 * [sta::worst_slack_cmd min]}]]
 }
 report_stage [dict merge [tree_figures] [dict create drc_count $violations rerouted_nets $rerouted]]

@@ -14,9 +14,9 @@ set_global_routing_layer_adjustment M4-$max_routing_layer 0.15
 global_route -congestion_report_file $build_dir/grt/congestion.rpt -allow_congestion
 
 # Repair what the routed wires' parasitics show, and route the changed nets again.
-# Against these estimates, the extracted routing of slice run 7 gained 18 ps of setup and
-# lost 15 ps of hold, and the hold buffers with their new routes took 43 ps of setup. Hold
-# repair therefore aims 20 ps past zero, and a second round repairs setup once more.
+# In slice run 7 the hold buffers and their new routes took 43 ps of setup, so a second
+# round repairs setup once more. A wider hold margin is left to the routed repair: at 20 ps
+# after the tree, nearly every scan hop took a buffer (10,920 in all).
 estimate_parasitics -global_routing
 for {set round 1} {$round <= 2} {incr round} {
     if {$round > 1 && [sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0} break
@@ -24,7 +24,7 @@ for {set round 1} {$round <= 2} {incr round} {
     repair_design -slew_margin 10 -cap_margin 10
     allow_slvt
     repair_timing -setup -setup_margin 5
-    repair_timing -hold -hold_margin 20
+    repair_timing -hold -hold_margin 5
     detailed_placement
     check_placement
     utl::redirectStringBegin

@@ -23,6 +23,13 @@ read_spef $final/nlc_slice_$corner.spef
 create_clock -name sym_clk -period 1000 [get_ports sym_clk]
 set_propagated_clock [all_clocks]
 
+# Write the insertion delay, the mean clock arrival at the registers, which the top's
+# register tree is made to trail
+source flow/common/tree.tcl
+set insertion [expr {1e12 * [mean_pin_arrival [register_clock_pins]]}]
+write_file $final/insertion_$corner.txt [format "%.1f\n" $insertion]
+puts [format "insertion delay %.1f ps at %s" $insertion $corner]
+
 write_timing_model -library_name nlc_slice_$corner -cell_name nlc_slice $final/nlc_slice_$corner.lib
 if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $final/nlc_slice.lef
