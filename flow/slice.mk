@@ -2,6 +2,11 @@
 
 SLICE_BUILD := build/nlc_slice
 SLICE_THREADS := 8
+# Detailed routing and the routed ECO take most of the run and scale with threads; they
+# run on twelve. Results repeat at a fixed thread count, so both counts stay pinned.
+SLICE_ROUTE_THREADS := 12
+SLICE_THREADS_drt := $(SLICE_ROUTE_THREADS)
+SLICE_THREADS_eco := $(SLICE_ROUTE_THREADS)
 SLICE_STAGES := floorplan macros pins taps pdn scan gpl repair dpl cts cts_repair grt drt eco final
 SLICE_COMMON := flow/common/platform.tcl flow/common/stage.tcl flow/common/derates.tcl \
     flow/nlc_slice/settings.tcl constraints/nlc_slice.sdc
@@ -56,7 +61,8 @@ $(SLICE_BUILD)/$(1)/inputs.sha: $(2) FORCE
 
 $(3): $(SLICE_BUILD)/$(1)/inputs.sha
 	rm -f $$@
-	$(SLICE_OPENROAD) flow/nlc_slice/$(1).tcl > $(SLICE_BUILD)/$(1)/$(1).log 2>&1 \
+	openroad -no_init -exit -threads $(or $(SLICE_THREADS_$(1)),$(SLICE_THREADS)) flow/nlc_slice/$(1).tcl \
+	    > $(SLICE_BUILD)/$(1)/$(1).log 2>&1 \
 	    || { tail -30 $(SLICE_BUILD)/$(1)/$(1).log; exit 1; }
 	@cat $(SLICE_BUILD)/$(1)/figures.txt
 endef

@@ -4,8 +4,8 @@ source flow/nlc_slice/settings.tcl
 open_stage floorplan synth
 
 # Size the core from the routed cell area and the macro area.
-# The cells took 9,601 um2 after global route (slice run 7), and the wider hold margin
-# adds about 100 um2 of buffers. The aspect keeps the core 79.92 um wide, so that eight
+# The cells took 9,601 um2 after global route (slice run 7); the plan leaves about
+# 100 um2 more for the routed ECO's hold and setup repairs. The aspect keeps the core 79.92 um wide, so that eight
 # slices in a row with their channels still span the top's 745.2 um die, and the 2:1
 # outline leaves the strip under them about 52 um.
 set planned_cell_area 9700
