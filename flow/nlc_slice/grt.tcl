@@ -6,11 +6,17 @@ open_tree_stage grt cts_repair
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 
-# Keep M2 for pin access. With a flat 0.25, detailed routing ended its first pass with
-# 25,927 violations, 16,668 of them on M2, while M4 and M6 carried 15 % and 1 % of the demand.
-set_global_routing_layer_adjustment M2 0.5
-set_global_routing_layer_adjustment M3 0.35
-set_global_routing_layer_adjustment M4-$max_routing_layer 0.15
+# Keep part of M2 for pin access. With a flat 0.25, detailed routing ended its first pass
+# with 25,927 violations, 16,668 of them on M2, while M4 and M6 carried 15 % and 1 % of the
+# demand (slice run 4); 0.5 on M2, 0.35 on M3 and 0.15 above then served at 47 %.
+# At 53 % (slice run 8) those left vertical overflow in a band across the slice at y = 100
+# to 106 um, where the table read data and the triplet formers' picks cross, and the router
+# had not cleared it after 50 extra iterations and its NDR relief (110 minutes). The
+# vertical layers bind (M3 64 %, M5 51 %, against M4 19 % and M6 2 %): with 0.35, 0.2 and
+# 0.1 the overflow cleared in 17 extra iterations, and with 0.5 left on M2 it had not after 22.
+set_global_routing_layer_adjustment M2 0.35
+set_global_routing_layer_adjustment M3 0.2
+set_global_routing_layer_adjustment M4-$max_routing_layer 0.1
 global_route -congestion_report_file $build_dir/grt/congestion.rpt -allow_congestion
 
 # Repair what the routed wires' parasitics show, and route the changed nets again.
