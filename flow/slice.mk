@@ -7,6 +7,14 @@ SLICE_THREADS := 8
 SLICE_ROUTE_THREADS := 12
 SLICE_THREADS_drt := $(SLICE_ROUTE_THREADS)
 SLICE_THREADS_eco := $(SLICE_ROUTE_THREADS)
+# Slice run 8 was placed on four threads and given its tree on seven, beside other runs;
+# the counts are kept so that a rebuild repeats it.
+SLICE_THREADS_gpl := 4
+SLICE_THREADS_repair := 4
+SLICE_THREADS_dpl := 4
+SLICE_THREADS_cts := 7
+SLICE_THREADS_cts_repair := 7
+SLICE_THREADS_grt := 7
 SLICE_STAGES := floorplan macros pins taps pdn scan gpl repair dpl cts cts_repair grt drt eco final
 SLICE_COMMON := flow/common/platform.tcl flow/common/stage.tcl flow/common/derates.tcl \
     flow/nlc_slice/settings.tcl constraints/nlc_slice.sdc

@@ -17,20 +17,23 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_
 set_global_routing_layer_adjustment M2 0.35
 set_global_routing_layer_adjustment M3 0.2
 set_global_routing_layer_adjustment M4-$max_routing_layer 0.1
-global_route -congestion_report_file $build_dir/grt/congestion.rpt -allow_congestion
+global_route -congestion_report_file $build_dir/grt/congestion.rpt -allow_congestion -verbose
 
 # Repair what the routed wires' parasitics show, and route the changed nets again.
 # In slice run 7 the hold buffers and their new routes took 43 ps of setup, so a second
 # round repairs setup once more. A wider hold margin is left to the routed repair: at 20 ps
 # after the tree, nearly every scan hop took a buffer (10,920 in all).
+# The repairs run with no incremental route open, as in the flow's own global_route.tcl:
+# with one open around repair_timing, the router's edge usage underflowed (GRT-0228,
+# usage 65535 against 3300, slice run 8).
 estimate_parasitics -global_routing
 for {set round 1} {$round <= 2} {incr round} {
     if {$round > 1 && [sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0} break
-    global_route -start_incremental
     repair_design -slew_margin 10 -cap_margin 10
     allow_slvt
     repair_timing -setup -setup_margin 5
     repair_timing -hold -hold_margin 5
+    global_route -start_incremental
     detailed_placement
     check_placement
     utl::redirectStringBegin

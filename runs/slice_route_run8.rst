@@ -1,0 +1,153 @@
+Slice run 8: the slice at 53 %, through routing
+================================================
+
+Run 8 of the slice flow (RTL of 9cade25 with the write-back assertion armed at
+the first reset, ad20c43) rebuilt the slice from synthesis in the outline that
+53 % utilization implies. Synthesis, floorplan, placement and the clock tree
+ran on eight threads; detailed routing and the routed ECO run on twelve.
+
+What changed from run 7
+-----------------------
+
+- Outline: 9,700 um2 of cells planned (9,601 um2 after global route in run 7),
+  core 79.92 x 317.52 um, die 81.0 x 318.6 um (run 7: 81.0 x 355.3 um).
+- Grid: core M5 straps 0.312 um wide (0.12 in run 7) and the macros' M5 straps
+  at a pitch of 1.08 um (2.16), against the 0.80 % drop of run 7
+  (``runs/slice_ir.rst``).
+- Clock tree: a port register that the tree clocks late gets a buffer of its
+  own from the leaf net nearest the mean arrival, in place of hanging on the
+  upper net, whose far end had 193 ps of slew at TT in run 7.
+- Scan: every ``scan_out`` gets a buffer at its pin.
+- Routed ECO: the routed database is extracted in a session of its own
+  (``flow/common/extract.tcl``), and the repair is on again, with a hold margin
+  of 8 ps. Run 7's runaway incremental route came from extracting inside the
+  session, which dropped the router's patches from the database in memory.
+
+The clock-tree stages were run twice at the same commit and thread count, the
+first time on another machine that stopped during global route; both gave the
+same figures to the last digit (74,716 cells, 9,591.7 um2, setup -1.3 ps, hold
++9.1 ps after ``cts_repair``).
+
+Clock tree
+----------
+
+The registers on port paths took 51 delay buffers and 101 moves, with the worst
+at -24.5 ps from the mean arrival at SS. The macros lead their feeding
+registers by 115.3 ps, and macro hold at FF is +74.0 ps before repair and
++10.5 ps after it.
+
+============ ======= ========= ========= ======== ======= ====== ===========
+Stage        WNS ps  TNS ps    Hold ps   Overflow Cells   Util % Macro lead
+============ ======= ========= ========= ======== ======= ====== ===========
+floorplan    +69.1   0.0       -14.5     -        64,508  46.7   -
+gpl          -61.1   -397.2    17.2      -        67,132  49.6   -
+dpl          -3.8    -8.7      16.9      -        67,138  49.6   -
+cts          -380.2  -56,569.8 -419.5    -        68,606  50.8   115.3 ps
+cts_repair   -1.3    -2.1      9.1 (FF)  -        74,716  52.6   115.3 ps
+============ ======= ========= ========= ======== ======= ====== ===========
+
+``cts_repair`` added 6,037 hold buffers (run 7: 4,542) and 67 repair buffers.
+
+Global route
+------------
+
+The first global route, with run 7's adjustments (0.5 of M2, 0.35 of M3 and
+0.15 above held back), did not converge. It ran its 50 extra iterations
+(56 minutes), then began taking the clock nets' non-default rules off::
+
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_g_lane\[3\].u_triplet\/clk_s1
+
+and was stopped after 110 minutes. Global routes of the same ``cts_repair``
+database in scratch sessions, with ``-verbose``, showed the cause:
+
+- With three extra iterations and 0.35, 0.2 and 0.1 held back, 19 overflows
+  remained, all vertical (6 on M3, 13 on M5), in a band across the slice at
+  y = 100 to 106 um, where the table macros' read data and the triplet
+  formers' picks cross::
+
+      M3   722918   460559   63.71%   0 /  1 /  6
+      M5   616049   318842   51.76%   0 /  1 / 13
+
+- With the full 50, the same adjustments cleared every overflow in 17 extra
+  iterations (12 minutes on four threads); M2 39.6 %, M3 64.3 %, M4 19.5 %,
+  M5 51.1 % and M6 1.9 % used. With 0.5 kept on M2 and 0.2 and 0.1 on the
+  rest, overflow remained after 22 extra iterations.
+
+The slice is four times as tall as it is wide, so most of its wiring runs on
+the vertical layers, M3 and M5, while M4 and M6 carry a fifth and a fiftieth of
+theirs. The smaller outline raised the wire density by about 14 %, and the
+wider M5 straps take about 7 % of M5. ``flow/nlc_slice/grt.tcl`` now holds back
+0.35, 0.2 and 0.1, and the run was restarted from global route.
+
+Second global route
+-------------------
+
+With the new adjustments the global route converged, but the repair that
+follows it stopped in its first setup iteration::
+
+       0* |       0 |       0 |        0 |      0 |     0 |    +0.0% | -241.932 |   -31981.8 |   -10178.8 |    416 | g_lane\[2\].u_triplet/sum_s2\[78\]$_DFF_P_/D
+    [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (90, 248) usage=65535 limit=3300
+
+A usage of 65535 is an unsigned count that has gone below zero: the router's
+books on an edge went wrong while ``repair_timing`` worked inside an open
+incremental route. The flow's own ``global_route.tcl`` repairs with no
+incremental route open, and opens one only around the detailed placement that
+follows; ``flow/nlc_slice/grt.tcl`` now does the same.
+
+The setup figure is the second finding. In a scratch session on the same
+database, the global route gave -182.2 ps at SS (TNS -8,406 ps), against
+-1.25 ps from placement estimates. The worst paths end at the triplet former's
+sums in lane 3, and one net carries most of the loss: ``_02818_`` joins an
+XNOR at y = 48.1 um to its two loads at y = 77.8 and 78.3 um, and its global
+route of 73 guides gives it 22.6 fF and a slew of 288 ps. The placement set
+the two ends 30 um apart, and the congestion made the route longer still.
+The same paths launch from the lane's first-stage clock gate about 100 ps
+later than they capture.
+
+The global placement of this run diverged and was rolled back::
+
+    [WARNING GPL-0998] Divergence detected, reverting to snapshot with min hpwl.
+    [WARNING GPL-0999] Revert to iter:  382 overflow: 0.163 HPWL: 488921264
+
+With the cells padded by one site on each side, the placer's utilization is
+55.0 % against a target density of 0.60 (0.63 after its timing-driven
+resizing), and it stopped with 16 % of the cell area still overlapping.
+
+The estimated congestion (RUDY) of the placed slice shows where the vertical
+layers go: besides the logic between the macro columns, it is highest along
+the M5 supply straps, whose via stacks down to the M2 rails also take M3
+tracks under them. About 5 % of the core's height, at the north end, has no
+cells.
+
+Placement at a target density of 0.65
+-------------------------------------
+
+A scratch copy of the flow placed the slice again with a target density of
+0.65 (on four threads) and built its tree and global route (on seven), with
+the repair outside the incremental route. Congestion probes on the placed
+databases (global route with three extra iterations, nets of over 64 pins
+left out) read 891 overflows and 708 mm of wire at 0.60, and 765 and 678 mm at
+0.65. Through global route:
+
+=========================== ============== ==============
+Global route                density 0.60   density 0.65
+=========================== ============== ==============
+placement                   diverged       converged
+first route                 11.4 min       5.2 min
+wire                        782 mm         738 mm
+M3 / M5 use                 64.3 / 51.1 %  59.7 / 49.8 %
+overflow                    0              0
+setup before repair         -241.9 ps      -60.3 ps
+setup after first repair    -67.6 ps       +5.0 ps
+=========================== ============== ==============
+
+The second column's tree: 43 port delay buffers with the worst port register
+35.2 ps after the mean arrival at SS, macro lead 98.0 ps, and after
+``cts_repair`` 73,847 cells, 9,519.6 um2 (52.3 %), setup -0.9 ps and hold
++9.9 ps at FF.
+
+``flow/nlc_slice/gpl.tcl`` now places at 0.65. Run 8 goes on from the scratch
+copy's placement and tree, which are carried into the build unchanged;
+``flow/slice.mk`` pins the thread counts that made them (four for placement,
+seven for the tree and global route), so that ``make`` repeats them. The
+wider M5 straps stay, since the slice routes without overflow with them.
