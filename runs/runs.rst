@@ -309,6 +309,56 @@ not make. The records beside this table give the causes and fixes.
      - 0
      - 9,601.2
      - :doc:`slice_route_run7`
+   * - nlc_slice
+     - 8
+     - cts_repair (density 0.60)
+     - -1.3
+     - -2.1
+     - 9.1 (FF)
+     - -
+     - -
+     - 9,591.7
+     - :doc:`slice_route_run8`
+   * - nlc_slice
+     - 8
+     - grt (0.5, 0.35, 0.15 held back)
+     - stopped
+     - -
+     - -
+     - not cleared after 110 min
+     - -
+     - -
+     - :doc:`slice_route_run8`
+   * - nlc_slice
+     - 8
+     - grt (0.35, 0.2, 0.1 held back)
+     - -241.9, stopped (GRT-0228)
+     - -31,981.8
+     - -
+     - 0
+     - -
+     - -
+     - :doc:`slice_route_run8`
+   * - nlc_slice
+     - 8
+     - cts_repair (density 0.65)
+     - -0.9
+     - -3.1
+     - 9.9 (FF)
+     - -
+     - -
+     - 9,519.6
+     - :doc:`slice_route_run8`
+   * - nlc_slice
+     - 8
+     - grt
+     - +4.6
+     - 0.0
+     - 5.0 (FF)
+     - 0
+     - -
+     - 9,593.5
+     - :doc:`slice_route_run8`
    * - nlc
      - 18
      - drt

@@ -117,7 +117,9 @@ The estimated congestion (RUDY) of the placed slice shows where the vertical
 layers go: besides the logic between the macro columns, it is highest along
 the M5 supply straps, whose via stacks down to the M2 rails also take M3
 tracks under them. About 5 % of the core's height, at the north end, has no
-cells.
+cells. ``doc/pictures/nlc_slice_run8_rudy.png`` shows the map of the placed
+slice at a target density of 0.60 (left) and 0.65 (right), drawn by
+``scripts/slice_picture.tcl`` and reduced with ImageMagick.
 
 Placement at a target density of 0.65
 -------------------------------------

@@ -25,11 +25,23 @@ where all of the top's own wiring runs.
 ## Status
 
 The figures below come from runs started at commits 9fd9030 to 2f70a5b
-(records in `runs/`). The design is **not
+(records in `runs/`), and those of slice run 8 from 5ef67d0
+(`runs/slice_route_run8.rst`). The design is **not
 signed off**. The slice has been through two whole `signoff run`s, and the
 top through most of one. Every miss stands in
 `signoff/pending` with its figure, and `runs/signoff_pass1.rst` sorts them by
 class with their fixes.
+
+Slice run 8 rebuilds the slice in the outline that 53 % utilization implies
+(81.0 x 318.6 um), with the grid, port-clock, scan-output and ECO mends that
+slice run 7's sign-off called for. It reached global route with no overflow,
+setup +4.6 ps at SS and hold +5.0 ps at FF at 52.6 % utilization, after two
+fixes found on the way: the placement now converges (target density 0.65),
+and the global-route repair runs outside the incremental route, which had
+stopped with a router fault. Its detailed route, routed ECO, GDS, views and
+sign-off are still to come; until they are, the slice's sign-off figures
+below are slice run 7's, in the old outline, and the top's are those of top
+run 18, built on slice run 7.
 
 | Item | State |
 |---|---|
@@ -37,8 +49,8 @@ class with their fixes.
 | RTL at full size (`TABLES_PER_LANE` = 2, 128 macros) | complete; frozen at 9cade25 (below) |
 | Bench (10 runs, 13.3 s of simulation) | BENCH PASS in every run under `signoff` |
 | Mutants, coverage | 29 of 30 and 15 of 20 (control) caught; 100 % of lines and 98.4 % of branches (run bench-3) |
-| Slice clock tree | registers on port paths within 23.7 ps of the mean arrival at SS; every macro 35 to 154 ps ahead of its feeding registers (slice run 7) |
-| Slice route | global route -43.4 ps with one overflow; detailed route with no violation after 8 passes (2.75 hours on eight threads); extracted, setup -25.1 ps at SS and hold -10.0 ps at FF (slice run 7) |
+| Slice clock tree | registers on port paths within 23.7 ps of the mean arrival at SS; every macro 35 to 154 ps ahead of its feeding registers (slice run 7); in slice run 8, within 35.2 ps with 43 delay buffers, macros 98 ps ahead |
+| Slice route | global route -43.4 ps with one overflow; detailed route with no violation after 8 passes (2.75 hours on eight threads); extracted, setup -25.1 ps at SS and hold -10.0 ps at FF (slice run 7). Slice run 8: global route with no overflow, +4.6 ps and +5.0 ps at FF; detailed route under way |
 | Slice GDS and hand-off views | GDS (the table macro left empty, as the kit has no layout for it), abstract, and SS, TT and FF views, each from a session of its own with the extraction read back (slice run 7) |
 | Slice sign-off | second whole run, on the database that keeps the router's patches: 20 checks passed, among them routing, drc, lvs, equiv, rtl, timing's sdc and constraints, power, gatesim and mutants; open misses: slack (setup -25.1 ps at SS, hold -10.0 ps at FF), clocks (clock-pin slew 193 ps at TT, port skew 52.4 ps at FF), electrical (one pin at 332 ps, 7 unbuffered `scan_out`) and ir (0.80 % against 0.7 %). Its verdict reads SIGNOFF FAIL only because routing, drc and lvs still had pending rows, now removed |
 | Top clock tree | slice clock pins within 1.9 ps; top registers 356.5 ps behind them, the slices' insertion delay (top run 18) |
@@ -47,27 +59,37 @@ class with their fixes.
 | Top sign-off | first whole run stopped part way when the routed databases were found to have lost their patches; a run of every check but drc and the function group (which CI runs) on the fixed database: equiv, structure, grid, placement, power and corners pass; crossings (118 without an entry), electrical, slack (setup -19.3 ps, hold -31.8 ps at FF), clocks (port skew 134 ps), macros (abstract mismatch), rtl (2 registers), routing (8 VSS shorts to the slices' obstructions at their south edge), lvs (one VDD-VSS short through two slices) and levels miss; ir passes at 1.20 % from the bumps (an estimate, since the slices' power comes from their Liberty); drc not run |
 | Scan | every chain shifts in the simulation of the routed netlists: 8 slice chains (769 and 770 flops) and 76 chains over the whole top (12 of the top's own and 8 in each slice) |
 | Static IR drop | slice 0.80 % (VDD) and 0.78 % (VSS) against 0.7 % in sign-off (slice run 7); top 1.20 % against 1.8 %, fed from its bumps (top run 18, an estimate) |
-| `make ci` | last passed in a fresh clone of f711860 (20.9 minutes); a fresh-clone run of fac53f3 was stopped part way to free memory for detailed routing |
+| `make ci` | last passed in a fresh clone of fe4b1fc with an empty HOME (32.3 minutes on four cores, beside a slice run on the other eleven); before that in a fresh clone of f711860 (20.9 minutes) |
 
 Known weaknesses: the scan shift simulation is zero-delay; the write-back
 check sends single updates; six mutant survivors listed in `runs/mutants.rst`
 have no test that reaches them; after the clock tree the flow's own mode
 gives `scan_en` the 10 ns shift cycle (`flow/nlc/tree_constraints.tcl`), and
-no sign-off mode times its transitions; the routed ECO stage's repair is off
-because its incremental route ran away (`runs/slice_route_run7.rst`), so the
-routed timing misses stand; the top's hold repair puts about 7,200 buffers in
-its 15 um strip, whose detailed route took ten passes.
+no sign-off mode times its transitions; the routed ECO stage's repair was off
+in slice run 7 and top run 18, because its incremental route ran away
+(`runs/slice_route_run7.rst`), so their routed timing misses stand (the cause,
+extraction inside the routing session, is mended, and the repair is on again,
+but no run has yet been through it); the top's hold repair put about 7,200
+buffers in its 15 um strip, whose detailed route took ten passes (the strip
+is now 51.84 um, not yet routed); slice run 8's placement and tree were made
+in a scratch copy of the flow on four and seven threads and carried into the
+build, so `make` pins those counts for those stages.
 
 ## RTL freeze
 
 The RTL is frozen at commit 9cade25. Later changes need a reason from a
-report, a review or a failing test. The slice's cells take 9,601 um2 after
-global route (slice run 7), and the 16 macros 3,745 um2, so 53 % utilization
-implies a core of about 25,180 um2. At the slice's present width that is an
-outline of about 81.0 x 316.2 um, against 81.0 x 355.3 um now. The top's die
-then stays 745.2 x 372.6 um at 2:1, and its strip grows from 15.1 um to about
-54 um, which is the room that the top's detailed routing lacks (top run 18).
-The outline is resized once the routed area is known.
+report, a review or a failing test. One has been made since: ad20c43 arms the
+write-back assertion in `rtl/nlc_update.sv` at the first reset (a register
+that only the assertion reads) and flushes the bench's `cfg_out` monitor at
+power-up, because the top's gate-level simulation failed 20 of 20 runs on
+top run 18's netlist, which powers up in a random state; it then passed 20 of
+20. The slice's cells took 9,601 um2 after global route (slice run 7), and the
+16 macros 3,745 um2, so 53 % utilization implies a core of about 25,180 um2.
+The outline is resized to match (78d88bf): 9,700 um2 of cells planned, core
+79.92 x 317.52 um, die 81.0 x 318.6 um (81.0 x 355.3 um before). The top's
+die stays 745.2 x 372.6 um at 2:1, and its strip grows from 15.1 um to
+51.84 um, the room that the top's detailed routing lacked (top run 18). Slice
+run 8 in that outline is at 52.6 % after global route.
 
 ## Targets
 
@@ -84,7 +106,7 @@ is signed off.
 | Throughput | 32 symbols a cycle | 32.0 | bench `test=workload` |
 | Scan | full scan, chains of at most 1,000 flops | slice 8 chains of at most 770, top 12 of at most 886; every chain of the routed netlists shifts | slice run 7, top run 18, `make checks-scan-top CHECKS_STAGE=final` |
 | Outline | 2:1, long side south | 745.2 x 372.6 um | top run 17 |
-| Slice utilization | 53 % | 44.6 % placed, 47.1 % routed | slice run 7 |
+| Slice utilization | 53 % | 44.6 % placed, 47.1 % routed in the old outline (slice run 7); 49.6 % placed, 52.6 % at global route in the resized one (slice run 8) | slice runs 7 and 8 |
 | Channels between slices | at most 12 um | 10.152 um | top run 17 |
 | Layers | slice M1 to M6, top M1 to M7, supply M8 and M9 | both routed with no violation in the flow; sign-off's own check of the slice found markers on a database without router patches | slice run 7, top run 18 |
 | SLVT share | at most 32 % | slice 2.2 %, top 0.0 % at global route | slice run 7, top run 18 |
