@@ -379,3 +379,33 @@ not make. The records beside this table give the causes and fixes.
      - 0
      - 6,286.2
      - :doc:`top_route_run18`
+   * - nlc
+     - 19 (trial)
+     - dpl
+     - +12.6
+     - 0.0
+     - 11.2
+     - -
+     - -
+     - 4,914.9
+     - :doc:`top_trial_run19`
+   * - nlc
+     - 19 (trial)
+     - cts_repair
+     - +2.4
+     - 0.0
+     - 9.6 (FF)
+     - -
+     - -
+     - 6,486.1
+     - :doc:`top_trial_run19`
+   * - nlc
+     - 19 (trial)
+     - grt
+     - +3.4
+     - 0.0
+     - 2.4 (FF)
+     - 0
+     - -
+     - 6,609.2
+     - :doc:`top_trial_run19`

@@ -41,7 +41,10 @@ and the global-route repair runs outside the incremental route, which had
 stopped with a router fault. Its detailed route, routed ECO, GDS, views and
 sign-off are still to come; until they are, the slice's sign-off figures
 below are slice run 7's, in the old outline, and the top's are those of top
-run 18, built on slice run 7.
+run 18, built on slice run 7. A trial of the top's new floorplan on interim
+views of slice run 8 (top run 19, `runs/top_trial_run19.rst`) reached global
+route with no overflow, setup +3.4 ps and hold +2.4 ps at FF; it is not a
+hand-off, and it put 11,289 hold buffers mostly on the slices' inputs.
 
 | Item | State |
 |---|---|
