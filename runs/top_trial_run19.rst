@@ -54,3 +54,37 @@ and the top's tree is balanced to the SS figure; whether the misses come from
 the clock arrivals at FF or from short data paths has not been traced. The
 interim views time the slice's clock wires from placement estimates, so the
 next top run, on the slice's final views, is to read this class again.
+
+The first path of that class shows the slice's clock pin as the weak point::
+
+     2   67.1   11.5   39.3  158.4 ^ slice_clock_3_6/Y (BUFx12_ASAP7_75t_L)
+               289.9   95.9  254.3 ^ u_slice_6/sym_clk (nlc_slice)
+                      191.4  453.7   library hold time
+                             -77.7   slack (VIOLATED)
+
+The tree's last level sits at the branch's height, 12 um above the core's
+south edge, and each of its buffers drives two slice pins at the top of the
+strip: 67 fF, 96 ps of wire and 290 ps of slew at FF. ``flow/nlc/cts.tcl`` now
+gives each slice pin a BUFx12 of its own, 4 um below it. The trial was taken
+again from its tree with that change:
+
+============================== ================ ================
+Tree, FF, placement estimates  last level       driver a pin
+============================== ================ ================
+slew at the slice pins         290 ps           23 ps
+into_slices worst hold         -77.7 ps         -49.8 ps
+into_slices total              -88,741.9 ps     -24,631.9 ps
+into_slices endpoints missing  2,472            1,897
+hold buffers (cts_repair)      11,289           9,112
+cts_repair setup / hold        +2.4 / +9.6 ps   +2.8 / +9.8 ps
+============================== ================ ================
+
+What is left comes from the corners. The top's registers trail the slice pins
+by 431 ps at SS, matching the slices' 417 ps insertion delay, but by only
+about 124 ps at FF, where the slices' insertion is 282 ps. The trailing delay
+is a chain of BUFx2 cells (21 ps a cell at SS, 9.4 at FF), which slows more
+from FF to SS than the slices' own tree of large buffers on long wires does.
+Balancing at FF in place of SS would move the misses to setup on the paths
+into the slices (262 ps of setup slack at SS) and to hold on the paths out of
+them (+19 ps at FF); this is left for the next top run to decide on the final
+views.

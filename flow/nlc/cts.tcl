@@ -38,7 +38,20 @@ proc slice_branch {level net first count parent_x} {
     global block db unit slice_pins slice_branch_master slice_branch_y slice_branch_segment
     set sinks [lrange $slice_pins $first [expr {$first + $count - 1}]]
     if {$count == 1} {
-        [lindex $sinks 0] connect $net
+        # Each slice pin has a driver of its own just below it. With the 51.84 um strip, a
+        # last-level buffer that fed two pins from the branch's height gave each pin 96 ps
+        # of wire and 290 ps of slew at FF (top run 19), and the slice's hold arcs, read
+        # at that slew, asked 191 ps of hold at its inputs.
+        set pin [lindex $sinks 0]
+        set box [$pin getBBox]
+        set leaf [odb::dbInst_create $block [$db findMaster $slice_branch_master] slice_clock_pin_$first]
+        set leaf_net [odb::dbNet_create $block slice_clock_pin_${first}_net]
+        $leaf_net setSigType CLOCK
+        [$leaf findITerm A] connect $net
+        [$leaf findITerm Y] connect $leaf_net
+        $pin connect $leaf_net
+        $leaf setLocation [$box xMin] [expr {[$box yMin] - 4 * $unit}]
+        $leaf setPlacementStatus PLACED
         return
     }
     set x 0
