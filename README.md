@@ -44,7 +44,11 @@ below are slice run 7's, in the old outline, and the top's are those of top
 run 18, built on slice run 7. A trial of the top's new floorplan on interim
 views of slice run 8 (top run 19, `runs/top_trial_run19.rst`) reached global
 route with no overflow, setup +3.4 ps and hold +2.4 ps at FF; it is not a
-hand-off, and it put 11,289 hold buffers mostly on the slices' inputs.
+hand-off, and it put 11,289 hold buffers mostly on the slices' inputs; with
+a driver of its own at each slice clock pin (now in `flow/nlc/cts.tcl`),
+9,112. The rest comes from the top's register tree trailing the slices
+through a chain of small buffers, which scales from SS to FF unlike the
+slices' own tree; that is open for the next top run.
 
 | Item | State |
 |---|---|
