@@ -409,3 +409,23 @@ not make. The records beside this table give the causes and fixes.
      - -
      - 6,609.2
      - :doc:`top_trial_run19`
+   * - nlc
+     - 19 (trial, pin drivers)
+     - cts_repair
+     - +2.8
+     - 0.0
+     - 9.8 (FF)
+     - -
+     - -
+     - 6,265.6
+     - :doc:`top_trial_run19`
+   * - nlc
+     - 19 (trial, pin drivers)
+     - grt
+     - +5.5
+     - 0.0
+     - 4.1 (FF)
+     - 0
+     - -
+     - 6,350.3
+     - :doc:`top_trial_run19`

@@ -77,6 +77,8 @@ into_slices total              -88,741.9 ps     -24,631.9 ps
 into_slices endpoints missing  2,472            1,897
 hold buffers (cts_repair)      11,289           9,112
 cts_repair setup / hold        +2.4 / +9.6 ps   +2.8 / +9.8 ps
+grt setup / hold, overflow     +3.4 / +2.4, 0   +5.5 / +4.1, 0
+cells after grt                42,053           39,509
 ============================== ================ ================
 
 What is left comes from the corners. The top's registers trail the slice pins
