@@ -153,3 +153,37 @@ copy's placement and tree, which are carried into the build unchanged;
 ``flow/slice.mk`` pins the thread counts that made them (four for placement,
 seven for the tree and global route), so that ``make`` repeats them. The
 wider M5 straps stay, since the slice routes without overflow with them.
+
+The global route that followed, at the pinned seven threads, ended with no
+overflow, setup +4.6 ps at SS and hold +5.0 ps at FF after two repair rounds
+(round 1: +2.9 and -18.1 ps; round 2 added 5 hold buffers), with 74,682 cells,
+9,593.5 um2 of them (52.6 %), 0.4 % SLVT and the macros 103.6 ps ahead of
+their feeding registers with +7.2 ps of hold at FF.
+
+Detailed route
+--------------
+
+Detailed routing runs on twelve threads. Its first passes, against run 7's::
+
+    pass               1        2        3
+    run 8         35,237   11,089   10,655
+    run 7         21,536    3,148    2,291
+
+The first pass took about 25 minutes and the second and third about 32 each,
+at up to 27 GB. After the third, the violations lie mostly on M3, the lower
+vertical layer::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5
+    CutSpcTbl            0      0      0      0    185      0    125      0      9
+    EOL                  0    454      0    224      0     68      0     43      0
+    Metal Spacing       37    149      0   1187      0     40      0     46      0
+    Recheck              4     74      0     46      0      4      0      0      0
+    Short                0    386     24   4003      6     53      4     39      0
+    eolKeepOut           0   2316      0    650      0    327      0    152      0
+
+M3 carries 253 mm of the 605 mm of wire. Under each M5 supply strap the grid
+drops a via stack to the M2 rail of every other row, whose M3 landings are as
+wide as the strap; at 0.312 um a strap pair so closes about 13 % of the M3
+tracks to long vertical wires, while the global router counts those small
+landings as only a part of a track. That is the likely cause of the M3 shorts,
+not yet shown: the markers' positions come with the route's final report.
