@@ -66,7 +66,7 @@ slices' own tree; that is open for the next top run.
 | Top sign-off | first whole run stopped part way when the routed databases were found to have lost their patches; a run of every check but drc and the function group (which CI runs) on the fixed database: equiv, structure, grid, placement, power and corners pass; crossings (118 without an entry), electrical, slack (setup -19.3 ps, hold -31.8 ps at FF), clocks (port skew 134 ps), macros (abstract mismatch), rtl (2 registers), routing (8 VSS shorts to the slices' obstructions at their south edge), lvs (one VDD-VSS short through two slices) and levels miss; ir passes at 1.20 % from the bumps (an estimate, since the slices' power comes from their Liberty); drc not run |
 | Scan | every chain shifts in the simulation of the routed netlists: 8 slice chains (769 and 770 flops) and 76 chains over the whole top (12 of the top's own and 8 in each slice) |
 | Static IR drop | slice 0.80 % (VDD) and 0.78 % (VSS) against 0.7 % in sign-off (slice run 7); top 1.20 % against 1.8 %, fed from its bumps (top run 18, an estimate) |
-| `make ci` | last passed in a fresh clone of fe4b1fc with an empty HOME (32.3 minutes on four cores, beside a slice run on the other eleven); before that in a fresh clone of f711860 (20.9 minutes) |
+| `make ci` | last passed in a fresh clone of 6fd058b with an empty HOME (35.7 minutes on three cores, beside a slice run on the other twelve); before that fe4b1fc (32.3 minutes on four cores) and f711860 (20.9 minutes) |
 
 Known weaknesses: the scan shift simulation is zero-delay; the write-back
 check sends single updates; six mutant survivors listed in `runs/mutants.rst`
