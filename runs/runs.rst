@@ -359,6 +359,26 @@ not make. The records beside this table give the causes and fixes.
      - -
      - 9,593.5
      - :doc:`slice_route_run8`
+   * - nlc_slice
+     - 8
+     - drt (stopped: gated registers ungated by the tree step)
+     - -
+     - -
+     - -
+     - -
+     - 56 after 12 passes
+     - 9,593.5
+     - :doc:`slice_route_run8`
+   * - nlc_slice
+     - 9
+     - cts
+     - -316.9
+     - -52,411.0
+     - -408.1
+     - -
+     - -
+     - 9,107.3
+     - :doc:`slice_route_run8`
    * - nlc
      - 18
      - drt

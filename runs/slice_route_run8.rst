@@ -187,3 +187,48 @@ wide as the strap; at 0.312 um a strap pair so closes about 13 % of the M3
 tracks to long vertical wires, while the global router counts those small
 landings as only a part of a track. That is the likely cause of the M3 shorts,
 not yet shown: the markers' positions come with the route's final report.
+
+Later passes brought the count down steadily (1,441 after the fourth, 409,
+169, 94, 71, 59 and 57 after the tenth).
+
+Gated registers moved to ungated clocks
+---------------------------------------
+
+While the slice was in detailed routing, ``signoff``'s ir check was run in a
+scratch folder on the global-route database, to see the grid's drop before the
+GDS. It could not read the netlist written from that database, since the
+scan-out buffers share their names with their nets (the ECO stage renames such
+nets), and with them renamed its workload run failed::
+
+    response word 1: 00000000, expected 000000000000c00000
+    response word 2: 00000000, expected 000000000000f80000
+    BENCH FAIL: response to request with header c2300000 differs (run workload, ...)
+
+That is a table word read from slice 3 answered with zeros. ``equiv`` on the
+same database then failed on 64 registers::
+
+    fail registers: 64 of 6156 registers' next states differ from the synthesised netlist: u_regs.rsp_data[0], ...
+
+and, stage by stage, passed on ``scan``, ``gpl`` and ``dpl`` and failed first
+on ``cts``. The tree step moves a port register that the tree clocks late onto
+a nearby ungated tree buffer's net, and behind a clock gate it is to move the
+gate's clock pin instead. It looked for the gate only as the driver of the
+register's own net; the tree builder had put buffers below the gate of
+``u_regs.rsp_data``, so the 64 registers were moved off their gated clock and
+loaded in every cycle. ``flow/nlc_slice/cts.tcl`` now finds the gate through
+the tree's buffers (``clock_gate_above``).
+
+Slice run 8's layout from the tree on is therefore wrong in function, and the
+run stops after its detailed route, which is kept in this record for what it
+shows of the routing. Slice run 9 starts again from the tree. The check that
+caught the fault is ``signoff``'s own; the flow runs no equivalence check of
+its own between stages, so such a fault shows only at sign-off.
+
+The detailed route was stopped after its twelfth pass with 56 violations left.
+
+With the fix, the tree step on the same placed database (seven threads) gave
+74 port delay buffers and 5 moves, with the worst port register 33.4 ps from
+the mean arrival at SS (the limit in the step is 40 ps, sign-off's 50 ps),
+the macros 97.5 ps ahead, and ``equiv`` passed on its database (6 of 6 items,
+with clashing nets renamed as the ECO stage does). Slice run 9 continues from
+that tree database.

@@ -67,6 +67,29 @@ proc port_register_clock_pins {} {
     }
     return $iterms
 }
+# The clock pin of the clock gate above a register, found through the tree's buffers, or ""
+# on an ungated branch. Only checking the register's own net missed the gates that the tree
+# builder had buffered below: 64 gated registers (u_regs.rsp_data) were moved to ungated
+# nets, which equiv found on the tree's database (slice run 8).
+proc clock_gate_above {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            return [$inst findITerm CLK]
+        }
+        if {![string match BUF* $master]} {
+            return ""
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return ""
+}
 proc iterm_arrival {iterm} {
     return [mean_pin_arrival [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
 }
@@ -115,9 +138,9 @@ proc balance_port_registers {} {
         set lifted {}
         foreach iterm $late {
             set sink $iterm
-            set driver [[$sink getNet] getFirstOutput]
-            if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
-                set sink [[$driver getInst] findITerm CLK]
+            set gate [clock_gate_above $sink]
+            if {$gate ne ""} {
+                set sink $gate
             }
             if {[dict exists $lifted $sink]} continue
             dict set lifted $sink 1
