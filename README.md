@@ -26,22 +26,26 @@ where all of the top's own wiring runs.
 
 The figures below come from runs started at commits 9fd9030 to 2f70a5b
 (records in `runs/`), and those of slice run 8 from 5ef67d0
-(`runs/slice_route_run8.rst`). The design is **not
+(`runs/slice_route_run8.rst`), and slice run 9's from e7d146a. The design is **not
 signed off**. The slice has been through two whole `signoff run`s, and the
 top through most of one. Every miss stands in
 `signoff/pending` with its figure, and `runs/signoff_pass1.rst` sorts them by
 class with their fixes.
 
-Slice run 8 rebuilds the slice in the outline that 53 % utilization implies
+Slice run 8 rebuilt the slice in the outline that 53 % utilization implies
 (81.0 x 318.6 um), with the grid, port-clock, scan-output and ECO mends that
 slice run 7's sign-off called for. It reached global route with no overflow,
 setup +4.6 ps at SS and hold +5.0 ps at FF at 52.6 % utilization, after two
 fixes found on the way: the placement now converges (target density 0.65),
 and the global-route repair runs outside the incremental route, which had
-stopped with a router fault. Its detailed route, routed ECO, GDS, views and
-sign-off are still to come; until they are, the slice's sign-off figures
-below are slice run 7's, in the old outline, and the top's are those of top
-run 18, built on slice run 7. A trial of the top's new floorplan on interim
+stopped with a router fault. Its detailed route came down to 56 violations
+after 12 passes, but `signoff`'s equiv, run on its databases in a scratch
+folder, showed that the tree step had moved 64 gated registers onto ungated
+clocks; the step is mended (e7d146a) and its database passes equiv. Slice
+run 9 goes on from the mended tree and has not yet been routed. Until a
+slice run reaches sign-off again, the slice's sign-off figures below are
+slice run 7's, in the old outline, and the top's are those of top run 18,
+built on slice run 7. A trial of the top's new floorplan on interim
 views of slice run 8 (top run 19, `runs/top_trial_run19.rst`) reached global
 route with no overflow, setup +3.4 ps and hold +2.4 ps at FF; it is not a
 hand-off, and it put 11,289 hold buffers mostly on the slices' inputs; with
@@ -56,8 +60,8 @@ slices' own tree; that is open for the next top run.
 | RTL at full size (`TABLES_PER_LANE` = 2, 128 macros) | complete; frozen at 9cade25 (below) |
 | Bench (10 runs, 13.3 s of simulation) | BENCH PASS in every run under `signoff` |
 | Mutants, coverage | 29 of 30 and 15 of 20 (control) caught; 100 % of lines and 98.4 % of branches (run bench-3) |
-| Slice clock tree | registers on port paths within 23.7 ps of the mean arrival at SS; every macro 35 to 154 ps ahead of its feeding registers (slice run 7); in slice run 8, within 35.2 ps with 43 delay buffers, macros 98 ps ahead |
-| Slice route | global route -43.4 ps with one overflow; detailed route with no violation after 8 passes (2.75 hours on eight threads); extracted, setup -25.1 ps at SS and hold -10.0 ps at FF (slice run 7). Slice run 8: global route with no overflow, +4.6 ps and +5.0 ps at FF; detailed route under way |
+| Slice clock tree | registers on port paths within 23.7 ps of the mean arrival at SS; every macro 35 to 154 ps ahead of its feeding registers (slice run 7); in slice run 9, within 33.4 ps with 74 delay buffers and 5 moves, macros 97.5 ps ahead |
+| Slice route | global route -43.4 ps with one overflow; detailed route with no violation after 8 passes (2.75 hours on eight threads); extracted, setup -25.1 ps at SS and hold -10.0 ps at FF (slice run 7). Slice run 8: global route with no overflow, +4.6 ps and +5.0 ps at FF; detailed route 56 violations after 12 passes (2.9 hours on twelve threads), stopped for the tree fault above |
 | Slice GDS and hand-off views | GDS (the table macro left empty, as the kit has no layout for it), abstract, and SS, TT and FF views, each from a session of its own with the extraction read back (slice run 7) |
 | Slice sign-off | second whole run, on the database that keeps the router's patches: 20 checks passed, among them routing, drc, lvs, equiv, rtl, timing's sdc and constraints, power, gatesim and mutants; open misses: slack (setup -25.1 ps at SS, hold -10.0 ps at FF), clocks (clock-pin slew 193 ps at TT, port skew 52.4 ps at FF), electrical (one pin at 332 ps, 7 unbuffered `scan_out`) and ir (0.80 % against 0.7 %). Its verdict reads SIGNOFF FAIL only because routing, drc and lvs still had pending rows, now removed |
 | Top clock tree | slice clock pins within 1.9 ps; top registers 356.5 ps behind them, the slices' insertion delay (top run 18) |
@@ -80,7 +84,11 @@ but no run has yet been through it); the top's hold repair put about 7,200
 buffers in its 15 um strip, whose detailed route took ten passes (the strip
 is now 51.84 um, not yet routed); slice run 8's placement and tree were made
 in a scratch copy of the flow on four and seven threads and carried into the
-build, so `make` pins those counts for those stages.
+build, so `make` pins those counts for those stages; the flow runs no
+equivalence check between its own stages, so a fault such as slice run 8's
+tree step shows only when `signoff` is run on a later database; the slice's
+scan-out buffers share their names with their nets until the ECO stage
+renames such nets, so a netlist written before it cannot be read by Yosys.
 
 ## RTL freeze
 
