@@ -3,8 +3,10 @@ Slice run 8: the slice at 53 %, through routing
 
 Run 8 of the slice flow (RTL of 9cade25 with the write-back assertion armed at
 the first reset, ad20c43) rebuilt the slice from synthesis in the outline that
-53 % utilization implies. Synthesis, floorplan, placement and the clock tree
-ran on eight threads; detailed routing and the routed ECO run on twelve.
+53 % utilization implies. Synthesis and the floorplan ran on eight threads.
+The first placement and tree (target density 0.60, below) ran on eight; the
+placement that the run kept (0.65) ran on four and its tree and global route
+on seven; detailed routing ran on twelve.
 
 What changed from run 7
 -----------------------
@@ -31,7 +33,7 @@ same figures to the last digit (74,716 cells, 9,591.7 um2, setup -1.3 ps, hold
 Clock tree
 ----------
 
-The registers on port paths took 51 delay buffers and 101 moves, with the worst
+On the first placement (target density 0.60), the registers on port paths took 51 delay buffers and 101 moves, with the worst
 at -24.5 ps from the mean arrival at SS. The macros lead their feeding
 registers by 115.3 ps, and macro hold at FF is +74.0 ps before repair and
 +10.5 ps after it.
