@@ -211,15 +211,18 @@ keeps the 50 fF of the macro's two clock pins off the register tree.
 Sign-off holds the registers on port paths to within 5 % of the period of the
 registers' mean clock arrival. After the tree is built, the slice's flow gives
 each group of early port registers on one leaf a delay buffer and moves each
-late one to a nearby leaf whose buffer is nearer the mean (for a register
-behind a clock gate, the gate moves), until every one is within 25 ps of the
-mean at SS.
+late one to a nearby ungated leaf whose buffer is nearer the mean (for a
+register behind a clock gate, however many tree buffers lie between, the
+gate's clock pin moves, so that gating is kept), until every one is within
+25 ps of the mean at SS, or within 40 ps where nothing more can move.
 
 At the top level the slices' clock pins are fed by a binary tree of three
 levels in the strip, from the clock pin under the channel between slices 3
 and 4. Each of its buffers stands at the mean position of the pins that it
 feeds, so every slice pin is the same wire length from the clock pin, and a
-segment longer than 100 um gets a repeater at its middle. The top's own
+segment longer than 100 um gets a repeater at its middle. Each slice pin has
+a driver of its own 4 um below it, so that the wire up the strip to the pin
+carries one slice's clock load. The top's own
 registers are delayed behind that branch until they trail the slices' pins
 by the slices' insertion delay, which is the mean clock arrival at the
 slices' registers in the routed slice's timing view. The slices' port
