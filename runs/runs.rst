@@ -379,6 +379,16 @@ not make. The records beside this table give the causes and fixes.
      - -
      - 9,107.3
      - :doc:`slice_route_run8`
+   * - nlc_slice
+     - 9
+     - cts_repair
+     - -0.7
+     - -1.8
+     - 9.3 (FF)
+     - -
+     - -
+     - 9,568.0
+     - :doc:`slice_route_run8`
    * - nlc
      - 18
      - drt

@@ -234,3 +234,6 @@ the mean arrival at SS (the limit in the step is 40 ps, sign-off's 50 ps),
 the macros 97.5 ps ahead, and ``equiv`` passed on its database (6 of 6 items,
 with clashing nets renamed as the ECO stage does). Slice run 9 continues from
 that tree database.
+
+Slice run 9's ``cts_repair`` gave 74,497 cells, 9,568.0 um2 (52.5 %), setup
+-0.7 ps at SS, hold +9.3 ps at FF and macro hold +10.0 ps at FF.
