@@ -389,6 +389,16 @@ not make. The records beside this table give the causes and fixes.
      - -
      - 9,568.0
      - :doc:`slice_route_run8`
+   * - nlc_slice
+     - 9
+     - grt
+     - +2.9
+     - 0.0
+     - 3.7 (FF)
+     - 0
+     - -
+     - 9,623.8
+     - :doc:`slice_route_run8`
    * - nlc
      - 18
      - drt

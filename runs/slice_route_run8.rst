@@ -237,3 +237,11 @@ that tree database.
 
 Slice run 9's ``cts_repair`` gave 74,497 cells, 9,568.0 um2 (52.5 %), setup
 -0.7 ps at SS, hold +9.3 ps at FF and macro hold +10.0 ps at FF.
+``equiv`` passes on that database too (6 of 6 items, run in a scratch folder
+with clashing nets renamed).
+
+Slice run 9's global route (8.4 minutes for the first route, one repair round)
+ended with no overflow, setup +2.9 ps at SS and hold +3.7 ps at FF, 75,124
+cells, 9,623.8 um2 (52.7 %), 0.5 % SLVT, and the macros 104.9 ps ahead with
++5.6 ps of hold at FF; ``equiv`` passes on its database (6 of 6 items). Its
+detailed route was started at commit a1d77e1's flow.

@@ -42,7 +42,9 @@ stopped with a router fault. Its detailed route came down to 56 violations
 after 12 passes, but `signoff`'s equiv, run on its databases in a scratch
 folder, showed that the tree step had moved 64 gated registers onto ungated
 clocks; the step is mended (e7d146a) and its database passes equiv. Slice
-run 9 goes on from the mended tree and has not yet been routed. Until a
+run 9 goes on from the mended tree: global route with no overflow, setup
++2.9 ps at SS and hold +3.7 ps at FF at 52.7 %, and `equiv` passing on its
+databases through global route; its detailed route has begun. Until a
 slice run reaches sign-off again, the slice's sign-off figures below are
 slice run 7's, in the old outline, and the top's are those of top run 18,
 built on slice run 7. A trial of the top's new floorplan on interim
@@ -121,7 +123,7 @@ is signed off.
 | Throughput | 32 symbols a cycle | 32.0 | bench `test=workload` |
 | Scan | full scan, chains of at most 1,000 flops | slice 8 chains of at most 770, top 12 of at most 886; every chain of the routed netlists shifts | slice run 7, top run 18, `make checks-scan-top CHECKS_STAGE=final` |
 | Outline | 2:1, long side south | 745.2 x 372.6 um | top run 17 |
-| Slice utilization | 53 % | 44.6 % placed, 47.1 % routed in the old outline (slice run 7); 49.6 % placed, 52.6 % at global route in the resized one (slice run 8) | slice runs 7 and 8 |
+| Slice utilization | 53 % | 44.6 % placed, 47.1 % routed in the old outline (slice run 7); 49.5 % placed, 52.7 % at global route in the resized one (slice run 9) | slice runs 7 and 9 |
 | Channels between slices | at most 12 um | 10.152 um | top run 17 |
 | Layers | slice M1 to M6, top M1 to M7, supply M8 and M9 | both routed with no violation in the flow; sign-off's own check of the slice found markers on a database without router patches | slice run 7, top run 18 |
 | SLVT share | at most 32 % | slice 2.2 %, top 0.0 % at global route | slice run 7, top run 18 |
