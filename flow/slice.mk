@@ -90,6 +90,18 @@ $(SLICE_VIEWS) &: $(SLICE_BUILD)/final/final.odb flow/nlc_slice/views.tcl
 	        || { tail -30 $(SLICE_BUILD)/final/views_$$corner.log; exit 1; }; \
 	done
 
+# Early views from the global-route database, one corner a session, on which the top is
+# placed, given its tree and routed while the slice is in detailed routing
+SLICE_EARLY_VIEWS := $(patsubst $(SLICE_BUILD)/final/%,$(SLICE_BUILD)/early/%,$(SLICE_VIEWS))
+
+$(SLICE_EARLY_VIEWS) &: $(SLICE_BUILD)/grt/grt.odb flow/nlc_slice/views.tcl
+	rm -f $(SLICE_EARLY_VIEWS)
+	mkdir -p $(SLICE_BUILD)/early
+	for corner in SS FF TT; do \
+	    SOURCE=grt CORNER=$$corner $(SLICE_OPENROAD) flow/nlc_slice/views.tcl > $(SLICE_BUILD)/early/views_$$corner.log 2>&1 \
+	        || { tail -30 $(SLICE_BUILD)/early/views_$$corner.log; exit 1; }; \
+	done
+
 # Floorplan and scan check of the placed slice, and the check's own test on a bad copy
 slice-check: $(SLICE_BUILD)/gpl/gpl.odb
 	$(SLICE_OPENROAD) -db $(SLICE_BUILD)/gpl/gpl.odb scripts/check_floorplan.tcl

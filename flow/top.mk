@@ -1,7 +1,9 @@
 # nlc flow targets
 
 TOP_BUILD := build/nlc
-TOP_THREADS := 5
+# Pinned, since results repeat at a fixed thread count. Three, so that the top runs beside
+# the slice's detailed route and ECO on twelve.
+TOP_THREADS := 3
 TOP_STAGES := floorplan pins rows pdn scan gpl repair dpl
 TOP_TREE_STAGES := cts_repair grt drt eco final
 TOP_INPUTS_eco := flow/common/eco.tcl flow/common/extract.tcl
@@ -9,10 +11,16 @@ TOP_COMMON := flow/common/platform.tcl flow/common/stage.tcl flow/common/derates
     flow/common/scan.tcl flow/nlc/settings.tcl flow/nlc/bumps.tcl constraints/nlc.sdc
 TOP_RTL = $(sort $(wildcard rtl/*.sv))
 TOP_OPENROAD := openroad -no_init -exit -threads $(TOP_THREADS)
-# Every stage works on copies of the slice's final views: its abstract, its timing at each
-# corner and its insertion delay, which the top's tree trails. The layout is then made with
-# the abstract that sign-off compares, and balanced to the routed slice's own clock.
+# The stages work on copies of the slice's views: its abstract, its timing at each corner
+# and its insertion delay, which the top's tree trails. The top is placed, given its tree
+# and routed on the early views, written from the slice's global-route database, so that it
+# needs no routed slice; the routed ECO and the final stage read the final views, repair
+# against the routed slice's own timing, and hand sign-off the abstract that it compares.
 TOP_SLICE_VIEWS := $(patsubst $(SLICE_BUILD)/final/%,$(TOP_BUILD)/slice/%,$(SLICE_VIEWS))
+TOP_EARLY_SLICE_VIEWS := $(patsubst $(SLICE_BUILD)/final/%,$(TOP_BUILD)/slice_early/%,$(SLICE_VIEWS))
+TOP_FINAL_VIEW_STAGES := eco final
+top_views = $(if $(filter $(TOP_FINAL_VIEW_STAGES),$(1)),$(TOP_SLICE_VIEWS),$(TOP_EARLY_SLICE_VIEWS))
+top_view_dir = $(if $(filter $(TOP_FINAL_VIEW_STAGES),$(1)),$(TOP_BUILD)/slice,$(TOP_BUILD)/slice_early)
 
 # The platform overwrites DONT_USE_CELLS, so it is given on the command line.
 # DFFHQx4 has no scan twin, so every flop must map to DFFHQN.
@@ -49,25 +57,29 @@ $(TOP_BUILD)/synth/nlc.v: $(TOP_BUILD)/synth/inputs.sha
 	test -s $(TOP_BUILD)/synth/cells.txt
 	cp $(TOP_BUILD)/synth/orfs/results/asap7/nlc/base/1_2_yosys.v $@
 
-# Copies of the slice's final views
+# Copies of the slice's early and final views
 $(TOP_SLICE_VIEWS) &: $(SLICE_VIEWS)
 	mkdir -p $(TOP_BUILD)/slice
 	cp $(SLICE_VIEWS) $(TOP_BUILD)/slice/
 
-# OpenROAD stages, each from the previous stage's database. The slice's timing views are an
-# input of every stage, since a new view can leave the databases alike but not the timing.
+$(TOP_EARLY_SLICE_VIEWS) &: $(SLICE_EARLY_VIEWS)
+	mkdir -p $(TOP_BUILD)/slice_early
+	cp $(SLICE_EARLY_VIEWS) $(TOP_BUILD)/slice_early/
+
+# OpenROAD stages, each from the previous stage's database. The slice's views are an input
+# of every stage, since a new view can leave the databases alike but not the timing.
 define top_stage
 $(TOP_BUILD)/$(1)/inputs.sha: $(2) FORCE
-	@flow/common/stamp.sh $$@ $(2) flow/nlc/$(1).tcl $(TOP_COMMON) $(TOP_SLICE_VIEWS)
+	@flow/common/stamp.sh $$@ $(2) flow/nlc/$(1).tcl $(TOP_COMMON) $(call top_views,$(1))
 
 $(3): $(TOP_BUILD)/$(1)/inputs.sha
 	rm -f $$@
-	$(TOP_OPENROAD) flow/nlc/$(1).tcl > $(TOP_BUILD)/$(1)/$(1).log 2>&1 \
+	SLICE_VIEW_DIR=$(call top_view_dir,$(1)) $(TOP_OPENROAD) flow/nlc/$(1).tcl > $(TOP_BUILD)/$(1)/$(1).log 2>&1 \
 	    || { tail -30 $(TOP_BUILD)/$(1)/$(1).log; exit 1; }
 	@cat $(TOP_BUILD)/$(1)/figures.txt
 endef
 
-$(foreach stage,$(TOP_STAGES),$(eval $(call top_stage,$(stage),$(if $(filter floorplan,$(stage)),$(TOP_BUILD)/synth/nlc.v $(TOP_SLICE_VIEWS),$(TOP_BUILD)/$(top_previous)/$(top_previous).odb),$(TOP_BUILD)/$(stage)/$(stage).odb))$(eval top_previous := $(stage)))
+$(foreach stage,$(TOP_STAGES),$(eval $(call top_stage,$(stage),$(if $(filter floorplan,$(stage)),$(TOP_BUILD)/synth/nlc.v $(TOP_EARLY_SLICE_VIEWS),$(TOP_BUILD)/$(top_previous)/$(top_previous).odb),$(TOP_BUILD)/$(stage)/$(stage).odb))$(eval top_previous := $(stage)))
 $(eval $(call top_stage,report,$(TOP_BUILD)/dpl/dpl.odb,$(TOP_BUILD)/report/figures.txt))
 
 # Clock tree and the stages after it

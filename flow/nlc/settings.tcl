@@ -3,7 +3,8 @@
 set design nlc
 set build_dir build/nlc
 set sdc_file constraints/nlc.sdc
-set slice_views $build_dir/slice
+# The slice's views: the final ones unless a stage is given the early ones (flow/top.mk)
+set slice_views [expr {[info exists ::env(SLICE_VIEW_DIR)] ? $::env(SLICE_VIEW_DIR) : "$build_dir/slice"}]
 source flow/common/stage.tcl
 
 # Read the slice's abstract and timing view with the kit's. The port drivers of the

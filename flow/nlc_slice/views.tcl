@@ -2,21 +2,37 @@
 
 # Run once for each corner (CORNER = SS, FF or TT), each in a session of its own, since
 # with several corners loaded every view gets the slow corner's clock-to-output.
+#
+# SOURCE = final (the default) writes the hand-off views from the routed slice into final/.
+# SOURCE = grt writes early views into early/ from the global-route database, its wires
+# timed from placement estimates. The top is placed, given its tree and routed on the early
+# views while the slice is in detailed routing; its routed ECO and sign-off read the final
+# views (flow/top.mk).
 source flow/nlc_slice/settings.tcl
 set corner $::env(CORNER)
-set final $build_dir/final
+set source [expr {[info exists ::env(SOURCE)] ? $::env(SOURCE) : "final"}]
+switch -- $source {
+    final { set final $build_dir/final; set database $final/final.odb }
+    grt { set final $build_dir/early; set database $build_dir/grt/grt.odb }
+    default { error "views: SOURCE must be final or grt, not $source" }
+}
+file mkdir $final
 
 read_platform_libs $corner
-read_db $final/final.odb
+read_db $database
 set_platform_rules
 
-# Extract the routed wires
-# The extraction is only timed once read back: without read_spef the view had ideal wires
-# and came out about 300 ps early (slice run 7).
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $final/nlc_slice_$corner.spef
-read_spef $final/nlc_slice_$corner.spef
+if {$source eq "final"} {
+    # Extract the routed wires
+    # The extraction is only timed once read back: without read_spef the view had ideal
+    # wires and came out about 300 ps early (slice run 7).
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $final/nlc_slice_$corner.spef
+    read_spef $final/nlc_slice_$corner.spef
+} else {
+    estimate_parasitics -placement
+}
 
 # Time from the clock alone. The slice SDC gives sym_clk and the inputs a driving cell,
 # which would enter every arc of the view, so it is not read here.
@@ -34,4 +50,4 @@ write_timing_model -library_name nlc_slice_$corner -cell_name nlc_slice $final/n
 if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $final/nlc_slice.lef
 }
-puts "nlc_slice views at $corner from $final/final.odb"
+puts "nlc_slice views at $corner from $database"
