@@ -225,8 +225,16 @@ a driver of its own 4 um below it, so that the wire up the strip to the pin
 carries one slice's clock load. The top's own
 registers are delayed behind that branch until they trail the slices' pins
 by the slices' insertion delay, which is the mean clock arrival at the
-slices' registers in the routed slice's timing view. The slices' port
+slices' registers in the slice's timing view. The slices' port
 registers and the strip's registers are then clocked at about the same time.
+
+The top is placed, given its tree and routed on early views of the slice,
+written from the slice's global-route database with wires estimated from the
+placement, so that it need not wait for the slice's detailed route. Its
+routed ECO stage and its final stage read the routed slice's views: the ECO
+repairs what the difference in the slice's timing leaves, and sign-off
+compares the final abstract. The early abstract covers the same layers as the
+final one; the ECO stage's log compares the two.
 
 Port budgets of the slice
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -7,6 +7,21 @@ source flow/common/eco.tcl
 open_tree_stage eco drt
 source flow/nlc/tree_constraints.tcl
 
+# The top was placed and routed on the slice's early abstract, and is finished on the final
+# one: report whether their obstructions agree (abstract_match 1), and how they differ
+proc lef_obstructions {file} {
+    if {![regexp {\n\s*OBS\s*\n(.*?)\n\s*END\s*\n} [read_file $file] -> obstructions]} {
+        error "eco: no OBS section in $file"
+    }
+    return [string trim $obstructions]
+}
+set early_obstructions [lef_obstructions build/nlc/slice_early/nlc_slice.lef]
+set final_obstructions [lef_obstructions $slice_views/nlc_slice.lef]
+set abstract_match [expr {$early_obstructions eq $final_obstructions}]
+if {!$abstract_match} {
+    puts "slice abstract: the early obstructions\n$early_obstructions\ndiffer from the final ones\n$final_obstructions"
+}
+
 # Keep the netlist writable
 # A SPEF net named like an instance is not annotated, so the renaming comes first: the
 # slice clock branch was otherwise timed on ideal wires, 195 ps early at u_slice_4.
@@ -45,4 +60,5 @@ if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {
     puts [format "repaired: setup %.1f ps, hold %.1f ps" [expr {1e12 * [sta::worst_slack_cmd max]}] \
         [expr {1e12 * [sta::worst_slack_cmd min]}]]
 }
-report_stage [dict merge [clock_figures] [dict create drc_count $violations rerouted_nets $rerouted]]
+report_stage [dict merge [clock_figures] [dict create drc_count $violations rerouted_nets $rerouted \
+    abstract_match $abstract_match]]
