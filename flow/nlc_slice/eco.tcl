@@ -34,7 +34,10 @@ if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {
     puts "$rerouted nets to route again"
     global_route -end_incremental -congestion_report_file $build_dir/eco/congestion.rpt -allow_congestion
     set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
-    detailed_route -output_drc $build_dir/eco/drc.rpt -verbose 1
+    # At most 20 passes: slice run 8's route kept about 56 M3 markers from its tenth pass
+    # on, which the router's 64 default passes would carry for hours; what is left counts
+    # in drc_count.
+    detailed_route -output_drc $build_dir/eco/drc.rpt -verbose 1 -droute_end_iter 20
     set violations [detailed_route_num_drvs]
 
     # Time the result on its own wires
