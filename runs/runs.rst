@@ -399,6 +399,16 @@ not make. The records beside this table give the causes and fixes.
      - -
      - 9,623.8
      - :doc:`slice_route_run8`
+   * - nlc_slice
+     - 9
+     - drt
+     - +3.3
+     - 0.0
+     - 3.7 (FF)
+     - -
+     - 0
+     - 9,623.8
+     - :doc:`slice_route_run8`
    * - nlc
      - 18
      - drt
@@ -469,3 +479,33 @@ not make. The records beside this table give the causes and fixes.
      - -
      - 6,350.3
      - :doc:`top_trial_run19`
+   * - nlc
+     - 20
+     - cts_repair
+     - +9.0
+     - 0.0
+     - 9.2 (FF)
+     - -
+     - -
+     - 6,116.9
+     - :doc:`top_route_run20`
+   * - nlc
+     - 20
+     - grt
+     - +1.8
+     - 0.0
+     - 5.0 (FF)
+     - 0
+     - -
+     - 6,155.4
+     - :doc:`top_route_run20`
+   * - nlc
+     - 20
+     - drt
+     - +1.7
+     - 0.0
+     - -40.3 (FF)
+     - -
+     - 0
+     - 6,155.4
+     - :doc:`top_route_run20`

@@ -244,4 +244,32 @@ Slice run 9's global route (8.4 minutes for the first route, one repair round)
 ended with no overflow, setup +2.9 ps at SS and hold +3.7 ps at FF, 75,124
 cells, 9,623.8 um2 (52.7 %), 0.5 % SLVT, and the macros 104.9 ps ahead with
 +5.6 ps of hold at FF; ``equiv`` passes on its database (6 of 6 items). Its
-detailed route was started at commit a1d77e1's flow.
+detailed route was started at commit a1d77e1's flow, stopped when the
+machine's runs were ended, and started again from the same global-route
+database at commit 9364bc7 (the detailed-route stage unchanged). The second
+start ran to the end.
+
+Slice run 9's detailed route
+----------------------------
+
+Seventeen passes on twelve threads took 4.1 hours at up to 28 GB and left no
+violation, against run 8's 56 after twelve passes::
+
+    pass          1       2       3      4     5     6     7    8    9
+    run 9    36,745  11,066  10,962  1,349   353   110    56   33   31
+    minutes      33      47      44     35    17    10     6    8    4
+
+    pass         10      11      12     13    14    15    16   17
+    run 9        31      29      28     28     3     2     2    0
+    minutes       4       4       4      2    26     1     1    2
+
+The fourteenth pass, one of the router's passes with a wider search, took
+26 minutes and cleared 25 of the 28 markers left (26 of them on M3). The third pass's
+markers lie as in run 8 (M3 4,101 shorts, 1,175 spacing and 717 end-of-line
+keep-out; M2 2,388 end-of-line keep-out), so the first three passes are
+still slowed by the M3 landings under the M5 straps described above; the
+hypothesis is still not shown, since the final marker report is empty.
+
+The routed database holds 612 mm of wire (M2 86 mm, M3 253 mm, M4 91 mm, M5
+174 mm, M6 8 mm). With wires estimated from the global route, setup is
++3.3 ps at SS and hold +3.7 ps at FF, as after global route.
