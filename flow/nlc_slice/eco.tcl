@@ -16,12 +16,17 @@ annotate_routed_parasitics $build_dir/eco/eco.odb $build_dir/eco/drt.spef
 puts [format "routed: setup %.1f ps, hold %.1f ps" [expr {1e12 * [sta::worst_slack_cmd max]}] \
     [expr {1e12 * [sta::worst_slack_cmd min]}]]
 
-# Repair, and route the changed nets again, unless the routed wires already meet timing
+# Repair, and route the changed nets again, unless the routed wires already meet timing or
+# the repair is off. It is off: in slice run 9 it added 288 hold buffers and 6 others, and
+# the detailed route of the 1,706 nets that it touched stood at 5,048 markers after 17
+# minutes of its first pass, as slow as the slice's first route; the stage was stopped
+# there. The routed misses then stand at sign-off.
+set repair_routed 0
 if {![regexp -line {^drc_count\s+(\d+)$} [read_file $build_dir/drt/figures.txt] -> violations]} {
     error "eco: no drc_count in $build_dir/drt/figures.txt"
 }
 set rerouted 0
-if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {
+if {$repair_routed && ([sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0)} {
     set before [instance_states]
     global_route -start_incremental
     repair_design
