@@ -69,7 +69,7 @@ $(TOP_EARLY_SLICE_VIEWS) &: $(SLICE_EARLY_VIEWS)
 # OpenROAD stages, each from the previous stage's database. The slice's views are an input
 # of every stage, since a new view can leave the databases alike but not the timing.
 define top_stage
-$(TOP_BUILD)/$(1)/inputs.sha: $(2) FORCE
+$(TOP_BUILD)/$(1)/inputs.sha: $(2) $(call top_views,$(1)) FORCE
 	@flow/common/stamp.sh $$@ $(2) flow/nlc/$(1).tcl $(TOP_COMMON) $(call top_views,$(1))
 
 $(3): $(TOP_BUILD)/$(1)/inputs.sha
