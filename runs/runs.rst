@@ -409,6 +409,26 @@ not make. The records beside this table give the causes and fixes.
      - 0
      - 9,623.8
      - :doc:`slice_route_run8`
+   * - nlc_slice
+     - 9
+     - eco (extracted)
+     - -6.4
+     - -9.2
+     - -8.0 (FF)
+     - -
+     - 0
+     - 9,623.8
+     - :doc:`slice_route_run8`
+   * - nlc_slice
+     - 9
+     - sign-off
+     - -6.4
+     - -
+     - -11.1 (FF)
+     - -
+     - 0
+     - 9,517
+     - :doc:`slice_route_run8`
    * - nlc
      - 18
      - drt
@@ -505,6 +525,16 @@ not make. The records beside this table give the causes and fixes.
      - +1.7
      - 0.0
      - -40.3 (FF)
+     - -
+     - 0
+     - 6,155.4
+     - :doc:`top_route_run20`
+   * - nlc
+     - 20
+     - eco (extracted)
+     - +53.6
+     - 0.0
+     - -13.5 (FF)
      - -
      - 0
      - 6,155.4

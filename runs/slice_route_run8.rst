@@ -273,3 +273,55 @@ hypothesis is still not shown, since the final marker report is empty.
 The routed database holds 612 mm of wire (M2 86 mm, M3 253 mm, M4 91 mm, M5
 174 mm, M6 8 mm). With wires estimated from the global route, setup is
 +3.3 ps at SS and hold +3.7 ps at FF, as after global route.
+
+Slice run 9's routed ECO, hand-off and sign-off
+-----------------------------------------------
+
+The ECO stage times the extracted wires: setup -6.4 ps at SS (total -9.2 ps)
+and hold -8.0 ps at FF, with the macros' hold at +4.1 ps. Its repair, on for
+the first time since slice run 7, added 6 buffers for 10 slew misses, sized
+3 cells for 3 setup endpoints and inserted 288 hold buffers for 253 hold
+endpoints, and took the wires off the 1,706 nets that they touched. The
+detailed route of those nets stood at 5,048 markers 60 % through its first
+pass after 16.5 minutes, a pace like that of the slice's first route, which
+took 4.1 hours. The stage was stopped there, and the repair is now off at
+both levels (f405178), so the routed misses stand at sign-off. Why the
+reroute of 1,706 nets meets the markers of a full route is not traced.
+
+The final stage filled the rows, and the views, one corner a session from
+the extraction read back, give insertion delays of 373.4 ps at SS, 286.8 ps
+at TT and 236.9 ps at FF, 44 to 45 ps less than the early views from the
+global-route database (417.3, 331.7 and 281.9 ps). The final abstract's
+obstructions reach 0.037 um from the west and east edges, the early one's
+0.54 um.
+
+``signoff run signoff/nlc_slice.toml -j 8 --record`` on the routed slice
+(commit f405178's flow, 32 minutes)::
+
+    PASS  lvs          7 of 7 items passed, 486 s
+    OPEN  electrical   7 of 13 items passed, 575 s
+    OPEN  slack        29 of 36 items passed, 581 s
+    OPEN  clocks       5 of 10 items passed, 1107 s
+    FAIL  ir           2 of 3 items passed, 1724 s
+            fail pending/*: nothing fails under the pending row nlc_slice:ir: remove the row
+    PASS  routing      6 of 6 items passed, 1825 s
+    PASS  drc          3 of 3 items passed, 1917 s
+    SIGNOFF FAIL nlc_slice (not signed off): 23 passed; failed: ir; open: slack, clocks, electrical
+
+=============== ================================================ ============================
+Class           Slice run 9                                       Fix
+=============== ================================================ ============================
+slack           setup -6.4 ps at SS on 3 endpoints (lane-3        the routed ECO's repair, once
+                triplet sum); hold -11.1 ps at FF on 39           its reroute is brought to a
+                endpoints, worst from ``scan_in[0]``              few passes
+clocks          port skew 90.5 ps at SS on ``u_regs/rsp_valid``   move that register in the
+                (1 of 518); clock-pin slew 170 ps at TT on 20     tree step; repeat the lane-0
+                pins of the lane-0 triplet sum                    triplet's leaf net
+electrical      18 pins over 320 ps at SS, worst 426 ps           the ECO's repair_design
+ir              passes: 0.56 % on VDD and VSS against 0.7 %       row removed
+=============== ================================================ ============================
+
+The supply drop is 3.55 mV (0.56 %) on each rail, against slice run 7's
+0.80 %, with the macro grid's straps at 1.08 um. The ``nlc_slice:ir`` row is
+removed from ``signoff/pending``. Equivalence, RTL (528 of 21,132 compare
+points on 20,000 random cycles), LVS, routing and DRC pass on this GDS.
