@@ -12,49 +12,37 @@ configuration packet network. Eight placed copies of the hardened partition
 
 <img src="doc/pictures/nlc_slice_routed.png" alt="Routed slice" width="120" align="right">
 
-The picture shows the routed slice of slice run 7 (81.0 x 355.3 um) before
-its ECO stage, with the supply grid left out: the 16 table macros in two
-columns along the edges with their pins facing the logic, the M5 wires that
-dominate the view, and the unused band at the top that the outline still has
-before it is resized. It was drawn by `scripts/routed_picture.tcl` and reduced
-with ImageMagick; `doc/pictures/nlc_slice_placed.png` shows the same slice
-placed. `doc/pictures/nlc_routed.png` shows the top level of top run 18 after
-detailed routing: eight slices over the 15 um strip along the south edge,
-where all of the top's own wiring runs.
+The picture shows the routed slice of slice run 9 (81.0 x 318.6 um) with the
+supply grid left out: the 16 table macros in two columns along the edges
+with their pins facing the logic, the M5 wires that dominate the view, and
+the filled band at the top where the placer left rows empty. It was drawn by
+`scripts/routed_picture.tcl` and reduced with ImageMagick;
+`doc/pictures/nlc_slice_placed.png` shows slice run 7 placed, and
+`doc/pictures/nlc_routed.png` the top level of top run 18 after detailed
+routing.
 
 ## Status
 
-The figures below come from runs started at commits 9fd9030 to 2f70a5b
-(records in `runs/`), and those of slice run 8 from 5ef67d0
-(`runs/slice_route_run8.rst`), and slice run 9's from e7d146a. The design is **not
-signed off**. The slice has been through two whole `signoff run`s, and the
-top through most of one. Every miss stands in
-`signoff/pending` with its figure, and `runs/signoff_pass1.rst` sorts them by
-class with their fixes.
+The figures below come from slice run 9 (flow of f405178, records in
+`runs/slice_route_run8.rst`) and top run 20 (flow of 8190d1a,
+`runs/top_route_run20.rst`), and older rows name their runs. The design is
+**not signed off**. Every miss stands in `signoff/pending` with its figure.
 
-Slice run 8 rebuilt the slice in the outline that 53 % utilization implies
-(81.0 x 318.6 um), with the grid, port-clock, scan-output and ECO mends that
-slice run 7's sign-off called for. It reached global route with no overflow,
-setup +4.6 ps at SS and hold +5.0 ps at FF at 52.6 % utilization, after two
-fixes found on the way: the placement now converges (target density 0.65),
-and the global-route repair runs outside the incremental route, which had
-stopped with a router fault. Its detailed route came down to 56 violations
-after 12 passes, but `signoff`'s equiv, run on its databases in a scratch
-folder, showed that the tree step had moved 64 gated registers onto ungated
-clocks; the step is mended (e7d146a) and its database passes equiv. Slice
-run 9 goes on from the mended tree: global route with no overflow, setup
-+2.9 ps at SS and hold +3.7 ps at FF at 52.7 %, and `equiv` passing on its
-databases through global route; its detailed route has begun. Until a
-slice run reaches sign-off again, the slice's sign-off figures below are
-slice run 7's, in the old outline, and the top's are those of top run 18,
-built on slice run 7. A trial of the top's new floorplan on interim
-views of slice run 8 (top run 19, `runs/top_trial_run19.rst`) reached global
-route with no overflow, setup +3.4 ps and hold +2.4 ps at FF; it is not a
-hand-off, and it put 11,289 hold buffers mostly on the slices' inputs; with
-a driver of its own at each slice clock pin (now in `flow/nlc/cts.tcl`),
-9,112. The rest comes from the top's register tree trailing the slices
-through a chain of small buffers, which scales from SS to FF unlike the
-slices' own tree; that is open for the next top run.
+Both levels are routed to GDS with no router violation. Slice run 9's
+detailed route cleared every marker in 17 passes (4.1 hours on twelve
+threads), and the top, placed and routed on early slice views written from
+the slice's global route, in 7 passes (3.3 hours on three threads). The
+routed ECO's repair is off at both levels: on the slice it added 288 hold
+buffers, and the reroute of the 1,706 nets that it touched went at the pace
+of a first route, so the stage was stopped and the routed misses stand.
+
+`signoff run` has run whole on the routed slice: 23 checks pass, among them
+lvs, routing, drc, equiv, rtl, gatesim, power and mutants, and ir at 0.56 %
+against 0.7 %; slack (setup -6.4 ps at SS, hold -11.1 ps at FF), clocks (one
+port register 90.5 ps from the mean, clock-pin slew 170 ps at TT on 20 pins)
+and electrical (18 pins over the slew limit) are open. The top's whole run
+on top run 20 is under way; until its record lands, the top's sign-off
+figures below are top run 18's.
 
 | Item | State |
 |---|---|
@@ -62,35 +50,40 @@ slices' own tree; that is open for the next top run.
 | RTL at full size (`TABLES_PER_LANE` = 2, 128 macros) | complete; frozen at 9cade25 (below) |
 | Bench (10 runs, 13.3 s of simulation) | BENCH PASS in every run under `signoff` |
 | Mutants, coverage | 29 of 30 and 15 of 20 (control) caught; 100 % of lines and 98.4 % of branches (run bench-3) |
-| Slice clock tree | registers on port paths within 23.7 ps of the mean arrival at SS; every macro 35 to 154 ps ahead of its feeding registers (slice run 7); in slice run 9, within 33.4 ps with 74 delay buffers and 5 moves, macros 97.5 ps ahead |
-| Slice route | global route -43.4 ps with one overflow; detailed route with no violation after 8 passes (2.75 hours on eight threads); extracted, setup -25.1 ps at SS and hold -10.0 ps at FF (slice run 7). Slice run 8: global route with no overflow, +4.6 ps and +5.0 ps at FF; detailed route 56 violations after 12 passes (3.2 hours on twelve threads), stopped for the tree fault above |
-| Slice GDS and hand-off views | GDS (the table macro left empty, as the kit has no layout for it), abstract, and SS, TT and FF views, each from a session of its own with the extraction read back (slice run 7) |
-| Slice sign-off | second whole run, on the database that keeps the router's patches: 20 checks passed, among them routing, drc, lvs, equiv, rtl, timing's sdc and constraints, power, gatesim and mutants; open misses: slack (setup -25.1 ps at SS, hold -10.0 ps at FF), clocks (clock-pin slew 193 ps at TT, port skew 52.4 ps at FF), electrical (one pin at 332 ps, 7 unbuffered `scan_out`) and ir (0.80 % against 0.7 %). Its verdict reads SIGNOFF FAIL only because routing, drc and lvs still had pending rows, now removed |
-| Top clock tree | slice clock pins within 1.9 ps; top registers 356.5 ps behind them, the slices' insertion delay (top run 18) |
-| Top route | global route +10.3 ps with no overflow; detailed route with no violation after 10 passes (3.05 hours on five threads); extracted against the slices' routed views, setup -17.2 ps at SS and hold -31.9 ps at FF (top run 18) |
-| Top GDS | written from top run 18 with the slice's GDS; being written again on the database that keeps the router's patches |
-| Top sign-off | first whole run stopped part way when the routed databases were found to have lost their patches; a run of every check but drc and the function group (which CI runs) on the fixed database: equiv, structure, grid, placement, power and corners pass; crossings (118 without an entry), electrical, slack (setup -19.3 ps, hold -31.8 ps at FF), clocks (port skew 134 ps), macros (abstract mismatch), rtl (2 registers), routing (8 VSS shorts to the slices' obstructions at their south edge), lvs (one VDD-VSS short through two slices) and levels miss; ir passes at 1.20 % from the bumps (an estimate, since the slices' power comes from their Liberty); drc not run |
+| Slice clock tree | slice run 9: registers on port paths within 33.4 ps of the mean arrival at SS with 74 delay buffers and 5 moves, macros 104.9 ps ahead of their feeding registers with +5.6 ps of hold at FF (global-route estimate); in sign-off one port register is 90.5 ps from the mean |
+| Slice route | slice run 9: global route with no overflow, +2.9 ps at SS and +3.7 ps at FF, 52.7 %; detailed route with no violation after 17 passes (4.1 hours on twelve threads); extracted, setup -6.4 ps at SS and hold -8.0 ps at FF, the ECO's repair off |
+| Slice GDS and hand-off views | slice run 9: GDS (the table macro left empty, as the kit has no layout for it), abstract, and SS, TT and FF views, each from a session of its own with the extraction read back; insertion 373.4 ps at SS, 236.9 ps at FF. Early views from the global route (417.3 and 281.9 ps) for the top's placement and route |
+| Slice sign-off | whole run on slice run 9: 23 checks pass (lvs, routing, drc, equiv, rtl, gatesim, power, mutants, ir at 0.56 % among them); open: slack (setup -6.4 ps at SS, hold -11.1 ps at FF), clocks (port skew 90.5 ps at SS on one register, clock-pin slew 170 ps at TT on 20 pins) and electrical (18 pins over 320 ps, worst 426 ps). It read FAIL only for the ir row, now removed |
+| Top clock tree | top run 20: slice clock pins within 1.7 ps; top registers 427.3 ps behind them at SS against the early views' 417.3 ps, which the final views lower to 373.4 ps; 7,644 hold buffers |
+| Top route | top run 20: global route +1.8 ps with no overflow; detailed route with no violation after 7 passes (3.3 hours on three threads); extracted against the slice's final views, setup +53.6 ps at SS and hold -13.5 ps at FF, the ECO's repair off. The early abstract's obstructions stop 0.54 um from the slice's west and east edges, the final one's 0.037 um |
+| Top GDS | written from top run 20 with slice run 9's GDS |
+| Top sign-off | top run 18 (last landed record): equiv, structure, grid, placement, power and corners pass; crossings, electrical, slack (setup -19.3 ps, hold -31.8 ps at FF), clocks, macros, rtl, routing, lvs and levels miss; drc not run. A whole run on top run 20 is under way |
 | Scan | every chain shifts in the simulation of the routed netlists: 8 slice chains (769 and 770 flops) and 76 chains over the whole top (12 of the top's own and 8 in each slice) |
-| Static IR drop | slice 0.80 % (VDD) and 0.78 % (VSS) against 0.7 % in sign-off (slice run 7); top 1.20 % against 1.8 %, fed from its bumps (top run 18, an estimate) |
-| `make ci` | last passed in a fresh clone of 6fd058b with an empty HOME (35.7 minutes on three cores, beside a slice run on the other twelve); before that fe4b1fc (32.3 minutes on four cores) and f711860 (20.9 minutes) |
+| Static IR drop | at most 2.5 % a rail (1.8 % top, 0.7 % slice) | slice 0.56 % in sign-off (slice run 9); top 1.20 % in sign-off (top run 18, an estimate); 1.8 % over both levels | slice run 9, top run 18 |
+| `make ci` | last passed in a fresh clone of 9bf4bc7 with an empty HOME (38.2 minutes on three cores, beside slice run 9's ECO); before that 6fd058b (35.7 minutes on three cores) and f711860 (20.9 minutes) |
 
 Known weaknesses: the scan shift simulation is zero-delay; the write-back
 check sends single updates; six mutant survivors listed in `runs/mutants.rst`
 have no test that reaches them; after the clock tree the flow's own mode
 gives `scan_en` the 10 ns shift cycle (`flow/nlc/tree_constraints.tcl`), and
-no sign-off mode times its transitions; the routed ECO stage's repair was off
-in slice run 7 and top run 18, because its incremental route ran away
-(`runs/slice_route_run7.rst`), so their routed timing misses stand (the cause,
-extraction inside the routing session, is mended, and the repair is on again,
-but no run has yet been through it); the top's hold repair put about 7,200
-buffers in its 15 um strip, whose detailed route took ten passes (the strip
-is now 51.84 um, not yet routed); slice run 8's placement and tree were made
-in a scratch copy of the flow on four and seven threads and carried into the
-build, so `make` pins those counts for those stages; the flow runs no
-equivalence check between its own stages, so a fault such as slice run 8's
-tree step shows only when `signoff` is run on a later database; the slice's
-scan-out buffers share their names with their nets until the ECO stage
-renames such nets, so a netlist written before it cannot be read by Yosys.
+no sign-off mode times its transitions; the routed ECO stage's repair is off
+at both levels, since its reroute in slice run 9 went at the pace of a first
+route for a reason not traced, so every routed timing, slew and skew miss
+stands; the top is routed on the slice's early abstract, whose obstructions
+stop short of the final one's by about 0.5 um at the slice's west and east
+edges, and balanced to the early insertion delay, 44 ps above the final one;
+the slice's first three routing passes meet over 10,000 markers on M3, likely
+from the via landings under the M5 straps (not shown); the top's register
+tree trails the slices through a chain of BUFx2, which scales from SS to FF
+unlike the slices' own tree and leaves hold into the slices to repair (7,644
+buffers in top run 20); thread counts are pinned by stage (`flow/slice.mk`,
+`flow/top.mk`), odd ones among them, because results repeat only at a fixed
+count; the flow runs no equivalence check between its own stages, so a fault
+such as slice run 8's tree step shows only when `signoff` is run on a later
+database; the slice's scan-out buffers share their names with their nets
+until the ECO stage renames such nets, so a netlist written before it cannot
+be read by Yosys; all levels hold 638,584 cells after routing, over the
+plan's window (`signoff/pending`, `cells_all_levels`).
 
 ## RTL freeze
 
@@ -106,7 +99,8 @@ The outline is resized to match (78d88bf): 9,700 um2 of cells planned, core
 79.92 x 317.52 um, die 81.0 x 318.6 um (81.0 x 355.3 um before). The top's
 die stays 745.2 x 372.6 um at 2:1, and its strip grows from 15.1 um to
 51.84 um, the room that the top's detailed routing lacked (top run 18). Slice
-run 8 in that outline is at 52.6 % after global route.
+run 9 in that outline is at 52.7 % after detailed routing, with 9,623.8 um2 of
+cells.
 
 ## Targets
 
@@ -116,20 +110,20 @@ is signed off.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Symbol clock | 1.0 GHz, 30 ps setup uncertainty | slice -3.8 ps placed, -43.4 ps at global route, -25.1 ps routed in sign-off; top -0.4 ps placed, +10.3 ps at global route, -17.2 ps routed and extracted | slice run 7, top runs 17 and 18 |
-| Configuration clock | 400 MHz, 75 ps setup uncertainty | +899.9 ps placed, +762.5 ps at global route | top runs 17 and 18 |
-| Hold at FF | met | slice -10.0 ps routed in sign-off, top -31.8 ps routed in sign-off; -12.7 ps flat on the placed levels before any tree | slice run 7, top run 18, `make checks-top` |
-| Registers on port paths | within 5 % of the period of the mean arrival | slice 52.4 ps at FF in sign-off (2 of 518 over 50 ps) | slice run 7 |
+| Symbol clock | 1.0 GHz, 30 ps setup uncertainty | slice -6.4 ps routed in sign-off (3 endpoints); top +1.8 ps at global route, +53.6 ps routed and extracted on the slice's final views | slice run 9, top run 20 |
+| Configuration clock | 400 MHz, 75 ps setup uncertainty | +887.1 ps at global route, +901.9 ps routed and extracted | top run 20 |
+| Hold at FF | met | slice -11.1 ps routed in sign-off (39 endpoints); top -13.5 ps routed and extracted in the flow, -31.8 ps in sign-off (top run 18); -12.7 ps flat on the placed levels before any tree | slice run 9, top runs 18 and 20, `make checks-top` |
+| Registers on port paths | within 5 % of the period of the mean arrival | slice 90.5 ps at SS in sign-off (1 of 518 over 50 ps, `u_regs/rsp_valid`) | slice run 9 |
 | Throughput | 32 symbols a cycle | 32.0 | bench `test=workload` |
 | Scan | full scan, chains of at most 1,000 flops | slice 8 chains of at most 770, top 12 of at most 886; every chain of the routed netlists shifts | slice run 7, top run 18, `make checks-scan-top CHECKS_STAGE=final` |
 | Outline | 2:1, long side south | 745.2 x 372.6 um | top run 17 |
-| Slice utilization | 53 % | 44.6 % placed, 47.1 % routed in the old outline (slice run 7); 49.5 % placed, 52.7 % at global route in the resized one (slice run 9) | slice runs 7 and 9 |
+| Slice utilization | 53 % | 52.7 % routed in the resized outline (window 45 to 54 % in `scripts/checks/targets.tcl`); 47.1 % routed in the old one | slice runs 9 and 7 |
 | Channels between slices | at most 12 um | 10.152 um | top run 17 |
-| Layers | slice M1 to M6, top M1 to M7, supply M8 and M9 | both routed with no violation in the flow; sign-off's own check of the slice found markers on a database without router patches | slice run 7, top run 18 |
-| SLVT share | at most 32 % | slice 2.2 %, top 0.0 % at global route | slice run 7, top run 18 |
+| Layers | slice M1 to M6, top M1 to M7, supply M8 and M9 | both routed with no router violation; sign-off's routing and drc pass on the slice | slice run 9, top run 20 |
+| SLVT share | at most 32 % | slice 0.5 %, top 0.0 %, all levels 0.5 % routed (`make checks-targets CHECKS_STAGE=final`) | slice run 9, top run 20 |
 | Static IR drop | at most 2.5 % a rail (1.8 % top, 0.7 % slice) | slice 0.80 % and top 1.20 % in sign-off, 2.0 % over both levels; the top's figure is an estimate | slice run 7, top run 18 |
 | Write-back bound | 7 cycles | 7 cycles; assertion on in every bench run | `scripts/checks/targets.tcl` |
-| Placed cells | about 222,000 and 128 macros | 575,552 placed and 128 macros; the plan's size is corrected | slice run 4, top run 9 |
+| Placed cells | about 222,000 and 128 macros | 575,552 placed (slice run 4, top run 9; the plan's size is corrected to 576,000); 638,584 routed, taps and fill aside, over the window of a tenth (`cells_all_levels` pending) | slice run 9, top run 20 |
 
 ## Using the repository
 
