@@ -52,3 +52,19 @@ keep-out and 2,409 rechecks) and M3, in the strip. The routed top holds
 470 mm of wire: M2 114 mm, M3 126 mm, M4 119 mm, M5 50 mm, M6 60 mm and M7
 0.1 mm. Top run 18, in the 15 um strip, needed ten passes and 3.05 hours on
 five threads.
+
+Routed ECO and hand-off
+-----------------------
+
+The ECO stage and the final stage read slice run 9's final views, whose
+insertion delays (373.4 ps at SS, 236.9 ps at FF) lie 44 to 45 ps under the
+early ones that the tree was balanced to. With the extracted wires, setup is
++53.6 ps at SS on ``sym_clk`` and +901.9 ps on ``cfg_clk``, and hold is
+-13.5 ps at FF. The repair is off at both levels (f405178), so the misses
+stand at sign-off. ``abstract_match`` is 0: the final abstract's obstructions
+run from 0.037 um to 80.993 um across the slice, the early one's from 0.54 um
+to 80.46 um, on every layer from LVTN to M6. The top's wires were routed
+against the early one, so any of them in those 0.5 um strips beside a slice
+meets the final obstruction; sign-off's routing check is to show whether any
+does. The final stage filled the rows, and ``flow/nlc/gds.sh`` merged slice
+run 9's GDS into the top's (278 MB).
