@@ -9,6 +9,8 @@ CHECKS_OPENROAD := openroad -no_init -exit -threads $(CHECKS_THREADS)
 CHECKS_STAGE ?= dpl
 CHECKS_SLICE_DATABASE ?= build/nlc_slice/$(CHECKS_STAGE)/$(CHECKS_STAGE).odb
 CHECKS_TOP_DATABASE ?= build/nlc/$(CHECKS_STAGE)/$(CHECKS_STAGE).odb
+# Clocks propagate through the trees once the stage has them
+CHECKS_CLOCK_TREES := $(if $(filter floorplan pins gpl repair dpl,$(CHECKS_STAGE)),0,1)
 CHECKS_SLICE_CHAINS ?= build/nlc_slice/gpl/scan_chains.txt
 CHECKS_TOP_CHAINS ?= build/nlc/gpl/scan_chains_sym_clk.txt build/nlc/gpl/scan_chains_cfg_clk.txt
 
@@ -71,7 +73,8 @@ checks-scan-top: $(CHECKS_TOP_NETLIST) $(CHECKS_SLICE_NETLIST) $(CHECKS_TOP_CHAI
 checks-flat: $(CHECKS_TOP_NETLIST) $(CHECKS_SLICE_NETLIST) \
     $(foreach corner,SS FF,$(CHECKS_SLICE_PARASITICS)/$(corner).spef $(CHECKS_TOP_PARASITICS)/$(corner).spef)
 	set -o pipefail; status=0; for run in func_SS func_FF shift_SS shift_FF; do \
-	    MODE=$${run%_*} CORNER=$${run#*_} TOP_NETLIST=$(CHECKS_TOP_NETLIST) SLICE_NETLIST=$(CHECKS_SLICE_NETLIST) \
+	    MODE=$${run%_*} CORNER=$${run#*_} CLOCK_TREES=$(CHECKS_CLOCK_TREES) \
+	        TOP_NETLIST=$(CHECKS_TOP_NETLIST) SLICE_NETLIST=$(CHECKS_SLICE_NETLIST) \
 	        TOP_PARASITICS=$(CHECKS_TOP_PARASITICS) SLICE_PARASITICS=$(CHECKS_SLICE_PARASITICS) \
 	        REPORTS=$(CHECKS_BUILD)/flat timeout 3600 sta -no_init -threads $(CHECKS_THREADS) -exit \
 	        scripts/checks/flat_timing.tcl 2>&1 | grep --line-buffered -v '^Warning 1212' | tee $(CHECKS_BUILD)/flat_$$run.log \

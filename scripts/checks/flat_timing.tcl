@@ -176,7 +176,13 @@ if {$annotated < 2} {
 }
 
 # Constraints of the top, in the sign-off mode asked for
-puts "flat_timing: reading constraints/nlc.sdc in mode $mode"
+# CLOCK_TREES = 1 (on databases after the clock tree) propagates the clocks through the
+# trees, as sign-off does; otherwise the clocks are ideal.
+set trees [expr {[info exists ::env(CLOCK_TREES)] && $::env(CLOCK_TREES) eq "1"}]
+if {$trees} {
+    set ::clock_tree_built 1
+}
+puts "flat_timing: reading constraints/nlc.sdc in mode $mode, clocks [expr {$trees ? "propagated" : "ideal"}]"
 if {[catch {read_sdc constraints/nlc.sdc} message]} {
     fail "read_sdc: $message"
 }
