@@ -233,8 +233,10 @@ written from the slice's global-route database with wires estimated from the
 placement, so that it need not wait for the slice's detailed route. Its
 routed ECO stage and its final stage read the routed slice's views: the ECO
 repairs what the difference in the slice's timing leaves, and sign-off
-compares the final abstract. The early abstract covers the same layers as the
-final one; the ECO stage's log compares the two.
+compares the final abstract. The early abstract's obstructions cover the
+whole die on every layer that the slice uses, since the routed slice's wires
+reach into the margin outside its core, and the ECO stage checks that they
+cover the final ones (``abstract_covered``).
 
 Port budgets of the slice
 ~~~~~~~~~~~~~~~~~~~~~~~~~

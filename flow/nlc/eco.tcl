@@ -8,18 +8,44 @@ open_tree_stage eco drt
 source flow/nlc/tree_constraints.tcl
 
 # The top was placed and routed on the slice's early abstract, and is finished on the final
-# one: report whether their obstructions agree (abstract_match 1), and how they differ
+# one: report whether the early obstructions cover the final ones on every layer
+# (abstract_covered 1), so that no wire routed on the early one meets the final one
 proc lef_obstructions {file} {
-    if {![regexp {\n\s*OBS\s*\n(.*?)\n\s*END\s*\n} [read_file $file] -> obstructions]} {
+    if {![regexp {\n\s*OBS\s*\n(.*?)\n\s*END\s*\n} [read_file $file] -> text]} {
         error "eco: no OBS section in $file"
     }
-    return [string trim $obstructions]
+    set boxes {}
+    set layer ""
+    foreach line [split $text \n] {
+        if {[string trim $line] eq ""} continue
+        if {[regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} continue
+        if {$layer ne "" && [regexp {^\s*RECT\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s*;} $line -> x1 y1 x2 y2]} {
+            dict lappend boxes $layer [list $x1 $y1 $x2 $y2]
+            continue
+        }
+        error "eco: unparsed line in the OBS section of $file: $line"
+    }
+    return $boxes
 }
 set early_obstructions [lef_obstructions build/nlc/slice_early/nlc_slice.lef]
 set final_obstructions [lef_obstructions $slice_views/nlc_slice.lef]
-set abstract_match [expr {$early_obstructions eq $final_obstructions}]
-if {!$abstract_match} {
-    puts "slice abstract: the early obstructions\n$early_obstructions\ndiffer from the final ones\n$final_obstructions"
+set uncovered {}
+dict for {layer boxes} $final_obstructions {
+    foreach box $boxes {
+        lassign $box x1 y1 x2 y2
+        set inside 0
+        if {[dict exists $early_obstructions $layer]} {
+            foreach cover [dict get $early_obstructions $layer] {
+                lassign $cover a1 b1 a2 b2
+                if {$a1 <= $x1 && $b1 <= $y1 && $a2 >= $x2 && $b2 >= $y2} { set inside 1; break }
+            }
+        }
+        if {!$inside} { lappend uncovered "$layer {$box}" }
+    }
+}
+set abstract_covered [expr {[llength $uncovered] == 0}]
+if {!$abstract_covered} {
+    puts "slice abstract: [llength $uncovered] final obstructions outside the early ones, first [lrange $uncovered 0 2]"
 }
 
 # Keep the netlist writable
@@ -69,4 +95,4 @@ if {$repair_routed && ([sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd m
         [expr {1e12 * [sta::worst_slack_cmd min]}]]
 }
 report_stage [dict merge [clock_figures] [dict create drc_count $violations rerouted_nets $rerouted \
-    abstract_match $abstract_match]]
+    abstract_covered $abstract_covered]]

@@ -49,5 +49,23 @@ puts [format "insertion delay %.1f ps at %s" $insertion $corner]
 write_timing_model -library_name nlc_slice_$corner -cell_name nlc_slice $final/nlc_slice_$corner.lib
 if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $final/nlc_slice.lef
+    if {$source eq "grt"} {
+        # The routed slice's wires reach into the margin between core and die, so its
+        # abstract's obstructions reach nearly to the die's edges (0.037 um from the west and
+        # east edges in slice run 9), and the global-route database's stop at the core's
+        # (0.54 um). The early abstract's obstructions cover the whole die, so that the top,
+        # routed on it, stays clear of the final one.
+        set die [[ord::get_db_block] getDieArea]
+        set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+        set whole [format "RECT 0 0 %g %g ;" [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
+        set text [read_file $final/nlc_slice.lef]
+        if {![regexp -indices {\n\s*OBS\s*\n.*?\n\s*END\s*\n} $text span]} {
+            error "views: no OBS section in $final/nlc_slice.lef"
+        }
+        lassign $span first last
+        set obstructions [string range $text $first $last]
+        regsub -all {RECT\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s*;} $obstructions $whole obstructions
+        write_file $final/nlc_slice.lef [string replace $text $first $last $obstructions]
+    }
 }
 puts "nlc_slice views at $corner from $database"
