@@ -68,3 +68,67 @@ against the early one, so any of them in those 0.5 um strips beside a slice
 meets the final obstruction; sign-off's routing check is to show whether any
 does. The final stage filled the rows, and ``flow/nlc/gds.sh`` merged slice
 run 9's GDS into the top's (278 MB).
+
+Sign-off
+--------
+
+``signoff run signoff/nlc.toml -j 10 --record`` on the routed top (commit
+8190d1a's flow, with slice run 9's GDS and final views), as far as it had
+come when this record was written::
+
+    PASS  equiv        6 of 6 items passed, 117 s
+    PASS  crossings    7 of 7 items passed, 183 s
+    PASS  gatesim      20 of 20 items passed, 224 s
+    OPEN  macros       6 of 7 items passed, 1286 s
+    OPEN  rtl          5 of 6 items passed, 1326 s
+    OPEN  electrical   7 of 13 items passed, 1396 s
+    OPEN  slack        24 of 30 items passed, 1402 s
+    OPEN  lvs          6 of 7 items passed, 2409 s
+    PASS  power        4 of 4 items passed, 2794 s
+    OPEN  clocks       11 of 16 items passed, 3300 s
+    PASS  sdc          21 of 21 items passed, 3303 s
+
+=============== ================================================ ============================
+Class           Top run 20                                        Fix
+=============== ================================================ ============================
+slack           setup met at every corner; hold -35.4 ps at SS    the routed ECO's repair, or
+                (56 endpoints, worst ``scan_in[67]`` into a       hold margin at cts_repair
+                strip register's scan input), -16.9 ps at FF      on the input and scan ports
+                (222 endpoints, worst ``ovl_lo_in[55]``)
+clocks          port skew 126.3 ps at SS on 10 of 2,314 port      the tree's port-register
+                registers (strip ``valid_t0``, early);            step, as in the slice; the
+                clock-pin slew 147 ps at TT on 64 pins            leaf nets' repeaters
+electrical      75 pins over 320 ps at SS, worst 443 ps           the ECO's repair_design
+macros          the final abstract differs from the early one     early abstract over the
+                that the top was routed on                        whole die (16764c7)
+rtl             ``bus_valid`` differs from the RTL, 13 routed     not traced
+                registers without a partner
+lvs             one short of VDD, VSS, ``bus_wdata[13]`` and a    not traced
+                clock net on M4 at (730.380, 49.650) um, 3.3 um
+                below ``u_slice_7``, where the database has no M4
+=============== ================================================ ============================
+
+Crossings now pass (118 crossings without an entry in top run 18).
+
+Flat timing
+-----------
+
+``make checks-flat CHECKS_STAGE=final`` with the slice's extracted SPEF (one
+per corner, from its views) and the top's ECO extraction, clocks propagated
+through the trees (0dd7ffd; before it, the script timed routed levels with
+ideal clocks and read -20.6 ps of setup):
+
+========== ============ ============ =========================================
+Mode       Setup at SS  Hold at FF   Worst hold path
+========== ============ ============ =========================================
+func       -6.4 ps      -13.8 ps     ``g_strip[2].u_strip/rst_n`` to
+                                     ``u_slice_2/reset``
+shift      +8,447.2 ps  -13.8 ps     the same
+========== ============ ============ =========================================
+
+The setup miss is the slice's own (the lane-2 triplet sum, -6.4 ps in each
+copy, total -73.1 ps). Hold inside each slice reads -8.0 ps, as in the
+slice's ECO stage. Sign-off's worst hold at FF on the top's ports
+(-16.9 ps at ``ovl_lo_in[55]``) reads no worse than -13.8 ps here; the flat
+run uses the flow's extraction, not sign-off's, and the difference is not
+traced.
