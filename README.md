@@ -41,8 +41,9 @@ lvs, routing, drc, equiv, rtl, gatesim, power and mutants, and ir at 0.56 %
 against 0.7 %; slack (setup -6.4 ps at SS, hold -11.1 ps at FF), clocks (one
 port register 90.5 ps from the mean, clock-pin slew 170 ps at TT on 20 pins)
 and electrical (18 pins over the slew limit) are open. The top's whole run
-on top run 20 is under way; until its record lands, the top's sign-off
-figures below are top run 18's.
+on top run 20 meets setup at every corner; its hold, clocks, electrical,
+macros, rtl and lvs misses stand in `signoff/pending`, and its ir, routing,
+drc and levels checks were still running when this was written.
 
 | Item | State |
 |---|---|
@@ -57,7 +58,7 @@ figures below are top run 18's.
 | Top clock tree | top run 20: slice clock pins within 1.7 ps; top registers 427.3 ps behind them at SS against the early views' 417.3 ps, which the final views lower to 373.4 ps; 7,644 hold buffers |
 | Top route | top run 20: global route +1.8 ps with no overflow; detailed route with no violation after 7 passes (3.3 hours on three threads); extracted against the slice's final views, setup +53.6 ps at SS and hold -13.5 ps at FF, the ECO's repair off. The early abstract's obstructions stop 0.54 um from the slice's west and east edges, the final one's 0.037 um |
 | Top GDS | written from top run 20 with slice run 9's GDS |
-| Top sign-off | top run 18 (last landed record): equiv, structure, grid, placement, power and corners pass; crossings, electrical, slack (setup -19.3 ps, hold -31.8 ps at FF), clocks, macros, rtl, routing, lvs and levels miss; drc not run. A whole run on top run 20 is under way |
+| Top sign-off | whole run on top run 20 (ir, routing, drc and levels still running when this row was written): equiv, structure, crossings, gatesim, power, sdc, corners and mutants pass; setup met at every corner; open: slack (hold -35.4 ps at SS, -16.9 ps at FF), clocks (port skew 126.3 ps at SS on 10 registers, clock-pin slew 147 ps at TT), electrical (75 pins over 320 ps), macros (early abstract), rtl (`bus_valid`) and lvs (one short below `u_slice_7`) |
 | Scan | every chain shifts in the simulation of the routed netlists: 8 slice chains (769 and 770 flops) and 76 chains over the whole top (12 of the top's own and 8 in each slice) |
 | Static IR drop | at most 2.5 % a rail (1.8 % top, 0.7 % slice) | slice 0.56 % in sign-off (slice run 9); top 1.20 % in sign-off (top run 18, an estimate); 1.8 % over both levels | slice run 9, top run 18 |
 | `make ci` | last passed in a fresh clone of 9bf4bc7 with an empty HOME (38.2 minutes on three cores, beside slice run 9's ECO); before that 6fd058b (35.7 minutes on three cores) and f711860 (20.9 minutes) |
@@ -110,10 +111,10 @@ is signed off.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Symbol clock | 1.0 GHz, 30 ps setup uncertainty | slice -6.4 ps routed in sign-off (3 endpoints); top +1.8 ps at global route, +53.6 ps routed and extracted on the slice's final views | slice run 9, top run 20 |
+| Symbol clock | 1.0 GHz, 30 ps setup uncertainty | slice -6.4 ps routed in sign-off (3 endpoints); top met in sign-off, +53.6 ps routed and extracted in the flow; -6.4 ps flat over the routed levels | slice run 9, top run 20 |
 | Configuration clock | 400 MHz, 75 ps setup uncertainty | +887.1 ps at global route, +901.9 ps routed and extracted | top run 20 |
-| Hold at FF | met | slice -11.1 ps routed in sign-off (39 endpoints); top -13.5 ps routed and extracted in the flow, -31.8 ps in sign-off (top run 18); -12.7 ps flat on the placed levels before any tree | slice run 9, top runs 18 and 20, `make checks-top` |
-| Registers on port paths | within 5 % of the period of the mean arrival | slice 90.5 ps at SS in sign-off (1 of 518 over 50 ps, `u_regs/rsp_valid`) | slice run 9 |
+| Hold at FF | met | slice -11.1 ps routed in sign-off (39 endpoints); top -16.9 ps in sign-off (222 endpoints); -13.8 ps flat over the routed levels | slice run 9, top run 20, `make checks-flat CHECKS_STAGE=final` |
+| Registers on port paths | within 5 % of the period of the mean arrival | slice 90.5 ps at SS in sign-off (1 of 518 over 50 ps, `u_regs/rsp_valid`); top 126.3 ps at SS (10 of 2,314) | slice run 9, top run 20 |
 | Throughput | 32 symbols a cycle | 32.0 | bench `test=workload` |
 | Scan | full scan, chains of at most 1,000 flops | slice 8 chains of at most 770, top 12 of at most 886; every chain of the routed netlists shifts | slice run 7, top run 18, `make checks-scan-top CHECKS_STAGE=final` |
 | Outline | 2:1, long side south | 745.2 x 372.6 um | top run 17 |
