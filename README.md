@@ -20,7 +20,7 @@ the filled band at the top where the placer left rows empty. It was drawn by
 `doc/pictures/nlc_slice_placed.png` shows slice run 7 placed, and
 `doc/pictures/nlc_routed.png` the top level of top run 20 after its ECO
 stage: eight slices over the 51.84 um strip along the south edge, where all
-of the top's own wiring runs, with the bumps' M9 pads below.
+of the top's own wiring runs.
 
 ## Status
 
