@@ -61,7 +61,7 @@ still running when this was written.
 | Top route | top run 20: global route +1.8 ps with no overflow; detailed route with no violation after 7 passes (3.3 hours on three threads); extracted against the slice's final views, setup +53.6 ps at SS and hold -13.5 ps at FF, the ECO's repair off. The early abstract's obstructions stop 0.54 um from the slice's west and east edges, the final one's 0.037 um |
 | Top GDS | written from top run 20 with slice run 9's GDS |
 | Top sign-off | whole run on top run 20 (routing, drc and levels still running when this row was written); ir misses on VSS at 1.83 %: equiv, structure, crossings, gatesim, power, sdc, corners and mutants pass; setup met at every corner; open: slack (hold -35.4 ps at SS, -16.9 ps at FF), clocks (port skew 126.3 ps at SS on 10 registers, clock-pin slew 147 ps at TT), electrical (75 pins over 320 ps), macros (early abstract), rtl (`bus_valid`) and lvs (one short below `u_slice_7`) |
-| Scan | every chain shifts in the simulation of the routed netlists: 8 slice chains (769 and 770 flops) and 76 chains over the whole top (12 of the top's own and 8 in each slice) |
+| Scan | every chain shifts in the simulation of the routed netlists of slice run 9 and top run 20: 76 chains over the whole top, 8 in each slice (769 and 770 flops) and 12 of the top's own (at most 886) |
 | Static IR drop | at most 2.5 % a rail (1.8 % top, 0.7 % slice) | slice 0.56 % in sign-off; top 1.52 % (VDD) and 1.83 % (VSS) in sign-off from the bumps, an estimate, since the slices' power comes from their views; 2.4 % over both levels | slice run 9, top run 20 |
 | `make ci` | last passed in a fresh clone of 9bf4bc7 with an empty HOME (38.2 minutes on three cores, beside slice run 9's ECO); before that 6fd058b (35.7 minutes on three cores) and f711860 (20.9 minutes) |
 
@@ -118,7 +118,7 @@ is signed off.
 | Hold at FF | met | slice -11.1 ps routed in sign-off (39 endpoints); top -16.9 ps in sign-off (222 endpoints); -13.8 ps flat over the routed levels | slice run 9, top run 20, `make checks-flat CHECKS_STAGE=final` |
 | Registers on port paths | within 5 % of the period of the mean arrival | slice 90.5 ps at SS in sign-off (1 of 518 over 50 ps, `u_regs/rsp_valid`); top 126.3 ps at SS (10 of 2,314) | slice run 9, top run 20 |
 | Throughput | 32 symbols a cycle | 32.0 | bench `test=workload` |
-| Scan | full scan, chains of at most 1,000 flops | slice 8 chains of at most 770, top 12 of at most 886; every chain of the routed netlists shifts | slice run 7, top run 18, `make checks-scan-top CHECKS_STAGE=final` |
+| Scan | full scan, chains of at most 1,000 flops | slice 8 chains of at most 770, top 12 of at most 886; every chain of the routed netlists shifts | slice run 9, top run 20, `scripts/checks/scan_shift.py` on the final databases |
 | Outline | 2:1, long side south | 745.2 x 372.6 um | top run 17 |
 | Slice utilization | 53 % | 52.7 % routed in the resized outline (window 45 to 54 % in `scripts/checks/targets.tcl`); 47.1 % routed in the old one | slice runs 9 and 7 |
 | Channels between slices | at most 12 um | 10.152 um | top run 17 |
