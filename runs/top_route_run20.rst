@@ -132,3 +132,10 @@ slice's ECO stage. Sign-off's worst hold at FF on the top's ports
 (-16.9 ps at ``ovl_lo_in[55]``) reads no worse than -13.8 ps here; the flat
 run uses the flow's extraction, not sign-off's, and the difference is not
 traced.
+
+Scan
+----
+
+``scripts/checks/scan_shift.py`` on the netlists of the two final databases
+(slice run 9, top run 20): all 76 chains shift, 8 in each slice (769 and 770
+flops) and 12 of the top's own (at most 886 flops), in 951 cycles at 10 ns.
