@@ -539,3 +539,13 @@ not make. The records beside this table give the causes and fixes.
      - 0
      - 6,155.4
      - :doc:`top_route_run20`
+   * - nlc
+     - 20
+     - sign-off (part)
+     - met
+     - -
+     - -16.9 (FF)
+     - -
+     - -
+     - -
+     - :doc:`top_route_run20`
