@@ -65,8 +65,7 @@ stand at sign-off. ``abstract_match`` is 0: the final abstract's obstructions
 run from 0.037 um to 80.993 um across the slice, the early one's from 0.54 um
 to 80.46 um, on every layer from LVTN to M6. The top's wires were routed
 against the early one, so any of them in those 0.5 um strips beside a slice
-meets the final obstruction; sign-off's routing check is to show whether any
-does. The final stage filled the rows, and ``flow/nlc/gds.sh`` merged slice
+meets the final obstruction; sign-off's routing check found none (below). The final stage filled the rows, and ``flow/nlc/gds.sh`` merged slice
 run 9's GDS into the top's (278 MB).
 
 Sign-off
@@ -87,6 +86,16 @@ come when this record was written::
     PASS  power        4 of 4 items passed, 2794 s
     OPEN  clocks       11 of 16 items passed, 3300 s
     PASS  sdc          21 of 21 items passed, 3303 s
+    FAIL  ir           1 of 2 items passed, 3740 s
+            fail drop/VSS: 1.8317 % (at most 1.8), 11.5 mV at u_slice_5 (509.22, 210.56)
+    FAIL  routing      6 of 7 items passed, 5584 s
+            fail pending/*: nothing fails under the pending row nlc:routing: remove the row
+
+Routing passes on its items: the shorts of VSS to the slices' obstructions at
+their south edge (top run 18) are gone, and the ``nlc:routing`` row is
+removed. The supply drop reads 1.52 % on VDD and 1.83 % on VSS, from the
+bumps, against 1.20 % in top run 18; the slices' power comes from their
+views, so it is an estimate, and a row ``nlc:ir`` now lists it.
 
 =============== ================================================ ============================
 Class           Top run 20                                        Fix
