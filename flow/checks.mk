@@ -15,9 +15,12 @@ CHECKS_SLICE_CHAINS ?= build/nlc_slice/gpl/scan_chains.txt
 CHECKS_TOP_CHAINS ?= build/nlc/gpl/scan_chains_sym_clk.txt build/nlc/gpl/scan_chains_cfg_clk.txt
 
 # Parasitics of each level for flat timing: a folder with SS.spef and FF.spef. A placed
-# database gets a placement estimate. Routed ones need their extracted SPEF named here.
-CHECKS_SLICE_PARASITICS ?= $(CHECKS_BUILD)/parasitics/nlc_slice
-CHECKS_TOP_PARASITICS ?= $(CHECKS_BUILD)/parasitics/nlc
+# database gets a placement estimate; the final ones get the flow's extractions, the slice's
+# from its views and the top's from its ECO stage (the kit's extraction rules have one
+# corner, so one file serves both).
+CHECKS_ROUTED := $(filter final,$(CHECKS_STAGE))
+CHECKS_SLICE_PARASITICS ?= $(if $(CHECKS_ROUTED),$(CHECKS_BUILD)/routed/nlc_slice,$(CHECKS_BUILD)/parasitics/nlc_slice)
+CHECKS_TOP_PARASITICS ?= $(if $(CHECKS_ROUTED),$(CHECKS_BUILD)/routed/nlc,$(CHECKS_BUILD)/parasitics/nlc)
 
 CHECKS_SLICE_NETLIST := $(CHECKS_BUILD)/netlist/nlc_slice.v
 CHECKS_TOP_NETLIST := $(CHECKS_BUILD)/netlist/nlc.v
@@ -57,6 +60,17 @@ $(CHECKS_BUILD)/parasitics/nlc/%.spef: $(CHECKS_TOP_DATABASE) scripts/checks/est
 	mkdir -p $(@D)
 	CORNER=$* DATABASE=$< SPEF=$@ $(CHECKS_OPENROAD) scripts/checks/estimate_parasitics.tcl > $@.log 2>&1 \
 	    || { rm -f $@; tail -20 $@.log; exit 1; }
+
+# Extracted parasitics of the final databases
+$(CHECKS_BUILD)/routed/nlc_slice/%.spef: build/nlc_slice/final/nlc_slice_%.spef
+	mkdir -p $(@D)
+	rm -f $@
+	cp $< $@
+
+$(CHECKS_BUILD)/routed/nlc/%.spef: build/nlc/eco/drt.spef
+	mkdir -p $(@D)
+	rm -f $@
+	cp $< $@
 
 # Scan shift through every chain
 checks-scan-slice: $(CHECKS_SLICE_NETLIST) $(CHECKS_SLICE_CHAINS)
