@@ -46,7 +46,7 @@ on top run 20 meets setup at every corner; its hold, clocks, electrical,
 macros, rtl and lvs misses and its supply drop (VSS 1.83 % against 1.8 %)
 stand in `signoff/pending`; its routing check passes (the shorts to the
 slices' edges of top run 18 are gone), and its drc and levels checks were
-still running when this was written (drc had judged 356 of its 570 windows).
+still running when this was written (drc had judged 506 of its 570 windows).
 
 Open next: the top's drc on top run 20's GDS (`signoff run signoff/nlc.toml
 --only drc` with its own `--out`); top run 21 on the early abstract that now
