@@ -45,11 +45,11 @@ and electrical (18 pins over the slew limit) are open. The top's whole run
 on top run 20 meets setup at every corner; its hold, clocks, electrical,
 macros, rtl and lvs misses and its supply drop (VSS 1.83 % against 1.8 %)
 stand in `signoff/pending`; its routing check passes (the shorts to the
-slices' edges of top run 18 are gone), and its drc and levels checks were
-still running when this was written (drc had judged 506 of its 570 windows).
+slices' edges of top run 18 are gone). It ends SIGNOFF FAIL: drc fails on
+M4 in the strip (37,126 width, 7,406 spacing and 4,424 bend markers, not
+traced) and levels is open, since no slice run says PASS.
 
-Open next: the top's drc on top run 20's GDS (`signoff run signoff/nlc.toml
---only drc` with its own `--out`); top run 21 on the early abstract that now
+Open next: the top's M4 markers; top run 21 on the early abstract that now
 covers the whole die (its placement had begun); the routed ECO's repair with
 a reroute that converges in a few passes; hold on the top's scan and overlap
 inputs; the top's LVS short below `u_slice_7` and `bus_valid` in its rtl
@@ -68,7 +68,7 @@ check, neither traced.
 | Top clock tree | top run 20: slice clock pins within 1.7 ps; top registers 427.3 ps behind them at SS against the early views' 417.3 ps, which the final views lower to 373.4 ps; 7,644 hold buffers |
 | Top route | top run 20: global route +1.8 ps with no overflow; detailed route with no violation after 7 passes (3.3 hours on three threads); extracted against the slice's final views, setup +53.6 ps at SS and hold -13.5 ps at FF, the ECO's repair off. The early abstract's obstructions stop 0.54 um from the slice's west and east edges, the final one's 0.037 um |
 | Top GDS | written from top run 20 with slice run 9's GDS |
-| Top sign-off | whole run on top run 20 (drc and levels still running when this row was written); routing passes; ir misses on VSS at 1.83 %: equiv, structure, crossings, gatesim, power, sdc, corners and mutants pass; setup met at every corner; open: slack (hold -35.4 ps at SS, -16.9 ps at FF), clocks (port skew 126.3 ps at SS on 10 registers, clock-pin slew 147 ps at TT), electrical (75 pins over 320 ps), macros (early abstract), rtl (`bus_valid`) and lvs (one short below `u_slice_7`) |
+| Top sign-off | whole run on top run 20 ends SIGNOFF FAIL: 19 checks pass, routing among them; drc fails on M4 in the strip (not traced); ir misses on VSS at 1.83 %; levels open: equiv, structure, crossings, gatesim, power, sdc, corners and mutants pass; setup met at every corner; open: slack (hold -35.4 ps at SS, -16.9 ps at FF), clocks (port skew 126.3 ps at SS on 10 registers, clock-pin slew 147 ps at TT), electrical (75 pins over 320 ps), macros (early abstract), rtl (`bus_valid`) and lvs (one short below `u_slice_7`) |
 | Scan | every chain shifts in the simulation of the routed netlists of slice run 9 and top run 20: 76 chains over the whole top, 8 in each slice (769 and 770 flops) and 12 of the top's own (at most 886) |
 | Static IR drop | at most 2.5 % a rail (1.8 % top, 0.7 % slice) | slice 0.56 % in sign-off; top 1.52 % (VDD) and 1.83 % (VSS) in sign-off from the bumps, an estimate, since the slices' power comes from their views; 2.4 % over both levels | slice run 9, top run 20 |
 | `make ci` | last passed in a fresh clone of 9bf4bc7 with an empty HOME (38.2 minutes on three cores, beside slice run 9's ECO); before that 6fd058b (35.7 minutes on three cores) and f711860 (20.9 minutes) |
