@@ -148,3 +148,10 @@ Scan
 ``scripts/checks/scan_shift.py`` on the netlists of the two final databases
 (slice run 9, top run 20): all 76 chains shift, 8 in each slice (769 and 770
 flops) and 12 of the top's own (at most 886 flops), in 951 cycles at 10 ns.
+
+The whole run ended after 2.3 hours with ``SIGNOFF FAIL nlc (not signed
+off): 19 passed; failed: routing, ir, drc; open: rtl, macros, lvs, slack,
+clocks, electrical, levels``. Routing failed only on its removed row. drc
+(570 of 2,850 windows) found M4 markers in the strip, 37,126 of M4.W.3,
+7,406 of M4.S.1 and 4,424 of M4.AUX.3, the first near (498, 41) um, and six
+on M6 over the slices; their cause is not traced (``nlc:drc``).
