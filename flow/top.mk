@@ -88,7 +88,7 @@ top_previous := cts
 $(foreach stage,$(TOP_TREE_STAGES),$(eval $(call top_stage,$(stage),$(TOP_BUILD)/$(top_previous)/$(top_previous).odb $(TOP_INPUTS_$(stage)) flow/common/tree.tcl flow/nlc/tree_constraints.tcl,$(TOP_BUILD)/$(stage)/$(stage).odb))$(eval top_previous := $(stage)))
 
 # GDS, with the slice's own GDS once it exists
-$(TOP_BUILD)/final/nlc.gds: $(TOP_BUILD)/final/final.odb flow/nlc/gds.sh $(wildcard build/nlc_slice/final/nlc_slice.gds)
+$(TOP_BUILD)/final/nlc.gds: $(TOP_BUILD)/final/final.odb flow/nlc/gds.sh flow/nlc/slice_gds.py $(wildcard build/nlc_slice/final/nlc_slice.gds)
 	flow/nlc/gds.sh > $(TOP_BUILD)/final/gds.log 2>&1 || { tail -30 $(TOP_BUILD)/final/gds.log; exit 1; }
 
 # Timing by class at each corner, each in a session of its own

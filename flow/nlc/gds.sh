@@ -20,8 +20,9 @@ $PYTHON_EXE $FLOW_HOME/util/generate_klayout_tech.py --template $platform/KLayou
 cells="$platform/gds/asap7sc7p5t_28_L_220121a.gds $platform/gds/asap7sc7p5t_28_SL_220121a.gds"
 empty='fakeregfile.*'
 if [ -s $slice_gds ]; then
-    echo "merging the slice from $slice_gds"
-    cells="$cells $slice_gds"
+    echo "merging the slice from $slice_gds, its own cells renamed apart from the top's"
+    $PYTHON_EXE flow/nlc/slice_gds.py $slice_gds $final/nlc_slice_merge.gds $cells
+    cells="$cells $final/nlc_slice_merge.gds"
 else
     echo "no slice GDS at $slice_gds: nlc_slice is left empty in this GDS"
     empty='fakeregfile.*|nlc_slice'
