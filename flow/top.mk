@@ -1,9 +1,12 @@
 # nlc flow targets
 
 TOP_BUILD := build/nlc
-# Pinned, since results repeat at a fixed thread count. Three, so that the top runs beside
-# the slice's detailed route and ECO on twelve.
+# Pinned, since results repeat at a fixed thread count. Three up to global routing, so that
+# the top runs beside the slice's detailed route and ECO on twelve; six for its own detailed
+# route and ECO, which run once the slice's route is done.
 TOP_THREADS := 3
+TOP_THREADS_drt := 6
+TOP_THREADS_eco := 6
 TOP_STAGES := floorplan pins rows pdn scan gpl repair dpl
 TOP_TREE_STAGES := cts_repair grt drt eco final
 TOP_INPUTS_eco := flow/common/eco.tcl flow/common/extract.tcl
@@ -11,6 +14,7 @@ TOP_COMMON := flow/common/platform.tcl flow/common/stage.tcl flow/common/derates
     flow/common/scan.tcl flow/nlc/settings.tcl flow/nlc/bumps.tcl constraints/nlc.sdc
 TOP_RTL = $(sort $(wildcard rtl/*.sv))
 TOP_OPENROAD := openroad -no_init -exit -threads $(TOP_THREADS)
+top_openroad = openroad -no_init -exit -threads $(or $(TOP_THREADS_$(1)),$(TOP_THREADS))
 # The stages work on copies of the slice's views: its abstract, its timing at each corner
 # and its insertion delay, which the top's tree trails. The top is placed, given its tree
 # and routed on the early views, written from the slice's global-route database, so that it
@@ -74,7 +78,7 @@ $(TOP_BUILD)/$(1)/inputs.sha: $(2) $(call top_views,$(1)) FORCE
 
 $(3): $(TOP_BUILD)/$(1)/inputs.sha
 	rm -f $$@
-	SLICE_VIEW_DIR=$(call top_view_dir,$(1)) $(TOP_OPENROAD) flow/nlc/$(1).tcl > $(TOP_BUILD)/$(1)/$(1).log 2>&1 \
+	SLICE_VIEW_DIR=$(call top_view_dir,$(1)) $(call top_openroad,$(1)) flow/nlc/$(1).tcl > $(TOP_BUILD)/$(1)/$(1).log 2>&1 \
 	    || { tail -30 $(TOP_BUILD)/$(1)/$(1).log; exit 1; }
 	@cat $(TOP_BUILD)/$(1)/figures.txt
 endef
