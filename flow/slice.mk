@@ -2,11 +2,11 @@
 
 SLICE_BUILD := build/nlc_slice
 SLICE_THREADS := 8
-# Detailed routing and the routed ECO take most of the run and scale with threads; they
-# run on twelve. Results repeat at a fixed thread count, so both counts stay pinned.
+# Detailed routing takes most of the run and scales with threads; it runs on twelve. Results repeat at a fixed thread count, so both counts stay pinned.
 SLICE_ROUTE_THREADS := 12
 SLICE_THREADS_drt := $(SLICE_ROUTE_THREADS)
-SLICE_THREADS_eco := $(SLICE_ROUTE_THREADS)
+# The routed ECO reroutes a few hundred nets, and runs on four beside the top's route.
+SLICE_THREADS_eco := 4
 # Slice run 8 was placed on four threads and given its tree on seven, beside other runs;
 # the counts are kept so that a rebuild repeats it.
 SLICE_THREADS_gpl := 4
