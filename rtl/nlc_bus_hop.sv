@@ -1,6 +1,8 @@
 // Register bus hop
 
-module nlc_bus_hop #(
+module nlc_bus_hop
+  import nlc_pkg::*;
+#(
   parameter int INDEX = 0
 ) (
   input  logic sym_clk,
@@ -30,14 +32,19 @@ module nlc_bus_hop #(
 );
 
   logic addressed;
+  logic passed;
   logic response_load;
   logic request_clock;
   logic response_clock;
 
   assign addressed = request_in_slice == 3'(INDEX);
+  assign passed = INDEX != 0 && INDEX != SLICES - 1 && !addressed;
   assign response_load = response_valid | response_in_valid;
 
   // Pass valids on
+  // An end hop has no outer hop, so its request_out_valid stays low and synthesis drops the
+  // flop. Kept unread, it joined a scan chain, and the RTL comparison at sign-off took it
+  // for part of a recoded bus_valid.
   always_ff @(posedge sym_clk) begin
     if (!rst_n) begin
       request_valid <= 1'b0;
@@ -45,7 +52,7 @@ module nlc_bus_hop #(
       response_out_valid <= 1'b0;
     end else begin
       request_valid <= request_in_valid & addressed;
-      request_out_valid <= request_in_valid & !addressed;
+      request_out_valid <= request_in_valid & passed;
       response_out_valid <= response_load;
     end
   end
