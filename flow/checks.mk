@@ -67,7 +67,7 @@ $(CHECKS_BUILD)/routed/nlc_slice/%.spef: build/nlc_slice/final/nlc_slice_%.spef
 	rm -f $@
 	cp $< $@
 
-$(CHECKS_BUILD)/routed/nlc/%.spef: build/nlc/eco/drt.spef
+$(CHECKS_BUILD)/routed/nlc/%.spef: build/nlc/eco/eco.spef
 	mkdir -p $(@D)
 	rm -f $@
 	cp $< $@

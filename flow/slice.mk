@@ -5,8 +5,9 @@ SLICE_THREADS := 8
 # Detailed routing takes most of the run and scales with threads; it runs on twelve. Results repeat at a fixed thread count, so both counts stay pinned.
 SLICE_ROUTE_THREADS := 12
 SLICE_THREADS_drt := $(SLICE_ROUTE_THREADS)
-# The routed ECO reroutes a few hundred nets, and runs on four beside the top's route.
-SLICE_THREADS_eco := 4
+# The routed ECO stages route only the nets that they change, on eight threads.
+SLICE_THREADS_eco_clock := 8
+SLICE_THREADS_eco := 8
 # Slice run 8 was placed on four threads and given its tree on seven, beside other runs;
 # the counts are kept so that a rebuild repeats it.
 SLICE_THREADS_gpl := 4
@@ -15,7 +16,7 @@ SLICE_THREADS_dpl := 4
 SLICE_THREADS_cts := 7
 SLICE_THREADS_cts_repair := 7
 SLICE_THREADS_grt := 7
-SLICE_STAGES := floorplan macros pins taps pdn scan gpl repair dpl cts cts_repair grt drt eco final
+SLICE_STAGES := floorplan macros pins taps pdn scan gpl repair dpl cts cts_repair grt drt eco_clock eco final
 SLICE_COMMON := flow/common/platform.tcl flow/common/stage.tcl flow/common/derates.tcl \
     flow/nlc_slice/settings.tcl constraints/nlc_slice.sdc
 SLICE_INPUTS_pins := flow/nlc_slice/pin_order.tcl
@@ -25,7 +26,8 @@ SLICE_INPUTS_cts := flow/common/tree.tcl
 SLICE_INPUTS_cts_repair := flow/common/tree.tcl
 SLICE_INPUTS_grt := flow/common/tree.tcl
 SLICE_INPUTS_drt := flow/common/tree.tcl
-SLICE_INPUTS_eco := flow/common/tree.tcl flow/common/eco.tcl flow/common/extract.tcl
+SLICE_INPUTS_eco_clock := flow/common/tree.tcl flow/common/eco.tcl flow/common/extract.tcl
+SLICE_INPUTS_eco := $(SLICE_INPUTS_eco_clock)
 SLICE_INPUTS_final := flow/common/tree.tcl
 SLICE_RTL = $(shell $(PYTHON_EXE) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
     designs/nlc_slice.json)

@@ -134,7 +134,7 @@ proc pin_slew {pin corner} {
 # Give the clock pins whose slew at CORNER passes LIMIT (ps) a clock buffer of their own near
 # them, one for each group of such pins within REACH um of the group's first pin. The tree
 # builder left some leaf nets with sinks 50 to 110 um from their buffer, whose far ends came
-# to 170 ps at TT against the specification's 60 (slice run 9).
+# to 170 ps at TT against the specification's 60 (slice run 9). Returns the pins moved.
 proc split_slow_clock_leaves {corner limit reach master} {
     set block [ord::get_db_block]
     set slow {}
@@ -178,56 +178,288 @@ proc split_slow_clock_leaves {corner limit reach master} {
             set name eco_clock_$added
             insert_buffer -buffer_cell $master -load_pins $load_pins -buffer_name $name -net_name ${name}_net \
                 -location [list [expr {$sx / [llength $members]}] [expr {$sy / [llength $members]}]]
-            foreach new_net [get_nets -of_objects [get_pins $name/Y]] {
-                [$block findNet [get_full_name $new_net]] setSigType CLOCK
+
+            # Mark the new leaf net as a clock. The buffer and the net get a number appended.
+            set leaf [$block findNet [get_full_name [get_nets -of_objects [lindex $load_pins 0]]]]
+            if {$leaf eq "NULL" || [$leaf getName] eq $net} {
+                error "eco: no new leaf net for [get_full_name [lindex $load_pins 0]]"
             }
-            puts [format "eco: %s drives %d clock pins of %s" $name [llength $members] $net]
+            $leaf setSigType CLOCK
+            puts [format "eco: %s drives %d clock pins of %s" [[[$leaf getFirstOutput] getInst] getName] [llength $members] $net]
             incr added
         }
     }
-    return $added
+    set moved {}
+    dict for {net pins} $slow {
+        foreach pin $pins {
+            lappend moved [get_full_name $pin]
+        }
+    }
+    return $moved
 }
 
-# One round of routed repair. The edits run with the routed wires timed; then only new and
-# resized cells are legalized, the nets that they touch lose their wires and are routed
-# again, and the result is extracted and timed anew. Returns the nets routed again and the
+# Hold every routed signal net as a special net with its own shapes, so that the routers
+# route only the nets without wires. A detailed route of the whole slice after a few edits
+# took as long as its first route (slice run 9), since the router takes up every net.
+# Returns the nets held.
+proc hold_routed_nets {} {
+    set block [ord::get_db_block]
+    set held {}
+    set path [odb::new_dbWirePath]
+    set shape [odb::new_dbWirePathShape]
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        set swire [odb::dbSWire_create $net ROUTED]
+        set paths [odb::new_dbWirePathItr]
+        $paths begin $wire
+        while {[$paths getNextPath $path]} {
+            while {[$paths getNextShape $shape]} {
+                set item [odb::dbWirePathShape_shape_get $shape]
+                if {[$item isVia]} {
+                    set point [odb::dbWirePathShape_point_get $shape]
+                    set via [$item getTechVia]
+                    if {$via eq "NULL"} {
+                        set via [$item getVia]
+                    }
+                    odb::dbSBox_create $swire $via [$point x] [$point y] NONE
+                } else {
+                    set box [$item getBox]
+                    odb::dbSBox_create $swire [$item getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
+                }
+            }
+        }
+        odb::delete_dbWirePathItr $paths
+        $net clearGuides
+        $net setSpecial
+        lappend held $net
+    }
+
+    # Clear the access points of the first route, since the router crashed writing its new
+    # ones over them (odb::dbITerm::setAccessPoint)
+    foreach inst [$block getInsts] {
+        foreach iterm [$inst getITerms] {
+            $iterm clearPrefAccessPoints
+        }
+    }
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            foreach mterm [$master getMTerms] {
+                foreach mpin [$mterm getMPins] {
+                    for {set index 0} {$index < [llength [$mpin getPinAccess]]} {incr index} {
+                        $mpin clearPinAccess $index
+                    }
+                }
+            }
+        }
+    }
+    return $held
+}
+
+proc release_held_nets {held} {
+    foreach net $held {
+        foreach swire [$net getSWires] {
+            odb::dbSWire_destroy $swire
+        }
+        $net clearSpecial
+    }
+}
+
+# Legalize the cells that EDITS added or changed, route the nets that they touch, and
+# time the result on its own extracted wires. Returns the nets routed again and the
 # router's remaining violations.
-proc routed_eco_round {name corners edits} {
-    global build_dir
+proc repair_routed {edits corners} {
+    global build_dir stage_name
     set before [instance_states]
-    global_route -start_incremental
     uplevel 1 $edits
     set locked [lock_unchanged_instances $before]
     detailed_placement
     unlock_instances $locked
     check_placement
     set rerouted [destroy_changed_wires $before]
-    puts "$name: $rerouted nets to route again"
-    global_route -end_incremental -congestion_report_file $build_dir/eco/congestion_$name.rpt -allow_congestion
+    puts "$rerouted nets to route again"
+
+    # Route them with the other nets held
+    set held [hold_routed_nets]
+    global_route -congestion_report_file $build_dir/$stage_name/congestion.rpt -allow_congestion
     # At most 20 passes: slice run 8's route kept about 56 M3 markers from its tenth pass
     # on, which the router's 64 default passes would carry for hours; what is left counts
     # in drc_count.
-    detailed_route -output_drc $build_dir/eco/drc_$name.rpt -verbose 1 -droute_end_iter 20
+    detailed_route -output_drc $build_dir/$stage_name/drc.rpt -verbose 1 -droute_end_iter 20
     set violations [detailed_route_num_drvs]
-    write_db $build_dir/eco/eco.odb
-    annotate_routed_parasitics $build_dir/eco/eco.odb $build_dir/eco/$name.spef $corners
-    puts [format "%s: setup %.1f ps, hold %.1f ps, %d routing violations" $name \
+    release_held_nets $held
+
+    write_db $build_dir/$stage_name/$stage_name.odb
+    annotate_routed_parasitics $build_dir/$stage_name/$stage_name.odb $build_dir/$stage_name/$stage_name.spef $corners
+    puts [format "repaired: setup %.1f ps, hold %.1f ps, %d routing violations" \
         [expr {1e12 * [sta::worst_slack_cmd max]}] [expr {1e12 * [sta::worst_slack_cmd min]}] $violations]
     return [list $rerouted $violations]
 }
 
 # open_tree_stage with the typical libraries loaded too, for the clock slew limit at TT
-proc open_eco_stage {corners} {
+proc open_eco_stage {stage previous corners} {
     global build_dir design sdc_file stage_start stage_name
     set stage_start [clock milliseconds]
-    set stage_name eco
-    file mkdir $build_dir/eco
-    puts "== $design eco"
+    set stage_name $stage
+    file mkdir $build_dir/$stage
+    puts "== $design $stage"
     read_platform_libs $corners
-    read_db $build_dir/drt/drt.odb
+    read_db $build_dir/$previous/$previous.odb
     set_platform_rules
     set_wire_rc -clock -layer M5
     set ::clock_tree_built 1
     read_constraints $sdc_file
     check_constraints
+}
+
+# Clock pins of the registers on port paths: the capture registers of data inputs and the
+# launch registers of outputs, clock gates and macros left out
+proc port_register_iterms {} {
+    set data_inputs {}
+    foreach port [all_inputs -no_clocks] {
+        if {[get_full_name $port] ni {scan_en test_mode}} {
+            lappend data_inputs $port
+        }
+    }
+    set cells {}
+    foreach path [find_timing_paths -from $data_inputs -group_path_count 100000 -endpoint_path_count 1 -path_delay max] {
+        dict set cells [sta::sta_to_db_inst [get_cells -of_objects [get_property $path endpoint]]] 1
+    }
+    foreach path [find_timing_paths -to [all_outputs] -group_path_count 100000 -endpoint_path_count 1 -path_delay max] {
+        if {![catch {get_cells -of_objects [get_property $path startpoint]} cell]} {
+            dict set cells [sta::sta_to_db_inst $cell] 1
+        }
+    }
+    set iterms {}
+    foreach inst [dict keys $cells] {
+        if {[string match ICG* [[$inst getMaster] getName]] || [$inst isBlock]} continue
+        set iterm [$inst findITerm CLK]
+        if {$iterm ne "NULL"} {
+            lappend iterms $iterm
+        }
+    }
+    return $iterms
+}
+
+proc iterm_pin {iterm} {
+    return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+# Clock port at the root of a clock pin, traced up through buffers and clock gates
+proc clock_root {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        set ports [$net getBTerms]
+        if {[llength $ports]} {
+            return [[lindex $ports 0] getName]
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        set input [$inst findITerm A]
+        if {$input eq "NULL"} {
+            set input [$inst findITerm CLK]
+        }
+        if {$input eq "NULL"} break
+        set net [$input getNet]
+    }
+    return ""
+}
+
+# Clock pin of the clock gate above a register, found through the tree's buffers, or "" on
+# an ungated branch
+proc clock_gate_above {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            return [$inst findITerm CLK]
+        }
+        if {![string match BUF* $master]} {
+            return ""
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return ""
+}
+
+# Bring the sym_clk registers on port paths that lie more than BAND (s) from the registers'
+# mean arrival at SS toward it. A register moves to the ungated leaf buffer within REACH um
+# that lands it nearest the mean, counting its own leaf wire as before; an early register
+# that no buffer brings within the band gets a chain of DELAY buffers at its clock pin.
+# Registers behind a clock gate keep their gate and take only the chain. Pins in SKIP are
+# left alone, since their arrival is not timed until the next extraction.
+proc balance_routed_port_registers {band reach delay_master {skip {}}} {
+    set block [ord::get_db_block]
+    set clock_pins {}
+    foreach pin [register_clock_pins] {
+        if {[clock_root [[sta::sta_to_db_inst [get_cells -of_objects $pin]] findITerm CLK]] eq "sym_clk"} {
+            lappend clock_pins $pin
+        }
+    }
+    set mean [mean_pin_arrival $clock_pins]
+    set taps {}
+    set moved 0
+    set delayed 0
+    set left 0
+    foreach iterm [port_register_iterms] {
+        set pin [iterm_pin $iterm]
+        if {[get_full_name $pin] in $skip || [clock_root $iterm] ne "sym_clk"} continue
+        set arrival [mean_pin_arrival $pin]
+        set offset [expr {$arrival - $mean}]
+        if {abs($offset) <= $band} continue
+        set driver [[$iterm getNet] getFirstOutput]
+        set leaf_delay [expr {$arrival - [mean_pin_arrival [iterm_pin $driver]]}]
+        set best ""
+        if {[clock_gate_above $iterm] eq ""} {
+            if {![llength $taps]} {
+                foreach tap [ungated_clock_buffers] {
+                    if {![string match {*_delay_*} [[lindex $tap 0] getName]] && ![string match slice_clock_* [[lindex $tap 0] getName]]} {
+                        lappend taps $tap
+                    }
+                }
+            }
+            set box [[$iterm getInst] getBBox]
+            foreach tap $taps {
+                lassign $tap buffer tap_arrival
+                set output [[$buffer findITerm Y] getNet]
+                if {$output eq [$iterm getNet]} continue
+                set tap_box [$buffer getBBox]
+                set distance [ord::dbu_to_microns [expr {abs([$tap_box xMin] - [$box xMin]) + abs([$tap_box yMin] - [$box yMin])}]]
+                if {$distance > $reach} continue
+                set landing [expr {$tap_arrival + $leaf_delay - $mean}]
+                if {abs($landing) < abs($offset) && ($best eq "" || abs($landing) < abs([lindex $best 1]))} {
+                    set best [list $output $landing]
+                }
+            }
+        }
+        if {$best ne "" && abs([lindex $best 1]) <= $band} {
+            $iterm disconnect
+            $iterm connect [lindex $best 0]
+            puts [format "eco: %s moves to %s, %.1f ps from the mean to about %.1f" [get_full_name $pin] \
+                [[lindex $best 0] getName] [expr {1e12 * $offset}] [expr {1e12 * [lindex $best 1]}]]
+            incr moved
+        } elseif {$offset < 0} {
+            # A BUFx2 stage with one load adds about 17 ps at SS
+            set stages [expr {int(ceil((-$offset - $band / 2) / 17e-12))}]
+            for {set stage 0} {$stage < $stages} {incr stage} {
+                set box [[$iterm getInst] getBBox]
+                insert_buffer -buffer_cell $delay_master -load_pins [list $pin] -buffer_name port_delay_$delayed \
+                    -net_name port_delay_${delayed}_net -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+                [$block findNet [get_full_name [get_nets -of_objects $pin]]] setSigType CLOCK
+                incr delayed
+            }
+            puts [format "eco: %s gets %d delay buffers, %.1f ps from the mean" [get_full_name $pin] $stages [expr {1e12 * $offset}]]
+        } else {
+            puts [format "eco: %s stays %.1f ps from the mean" [get_full_name $pin] [expr {1e12 * $offset}]]
+            incr left
+        }
+    }
+    return [list $moved $delayed $left]
 }

@@ -1,0 +1,37 @@
+# Slice clock repair on the routed database
+
+source flow/nlc_slice/settings.tcl
+source flow/common/tree.tcl
+source flow/common/eco.tcl
+
+# The typical corner is loaded for the clock pins' slew limit, which the specification
+# sets at TT
+set eco_corners {SS FF TT}
+open_eco_stage eco_clock drt $eco_corners
+
+# Keep the netlist writable
+# A SPEF net named like an instance is not annotated, so the renaming comes first.
+puts "[rename_clashing_nets] nets renamed apart from instances"
+
+# Time the routed wires
+write_db $build_dir/eco_clock/routed.odb
+annotate_routed_parasitics $build_dir/eco_clock/routed.odb $build_dir/eco_clock/routed.spef $eco_corners
+puts [format "routed: setup %.1f ps, hold %.1f ps" [expr {1e12 * [sta::worst_slack_cmd max]}] \
+    [expr {1e12 * [sta::worst_slack_cmd min]}]]
+
+# Routing as in grt.tcl
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+set_global_routing_layer_adjustment M2 0.35
+set_global_routing_layer_adjustment M3 0.2
+set_global_routing_layer_adjustment M4-$max_routing_layer 0.1
+
+# Split slow leaves and balance the port registers
+# Clock pins over 50 ps at TT (the limit is 60) get a leaf buffer near them, and registers
+# on port paths more than 40 ps from the mean arrival at SS move toward it (the limit is 50).
+# Timing repair waits for the next stage, which times the new clock wires.
+lassign [repair_routed {
+    set split_pins [split_slow_clock_leaves TT 50 15 BUFx8_ASAP7_75t_L]
+    lassign [balance_routed_port_registers 40e-12 20 BUFx2_ASAP7_75t_L $split_pins] port_moves port_delays
+} $eco_corners] rerouted violations
+report_stage [dict merge [tree_figures] [dict create drc_count $violations rerouted_nets $rerouted \
+    clock_buffers [llength [get_cells eco_clock_*]] port_moves $port_moves port_delay_buffers $port_delays]]
