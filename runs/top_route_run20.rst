@@ -155,3 +155,47 @@ clocks, electrical, levels``. Routing failed only on its removed row. drc
 (570 of 2,850 windows) found M4 markers in the strip, 37,126 of M4.W.3,
 7,406 of M4.S.1 and 4,424 of M4.AUX.3, the first near (498, 41) um, and six
 on M6 over the slices; their cause is not traced (``nlc:drc``).
+
+Causes found after the run
+--------------------------
+
+**drc in the strip.** Both grids write vias under the same generated names
+(``VIA_VIA45_1_2_58_58``, ``VIA_VIA34_1_2_58_52`` and 15 more) with
+different enclosures. KLayout merges cells of the same name when
+``flow/nlc/gds.sh`` reads the slice's GDS into the top's, so each of the
+top's M4-M5 via stacks took the slice's 0.12 x 0.096 um M4 pad beside its
+own 0.104 x 0.024 um one, and the router's wires next to them met it. Read
+from the GDS at (730.38, 49.65) um::
+
+    VIA_VIA45_1_2_58_58   40/0 (-0.052,-0.012;0.052,0.012)   the top's
+                          40/0 (-0.06,-0.048;0.06,0.048)     the slice's
+
+``flow/nlc/slice_gds.py`` (292a75a) now merges a copy of the slice's GDS
+whose own cells carry the prefix ``nlc_slice_``. The run 20 database was
+streamed again and ``signoff run --only drc,lvs`` started on it. drc was
+stopped after 157 of its 570 windows to free the cores. In those windows
+the judged M4 rules went from 3,836 (M4.AUX.3), 6,844 (M4.S.1) and 20,210
+(M4.W.3) markers to none. The counts are read from the windows' marker
+files, and no verdict was written.
+
+**lvs.** The same run's lvs reports a different short: ``VDD to VSS to the
+inside of u_slice_0 to the inside of u_slice_1``. The merged M4 pads caused
+the first one. The second comes from the early abstract of this run, whose
+obstructions stopped 0.54 um inside the slice's west and east edges. The
+top's M5 core straps landed in that margin, for example VDD at x = 104.112
+to 104.232 um over the full height of ``u_slice_1``, whose west edge is at
+104.112 um, with M5-M6 vias into the top's M6 straps. The M6 markers over
+the slices (560.31, 298.62 and 458.13, 179.64 um) lie in the same margins.
+The early abstract now covers the whole die (16764c7), and the grid of top
+run 22 puts no M1 to M6 supply shape inside a slice.
+
+**rtl (bus_valid).** The end bus hops' ``request_out_valid`` flops are never
+read, so the RTL side drops them. Synthesis is hierarchical and keeps them,
+and scan links them into chains. Their nets are named ``request_valid[0]``
+and ``request_valid[7]``, so the check grouped them with the hops' valids
+and ``bus_valid`` as one recoded register, and that group never settled.
+The other registers of ``bus_valid``'s next state are the same 47 on both
+sides, read from the check's intermediate files. 5fc50b5 holds the end hops'
+``request_out_valid`` low in the RTL, so that synthesis drops the flops. Top
+run 22 starts from that RTL, and the fix stands unconfirmed until the rtl
+check runs on it.
