@@ -201,7 +201,7 @@ proc split_slow_clock_leaves {corner limit reach master} {
 # Hold every routed signal net as a special net with its own shapes, so that the routers
 # route only the nets without wires. A detailed route of the whole slice after a few edits
 # took as long as its first route (slice run 9), since the router takes up every net.
-# Returns the nets held.
+# Returns the nets held with their wires.
 proc hold_routed_nets {} {
     set block [ord::get_db_block]
     set held {}
@@ -233,7 +233,10 @@ proc hold_routed_nets {} {
         odb::delete_dbWirePathItr $paths
         $net clearGuides
         $net setSpecial
-        lappend held $net
+
+        # Keep the wire off the net, since the router drops the wires of special nets
+        $wire detach
+        lappend held [list $net $wire]
     }
 
     # Clear the access points of the first route, since the router crashed writing its new
@@ -258,11 +261,16 @@ proc hold_routed_nets {} {
 }
 
 proc release_held_nets {held} {
-    foreach net $held {
+    foreach item $held {
+        lassign $item net wire
         foreach swire [$net getSWires] {
             odb::dbSWire_destroy $swire
         }
         $net clearSpecial
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        $wire attach $net
     }
 }
 
@@ -289,6 +297,16 @@ proc repair_routed {edits corners} {
     detailed_route -output_drc $build_dir/$stage_name/drc.rpt -verbose 1 -droute_end_iter 20
     set violations [detailed_route_num_drvs]
     release_held_nets $held
+    set unrouted 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
+        if {[$net getITermCount] + [$net getBTermCount] > 1} {
+            incr unrouted
+        }
+    }
+    if {$unrouted} {
+        error "eco: $unrouted nets have no wires after routing"
+    }
 
     write_db $build_dir/$stage_name/$stage_name.odb
     annotate_routed_parasitics $build_dir/$stage_name/$stage_name.odb $build_dir/$stage_name/$stage_name.spef $corners
