@@ -8,7 +8,7 @@
 proc annotate_routed_parasitics {database spef {corners {SS FF}}} {
     set ::env(DATABASE) $database
     set ::env(SPEF) $spef
-    exec openroad -no_init -exit -threads 1 flow/common/extract.tcl > [file rootname $spef].log 2>@1
+    exec openroad -no_init -exit -threads 1 flow/common/extract.tcl > [file rootname $spef]_extraction.log 2>@1
     foreach corner $corners {
         read_spef -corner $corner $spef
     }
@@ -134,12 +134,13 @@ proc pin_slew {pin corner} {
 # Give the clock pins whose slew at CORNER passes LIMIT (ps) a clock buffer of their own near
 # them, one for each group of such pins within REACH um of the group's first pin. The tree
 # builder left some leaf nets with sinks 50 to 110 um from their buffer, whose far ends came
-# to 170 ps at TT against the specification's 60 (slice run 9). Returns the pins moved.
-proc split_slow_clock_leaves {corner limit reach master} {
+# to 170 ps at TT against the specification's 60 (slice run 9). Pins in SKIP are left alone.
+# Returns the pins moved.
+proc split_slow_clock_leaves {corner limit reach master {skip {}}} {
     set block [ord::get_db_block]
     set slow {}
     foreach pin [get_pins -of_objects [all_registers] -filter "is_clock == 1"] {
-        if {[pin_slew $pin $corner] <= $limit} continue
+        if {[get_full_name $pin] in $skip || [pin_slew $pin $corner] <= $limit} continue
         set net [get_nets -of_objects $pin]
         if {[llength [get_pins -of_objects $net -filter "direction == output"]] != 1} continue
         dict lappend slow [get_full_name $net] $pin
@@ -409,10 +410,12 @@ proc clock_gate_above {iterm} {
 
 # Bring the sym_clk registers on port paths that lie more than BAND (s) from the registers'
 # mean arrival at SS toward it. A register moves to the ungated leaf buffer within REACH um
-# that lands it nearest the mean, counting its own leaf wire as before; an early register
-# that no buffer brings within the band gets a chain of DELAY buffers at its clock pin.
+# whose loads' arrival lies nearest the mean, which it then shares. A late register that
+# no buffer brings within the band moves to the latest earlier one, and it or an early
+# register then gets a chain of DELAY buffers at its clock pin.
 # Registers behind a clock gate keep their gate and take only the chain. Pins in SKIP are
-# left alone, since their arrival is not timed until the next extraction.
+# left alone, since their arrival is not timed until the next extraction. Returns the
+# moves, the delay buffers, the registers left outside the band and the pins changed.
 proc balance_routed_port_registers {band reach delay_master {skip {}}} {
     set block [ord::get_db_block]
     set clock_pins {}
@@ -423,22 +426,23 @@ proc balance_routed_port_registers {band reach delay_master {skip {}}} {
     }
     set mean [mean_pin_arrival $clock_pins]
     set taps {}
+    set tap_loads {}
     set moved 0
     set delayed 0
     set left 0
+    set changed {}
     foreach iterm [port_register_iterms] {
         set pin [iterm_pin $iterm]
         if {[get_full_name $pin] in $skip || [clock_root $iterm] ne "sym_clk"} continue
         set arrival [mean_pin_arrival $pin]
         set offset [expr {$arrival - $mean}]
         if {abs($offset) <= $band} continue
-        set driver [[$iterm getNet] getFirstOutput]
-        set leaf_delay [expr {$arrival - [mean_pin_arrival [iterm_pin $driver]]}]
         set best ""
+        set early ""
         if {[clock_gate_above $iterm] eq ""} {
             if {![llength $taps]} {
                 foreach tap [ungated_clock_buffers] {
-                    if {![string match {*_delay_*} [[lindex $tap 0] getName]] && ![string match slice_clock_* [[lindex $tap 0] getName]]} {
+                    if {![string match tree_delay_* [[lindex $tap 0] getName]] && ![string match slice_clock_* [[lindex $tap 0] getName]]} {
                         lappend taps $tap
                     }
                 }
@@ -451,19 +455,34 @@ proc balance_routed_port_registers {band reach delay_master {skip {}}} {
                 set tap_box [$buffer getBBox]
                 set distance [ord::dbu_to_microns [expr {abs([$tap_box xMin] - [$box xMin]) + abs([$tap_box yMin] - [$box yMin])}]]
                 if {$distance > $reach} continue
-                set landing [expr {$tap_arrival + $leaf_delay - $mean}]
-                if {abs($landing) < abs($offset) && ($best eq "" || abs($landing) < abs([lindex $best 1]))} {
+                if {![dict exists $tap_loads $output]} {
+                    dict set tap_loads $output [mean_pin_arrival [get_pins -of_objects [get_nets -of_objects [iterm_pin [$buffer findITerm Y]]] -filter "direction == input"]]
+                }
+                set landing [expr {[dict get $tap_loads $output] - $mean}]
+                if {abs($landing) <= $band && ($best eq "" || abs($landing) < abs([lindex $best 1]))} {
                     set best [list $output $landing]
+                }
+                if {$landing < 0 && ($early eq "" || $landing > [lindex $early 1])} {
+                    set early [list $output $landing]
                 }
             }
         }
-        if {$best ne "" && abs([lindex $best 1]) <= $band} {
+
+        # A late register with no leaf in the band moves to the latest early one, and is
+        # delayed from there
+        if {$best eq "" && $offset > 0 && $early ne ""} {
+            set best $early
+        }
+        if {$best ne ""} {
             $iterm disconnect
             $iterm connect [lindex $best 0]
+            lappend changed [get_full_name $pin]
             puts [format "eco: %s moves to %s, %.1f ps from the mean to about %.1f" [get_full_name $pin] \
                 [[lindex $best 0] getName] [expr {1e12 * $offset}] [expr {1e12 * [lindex $best 1]}]]
             incr moved
-        } elseif {$offset < 0} {
+            set offset [lindex $best 1]
+        }
+        if {$offset < -$band} {
             # A BUFx2 stage with one load adds about 17 ps at SS
             set stages [expr {int(ceil((-$offset - $band / 2) / 17e-12))}]
             for {set stage 0} {$stage < $stages} {incr stage} {
@@ -474,10 +493,11 @@ proc balance_routed_port_registers {band reach delay_master {skip {}}} {
                 incr delayed
             }
             puts [format "eco: %s gets %d delay buffers, %.1f ps from the mean" [get_full_name $pin] $stages [expr {1e12 * $offset}]]
-        } else {
+            lappend changed [get_full_name $pin]
+        } elseif {abs($offset) > $band} {
             puts [format "eco: %s stays %.1f ps from the mean" [get_full_name $pin] [expr {1e12 * $offset}]]
             incr left
         }
     }
-    return [list $moved $delayed $left]
+    return [list $moved $delayed $left $changed]
 }

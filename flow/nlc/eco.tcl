@@ -19,7 +19,7 @@ set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.08
 
 # Repair ports, slew, setup and hold, with the hold buffers free for hold repair
 lassign [repair_routed {
-    lassign [balance_routed_port_registers 40e-12 20 BUFx2_ASAP7_75t_L] port_moves port_delays
+    lassign [balance_routed_port_registers 40e-12 40 BUFx2_ASAP7_75t_L] port_moves port_delays
     repair_design
     repair_timing -setup -skip_vt_swap
     unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]

@@ -66,13 +66,15 @@ puts [format "routed: setup %.1f ps, hold %.1f ps" [expr {1e12 * [sta::worst_sla
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.08
 
-# Split slow leaves and balance the port registers
-# Clock pins over 50 ps at TT (the limit is 60) get a leaf buffer near them, and registers
-# on port paths more than 40 ps from the mean arrival at SS move toward it (the limit is 50).
-# Timing repair waits for the next stage, which times the new clock wires.
+# Balance the port registers and split slow leaves
+# Registers on port paths more than 40 ps from the mean arrival at SS move toward it (the
+# limit is 50), and the other clock pins over 50 ps at TT (the limit is 60) get a leaf
+# buffer near them. The buffer delays its pins, so a late port register must move first:
+# split, u_regs/rsp_valid went from 90 to 137 ps behind the mean (slice run 9). Timing
+# repair waits for the next stage, which times the new clock wires.
 lassign [repair_routed {
-    set split_pins [split_slow_clock_leaves TT 50 15 BUFx8_ASAP7_75t_L]
-    lassign [balance_routed_port_registers 40e-12 20 BUFx2_ASAP7_75t_L $split_pins] port_moves port_delays
+    lassign [balance_routed_port_registers 40e-12 40 BUFx2_ASAP7_75t_L] port_moves port_delays port_left port_pins
+    split_slow_clock_leaves TT 50 15 BUFx8_ASAP7_75t_L $port_pins
 } $eco_corners] rerouted violations
 report_stage [dict merge [clock_figures] [dict create drc_count $violations rerouted_nets $rerouted \
     abstract_covered $abstract_covered clock_buffers [llength [get_cells eco_clock_*]] \

@@ -22,7 +22,7 @@ set_global_routing_layer_adjustment M4-$max_routing_layer 0.1
 # The hold margin of 4 ps covers the 3.1 ps by which sign-off's extraction read the worst
 # hold at FF below this flow's (slice run 9: -11.1 against -8.0 ps).
 lassign [repair_routed {
-    lassign [balance_routed_port_registers 40e-12 20 BUFx2_ASAP7_75t_L] port_moves port_delays
+    lassign [balance_routed_port_registers 40e-12 40 BUFx2_ASAP7_75t_L] port_moves port_delays
     repair_design
     allow_slvt
     repair_timing -setup
