@@ -420,7 +420,8 @@ proc balance_routed_port_registers {band reach delay_master {skip {}}} {
     set block [ord::get_db_block]
     set clock_pins {}
     foreach pin [register_clock_pins] {
-        if {[clock_root [[sta::sta_to_db_inst [get_cells -of_objects $pin]] findITerm CLK]] eq "sym_clk"} {
+        set iterm [[sta::sta_to_db_inst [get_cells -of_objects $pin]] findITerm [get_property $pin lib_pin_name]]
+        if {[clock_root $iterm] eq "sym_clk"} {
             lappend clock_pins $pin
         }
     }
