@@ -10,7 +10,10 @@ source flow/nlc/tree_constraints.tcl
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement
 
-estimate_parasitics -global_routing
+# Time the ECO's extraction, since the held nets' guides are gone
+foreach corner {SS FF} {
+    read_spef -corner $corner $build_dir/eco/eco.spef
+}
 save_stage [clock_figures]
 write_def $build_dir/final/final.def
 write_verilog $build_dir/final/nlc.v

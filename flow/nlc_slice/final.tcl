@@ -9,7 +9,10 @@ open_tree_stage final eco
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement
 
-estimate_parasitics -global_routing
+# Time the ECO's extraction, since the held nets' guides are gone
+foreach corner {SS FF} {
+    read_spef -corner $corner $build_dir/eco/eco.spef
+}
 save_stage [tree_figures]
 write_def $build_dir/final/final.def
 write_verilog $build_dir/final/nlc_slice.v

@@ -1,0 +1,78 @@
+Slice run 9: routed ECO
+=======================
+
+The routed ECO of slice run 9 starts from its detailed route (no router
+marker) and runs in two stages, each on the extracted wires of the one
+before it, on eight pinned threads. ``eco_clock`` balances the registers on
+port paths and gives slow clock leaves a buffer of their own; ``eco``
+repairs slew, setup and hold. Each stage legalizes only the cells that it
+added or resized, and routes only the nets whose pins changed, with every
+other routed net held as a special net of its own shapes
+(``hold_routed_nets`` in ``flow/common/eco.tcl``).
+
+Why the reroute changed
+-----------------------
+
+The first repair of slice run 9 moved neighbours during legalization and
+rerouted 1,706 nets with the router's default, which takes up every net: its
+first pass stood at 60 % after 17 minutes. A second trial, with unchanged
+cells locked, rerouted 12 nets and still ran the whole die: 10 % of its
+first pass in 5.4 minutes on four threads, at 13 to 25 GB. With the other
+nets held, the router routes only the new nets, and the whole stage took 17
+minutes on eight threads, extraction included. Two faults were found on
+the way: the router dropped the wires of the special nets (75,980 nets
+without wires in the first database, so they now stay detached while it
+runs), and it crashed writing access points over the first route's
+(``odb::dbITerm::setAccessPoint``), so those are cleared first.
+
+eco_clock
+---------
+
+Sign-off had found one port register 90.5 ps behind the mean arrival at SS
+(``u_regs/rsp_valid``) and 20 clock pins over the 60 ps slew limit at TT.
+Both came from leaf nets that the tree builder stretched 50 to 110 um from
+their buffer. A first trial split the slow leaves first, which put
+``rsp_valid`` behind a buffer of its own at 137 ps late. The stage now moves
+late port registers first: ``rsp_valid`` joined the leaf of
+``port_clock_delay_73``, whose loads lie 13.7 ps ahead of the mean. Then 17
+buffers took 65 clock pins over 50 ps at TT.
+
+====================== ========= ==========
+Figure                 Routed    eco_clock
+====================== ========= ==========
+Setup at SS            -6.4 ps   -21.1 ps
+Hold                   -8.0 ps   -26.0 ps
+Nets routed again      -         13
+Router markers         0         0 (301, 45, 24, 12, 12, 0)
+====================== ========= ==========
+
+The new clock buffers move their pins' arrival, which costs setup and hold
+until the next stage repairs them.
+
+eco
+---
+
+On the extraction of ``eco_clock``, repair_design mended 10 slew misses (six
+buffers, one resize), repair_timing found 10 setup endpoints and 107 hold
+endpoints and inserted 130 hold buffers at a 4 ps margin, and the 171 nets
+that changed were routed again. ``corr_data[28]`` is 74.4 ps behind the
+mean: its leaf lies behind the output clock gate, so it cannot move, and the
+buffer that ``eco_clock`` gave its slow clock pin made it late. Nothing in
+the stage brings a late gated register earlier.
+
+====================== ========= ========== =========
+Figure                 Routed    eco_clock  eco
+====================== ========= ========== =========
+Setup at SS            -6.4 ps   -21.1 ps   +0.5 ps
+Hold                   -8.0 ps   -26.0 ps   +3.2 ps
+Nets routed again      -         13         171
+Router markers         0         0          20
+Cells                  75,124    75,141     75,277
+====================== ========= ========== =========
+
+The router ended its 20 passes on 20 markers (585, 144, 119, 36, 30, 30, 8
+for seven passes, then 22 and 20) at five places on M2, each between a held
+net and a new hold buffer's net (``net20536`` beside
+``g_pol[0].u_update/_01329_`` at (18.24, 166.27) um, for example). The held
+nets cannot move, so these stay until the router may also take up the held
+nets next to each marker, which the stage does not yet do.
