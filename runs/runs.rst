@@ -429,6 +429,26 @@ not make. The records beside this table give the causes and fixes.
      - 0
      - 9,517
      - :doc:`slice_route_run8`
+   * - nlc_slice
+     - 9
+     - eco_clock (extracted)
+     - -21.1
+     - -84.3
+     - -26.0 (worst corner)
+     - -
+     - 0
+     - 9,626.8
+     - :doc:`slice_eco_run9`
+   * - nlc_slice
+     - 9
+     - eco (extracted)
+     - +0.5
+     - 0.0
+     - +3.2 (worst corner)
+     - -
+     - 20
+     - 9,637.0
+     - :doc:`slice_eco_run9`
    * - nlc
      - 18
      - drt
@@ -549,3 +569,23 @@ not make. The records beside this table give the causes and fixes.
      - -
      - -
      - :doc:`top_route_run20`
+   * - nlc
+     - 22
+     - grt
+     - +8.2
+     - 0.0
+     - +4.8
+     - 0
+     - -
+     - 6,090.4
+     - :doc:`top_route_run22`
+   * - nlc
+     - 22
+     - drt
+     - +8.3
+     - 0.0
+     - -48.0
+     - -
+     - 0
+     - 6,090.4
+     - :doc:`top_route_run22`
