@@ -14,7 +14,7 @@ proc annotate_routed_parasitics {database spef {corners {SS FF}}} {
     }
 }
 
-# Master, place and nets of every instance
+# Master, place and the net on each pin of every instance
 proc instance_states {} {
     set states {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -22,7 +22,7 @@ proc instance_states {} {
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-                lappend nets [$net getName]
+                dict set nets [[$iterm getMTerm] getName] [$net getName]
             }
         }
         dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets]
@@ -40,29 +40,33 @@ proc destroy_changed_wires {before} {
     dict for {name state} $after {
         if {[dict exists $before $name] && [dict get $before $name] eq $state} continue
         if {[dict exists $before $name] && [lrange [dict get $before $name] 0 2] eq [lrange $state 0 2]} {
-            # Same master in the same place: only the nets that its pins left or joined
+            # Same master in the same place: only the nets of the pins that changed net.
+            # Compared as sets, a pin swap of repair_timing changed nothing and left two
+            # nets' wires on each other's pins (slice run 9: 20 shorts and 16 opens).
             set old [lindex [dict get $before $name] 3]
             set new [lindex $state 3]
-            foreach net $new {
-                if {$net ni $old} { dict set nets $net 1 }
-            }
-            foreach net $old {
-                if {$net ni $new} { dict set nets $net 1 }
+            foreach pin [lsort -unique [concat [dict keys $old] [dict keys $new]]] {
+                set old_net [expr {[dict exists $old $pin] ? [dict get $old $pin] : ""}]
+                set new_net [expr {[dict exists $new $pin] ? [dict get $new $pin] : ""}]
+                if {$old_net eq $new_net} continue
+                foreach net [list $old_net $new_net] {
+                    if {$net ne ""} { dict set nets $net 1 }
+                }
             }
             continue
         }
-        foreach net [lindex $state 3] {
+        foreach net [dict values [lindex $state 3]] {
             dict set nets $net 1
         }
         if {[dict exists $before $name]} {
-            foreach net [lindex [dict get $before $name] 3] {
+            foreach net [dict values [lindex [dict get $before $name] 3]] {
                 dict set nets $net 1
             }
         }
     }
     dict for {name state} $before {
         if {![dict exists $after $name]} {
-            foreach net [lindex $state 3] {
+            foreach net [dict values [lindex $state 3]] {
                 dict set nets $net 1
             }
         }
