@@ -76,3 +76,33 @@ net and a new hold buffer's net (``net20536`` beside
 ``g_pol[0].u_update/_01329_`` at (18.24, 166.27) um, for example). The held
 nets cannot move, so these stay until the router may also take up the held
 nets next to each marker, which the stage does not yet do.
+
+Sign-off
+--------
+
+``signoff run signoff/nlc_slice.toml`` on this result (folder
+``build/signoff/nlc_slice_run9eco``, eight cores):
+
+=================== =============================== ===============================
+Check               Before the ECO (run 9)          After the ECO
+=================== =============================== ===============================
+Setup               -6.4 ps at SS, 3 endpoints      met
+Hold                -11.1 ps at FF, 39 endpoints    -3.9 ps at FF, 5 endpoints
+Port skew           90.5 ps (``rsp_valid``)         71.1 ps (``corr_data[28]``)
+Clock-pin slew      170 ps at TT, 20 pins           met
+Slew                18 pins, worst 426 ps           4 pins, worst 427 ps
+lvs                 pass                            20 shorts, 16 opens
+parasitics          pass                            16 nets partial
+=================== =============================== ===============================
+
+The shorts and opens lie on nets whose cells repair_timing gave swapped
+input pins (``g_lane[0].u_triplet/_03262_`` to ``_03263_``, for example).
+``destroy_changed_wires`` compared each cell's nets as a set, so a swap
+changed nothing there and the old wires stayed on the swapped pins. It now
+compares pin by pin: on ``drt.odb``, a swap of a NAND2's two inputs now
+takes both nets' wires off, where the set comparison took none. The ECO of
+slice run 9 was started again with that fix.
+
+The remaining slew pin, ``u_regs/_1778_/A``, is a 123 um wire from the
+placement buffer ``u_regs/place12218`` at the top of the slice to an
+inverter by the south pins, which repair_design did not split.

@@ -24,36 +24,49 @@ of the top's own wiring runs.
 
 ## Status
 
-The figures below come from slice run 9 (flow of f405178, records in
-`runs/slice_route_run8.rst`) and top run 20 (flow of 8190d1a,
-`runs/top_route_run20.rst`), and older rows name their runs. The design is
+The figures below come from slice run 9 with its routed ECO (flow of
+18231d3, records in `runs/slice_route_run8.rst` and
+`runs/slice_eco_run9.rst`), top run 20 (flow of 8190d1a,
+`runs/top_route_run20.rst`) and top run 22 through detailed routing
+(`runs/top_route_run22.rst`), and older rows name their runs. The design is
 **not signed off**. Every miss stands in `signoff/pending` with its figure.
 
-Both levels are routed to GDS with no router violation. Slice run 9's
-detailed route cleared every marker in 17 passes (4.1 hours on twelve
-threads), and the top, placed and routed on early slice views written from
-the slice's global route, in 7 passes (3.3 hours on three threads). The
-routed ECO's repair is off at both levels: on the slice it added 288 hold
-buffers, and the reroute of the 1,706 nets that it touched went at the pace
-of a first route, so the stage was stopped and the routed misses stand.
+Both levels are routed to GDS. The slice's routed ECO now runs in two
+stages, `eco_clock` and `eco`, and routes only the nets that it changes,
+with every other routed net held: on slice run 9 it split 17 slow clock
+leaves, moved the late port register `u_regs/rsp_valid` to a leaf near the
+mean, repaired 10 slew misses and 107 hold endpoints, and took the extracted
+slack from -6.4 ps (setup) and -8.0 ps (hold) to +0.5 and +3.2 ps. The router
+ended it with 20 markers on M2 between held nets and new ones, which stay
+until the stage may also take up the held nets beside a marker.
 
-`signoff run` has run whole on the routed slice: 23 checks pass, among them
-lvs, routing, drc, equiv, rtl, gatesim, power and mutants, and ir at 0.56 %
-against 0.7 %; slack (setup -6.4 ps at SS, hold -11.1 ps at FF), clocks (one
-port register 90.5 ps from the mean, clock-pin slew 170 ps at TT on 20 pins)
-and electrical (18 pins over the slew limit) are open. The top's whole run
-on top run 20 meets setup at every corner; its hold, clocks, electrical,
-macros, rtl and lvs misses and its supply drop (VSS 1.83 % against 1.8 %)
-stand in `signoff/pending`; its routing check passes (the shorts to the
-slices' edges of top run 18 are gone). It ends SIGNOFF FAIL: drc fails on
-M4 in the strip (37,126 width, 7,406 spacing and 4,424 bend markers, not
-traced) and levels is open, since no slice run says PASS.
+A whole `signoff run` on that ECO result (build/signoff/nlc_slice_run9eco)
+shows what it mended and what it broke. Clock-pin slew now passes, port skew
+is down to one register (`corr_data[28]`, 71.1 ps at SS against 50, made late
+by its split leaf), slew misses are down from 18 pins to 4 (`u_regs/_1778_/A`
+still 427 ps), and hold misses from 39 endpoints to 5 (-3.9 ps at FF) with
+setup met. But lvs found 20 shorts and 16 opens, and parasitics 16 nets with
+partial wires: repair_timing had swapped the nets on the input pins of some
+cells, the stage compared each cell's nets as a set, saw no change, and left
+the old wires on swapped pins. The stage now compares pin by pin (tested on
+a swap, which it now catches), and slice run 9's ECO is running again with
+that fix; its results are not in this commit.
 
-Open next: the top's M4 markers; top run 21 on the early abstract that now
-covers the whole die (its placement had begun); the routed ECO's repair with
-a reroute that converges in a few passes; hold on the top's scan and overlap
-inputs; the top's LVS short below `u_slice_7` and `bus_valid` in its rtl
-check, neither traced.
+The top's whole run on top run 20 ended SIGNOFF FAIL. Its drc, lvs and rtl
+misses are traced: the slice's and the top's grids wrote vias of the same
+name, which KLayout merged into one cell with the slice's larger M4 pads
+(fixed in the GDS step, 292a75a, after which the judged M4 markers were gone
+from the 157 windows run again); the top's M5 straps lay in the margins of
+the old early abstract, inside the slices' outline; and the end bus hops'
+unread flops, kept and scanned, made the RTL comparison fail on `bus_valid`
+(5fc50b5 drops them). Top run 22 carries all three fixes and is routed with
+no marker (1.87 hours on six threads); its routed ECO on the slice's new
+final views and its sign-off have not run.
+
+Open next: the held-net route's last markers (take up the held nets beside
+each one); `corr_data[28]` in the slice, late behind the output clock gate
+after its leaf was split; top run 22's ECO, final stage and sign-off; the
+top's VSS drop (1.83 % against 1.8 % in top run 20).
 
 | Item | State |
 |---|---|
@@ -62,13 +75,13 @@ check, neither traced.
 | Bench (10 runs, 13.3 s of simulation) | BENCH PASS in every run under `signoff` |
 | Mutants, coverage | 29 of 30 and 15 of 20 (control) caught; 100 % of lines and 98.4 % of branches (run bench-3) |
 | Slice clock tree | slice run 9: registers on port paths within 33.4 ps of the mean arrival at SS with 74 delay buffers and 5 moves, macros 104.9 ps ahead of their feeding registers with +5.6 ps of hold at FF (global-route estimate); in sign-off one port register is 90.5 ps from the mean |
-| Slice route | slice run 9: global route with no overflow, +2.9 ps at SS and +3.7 ps at FF, 52.7 %; detailed route with no violation after 17 passes (4.1 hours on twelve threads); extracted, setup -6.4 ps at SS and hold -8.0 ps at FF, the ECO's repair off |
-| Slice GDS and hand-off views | slice run 9: GDS (the table macro left empty, as the kit has no layout for it), abstract, and SS, TT and FF views, each from a session of its own with the extraction read back; insertion 373.4 ps at SS, 236.9 ps at FF. Early views from the global route (417.3 and 281.9 ps) for the top's placement and route |
-| Slice sign-off | whole run on slice run 9: 23 checks pass (lvs, routing, drc, equiv, rtl, gatesim, power, mutants, ir at 0.56 % among them); open: slack (setup -6.4 ps at SS, hold -11.1 ps at FF), clocks (port skew 90.5 ps at SS on one register, clock-pin slew 170 ps at TT on 20 pins) and electrical (18 pins over 320 ps, worst 426 ps). It read FAIL only for the ir row, now removed |
+| Slice route | slice run 9: global route with no overflow, +2.9 ps at SS and +3.7 ps at FF, 52.7 %; detailed route with no violation after 17 passes (4.1 hours on twelve threads); routed ECO (`eco_clock`, `eco`) on the extracted wires: setup +0.5 ps at SS and hold +3.2 ps, 20 router markers left on M2 |
+| Slice GDS and hand-off views | slice run 9 after its routed ECO: GDS (the table macro left empty, as the kit has no layout for it), abstract, and SS, TT and FF views, each from a session of its own with the extraction read back; insertion 374.1 ps at SS, 287.3 ps at TT, 237.3 ps at FF. Early views from the global route (417.3 and 281.9 ps) for the top's placement and route |
+| Slice sign-off | whole run on slice run 9 after its routed ECO (first version, run 9eco): clock-pin slew passes; open: port skew 71.1 ps at SS on one register (`corr_data[28]`), hold -3.9 ps at FF on 5 endpoints with setup met, slew 4 pins (worst 427 ps); fail: lvs (20 shorts, 16 opens) and parasitics (16 nets), from pin swaps that the ECO did not reroute. Before the ECO: 23 checks passed, with slack -6.4 ps (setup) and -11.1 ps (hold at FF), port skew 90.5 ps, clock-pin slew 170 ps on 20 pins and 18 slew misses open |
 | Top clock tree | top run 20: slice clock pins within 1.7 ps; top registers 427.3 ps behind them at SS against the early views' 417.3 ps, which the final views lower to 373.4 ps; 7,644 hold buffers |
-| Top route | top run 20: global route +1.8 ps with no overflow; detailed route with no violation after 7 passes (3.3 hours on three threads); extracted against the slice's final views, setup +53.6 ps at SS and hold -13.5 ps at FF, the ECO's repair off. The early abstract's obstructions stop 0.54 um from the slice's west and east edges, the final one's 0.037 um |
-| Top GDS | written from top run 20 with slice run 9's GDS |
-| Top sign-off | whole run on top run 20 ends SIGNOFF FAIL: 19 checks pass, routing among them; drc fails on M4 in the strip (not traced); ir misses on VSS at 1.83 %; levels open: equiv, structure, crossings, gatesim, power, sdc, corners and mutants pass; setup met at every corner; open: slack (hold -35.4 ps at SS, -16.9 ps at FF), clocks (port skew 126.3 ps at SS on 10 registers, clock-pin slew 147 ps at TT), electrical (75 pins over 320 ps), macros (early abstract), rtl (`bus_valid`) and lvs (one short below `u_slice_7`) |
+| Top route | top run 22: global route +8.2 ps with no overflow; detailed route with no violation after 7 passes (1.87 hours on six threads), on the early abstract that covers the whole die; its routed ECO has not run. Top run 20: extracted against the slice's final views, setup +53.6 ps at SS and hold -13.5 ps at FF, the ECO's repair off |
+| Top GDS | written from top run 20 with slice run 9's GDS, streamed again with the slice's own cells renamed (292a75a) |
+| Top sign-off | whole run on top run 20 ends SIGNOFF FAIL: 19 checks pass, routing among them; drc failed on M4 in the strip and lvs on a short, both from merged same-named vias (fixed in the GDS step; drc, run again on 157 of its 570 windows, showed no judged M4 marker there, and lvs then found a VDD-VSS short through the old early abstract's margins, which top run 22 no longer has); rtl on `bus_valid` (fixed in the RTL, 5fc50b5); ir misses on VSS at 1.83 %; open: slack (hold -35.4 ps at SS, -16.9 ps at FF), clocks (port skew 126.3 ps at SS on 10 registers, clock-pin slew 147 ps at TT), electrical (75 pins over 320 ps), macros (early abstract) and levels. Top run 22 has not been through sign-off |
 | Scan | every chain shifts in the simulation of the routed netlists of slice run 9 and top run 20: 76 chains over the whole top, 8 in each slice (769 and 770 flops) and 12 of the top's own (at most 886) |
 | Static IR drop | at most 2.5 % a rail (1.8 % top, 0.7 % slice) | slice 0.56 % in sign-off; top 1.52 % (VDD) and 1.83 % (VSS) in sign-off from the bumps, an estimate, since the slices' power comes from their views; 2.4 % over both levels | slice run 9, top run 20 |
 | `make ci` | last passed in a fresh clone of 9bf4bc7 with an empty HOME (38.2 minutes on three cores, beside slice run 9's ECO); before that 6fd058b (35.7 minutes on three cores) and f711860 (20.9 minutes) |
@@ -77,12 +90,13 @@ Known weaknesses: the scan shift simulation is zero-delay; the write-back
 check sends single updates; six mutant survivors listed in `runs/mutants.rst`
 have no test that reaches them; after the clock tree the flow's own mode
 gives `scan_en` the 10 ns shift cycle (`flow/nlc/tree_constraints.tcl`), and
-no sign-off mode times its transitions; the routed ECO stage's repair is off
-at both levels, since its reroute in slice run 9 went at the pace of a first
-route for a reason not traced, so every routed timing, slew and skew miss
-stands; the top is routed on the slice's early abstract, whose obstructions
-stop short of the final one's by about 0.5 um at the slice's west and east
-edges, and balanced to the early insertion delay, 44 ps above the final one;
+no sign-off mode times its transitions; the routed ECO's route holds every
+unchanged net, so it cannot clear a marker between a held net and a new one
+(20 left in slice run 9), and its stages cleared the held nets' global-route
+guides; the ECO's port balance can move no late register behind a clock
+gate, and its leaf split can make one late (`corr_data[28]`, 74.4 ps); the
+top is balanced to the slice's early insertion delay, 43 ps above the final
+one;
 the slice's first three routing passes meet over 10,000 markers on M3, likely
 from the via landings under the M5 straps (not shown); the top's register
 tree trails the slices through a chain of BUFx2, which scales from SS to FF
