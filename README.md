@@ -135,10 +135,10 @@ is signed off.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Symbol clock | 1.0 GHz, 30 ps setup uncertainty | slice -6.4 ps routed in sign-off (3 endpoints); top met in sign-off, +53.6 ps routed and extracted in the flow; -6.4 ps flat over the routed levels | slice run 9, top run 20 |
+| Symbol clock | 1.0 GHz, 30 ps setup uncertainty | slice met in sign-off after its first routed ECO (-6.4 ps before it, 3 endpoints); top met in sign-off, +53.6 ps routed and extracted in the flow; -6.4 ps flat over the routed levels before the slice's ECO | slice run 9 (9eco), top run 20 |
 | Configuration clock | 400 MHz, 75 ps setup uncertainty | +887.1 ps at global route, +901.9 ps routed and extracted | top run 20 |
-| Hold at FF | met | slice -11.1 ps routed in sign-off (39 endpoints); top -16.9 ps in sign-off (222 endpoints); -13.8 ps flat over the routed levels | slice run 9, top run 20, `make checks-flat CHECKS_STAGE=final` |
-| Registers on port paths | within 5 % of the period of the mean arrival | slice 90.5 ps at SS in sign-off (1 of 518 over 50 ps, `u_regs/rsp_valid`); top 126.3 ps at SS (10 of 2,314) | slice run 9, top run 20 |
+| Hold at FF | met | slice -3.9 ps in sign-off after its first routed ECO (5 endpoints; -11.1 ps and 39 before); top -16.9 ps in sign-off (222 endpoints); -13.8 ps flat over the routed levels before the slice's ECO | slice run 9 (9eco), top run 20, `make checks-flat CHECKS_STAGE=final` |
+| Registers on port paths | within 5 % of the period of the mean arrival | slice 71.1 ps at SS in sign-off after its first routed ECO (1 of 518 over 50 ps, `corr_data[28]`; 90.5 ps on `u_regs/rsp_valid` before); top 126.3 ps at SS (10 of 2,314) | slice run 9 (9eco), top run 20 |
 | Throughput | 32 symbols a cycle | 32.0 | bench `test=workload` |
 | Scan | full scan, chains of at most 1,000 flops | slice 8 chains of at most 770, top 12 of at most 886; every chain of the routed netlists shifts | slice run 9, top run 20, `scripts/checks/scan_shift.py` on the final databases |
 | Outline | 2:1, long side south | 745.2 x 372.6 um | top run 17 |
