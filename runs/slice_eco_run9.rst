@@ -93,7 +93,14 @@ Clock-pin slew      170 ps at TT, 20 pins           met
 Slew                18 pins, worst 426 ps           4 pins, worst 427 ps
 lvs                 pass                            20 shorts, 16 opens
 parasitics          pass                            16 nets partial
+drc                 pass                            5 corner-to-corner markers
+                                                    (M2.S.6, M3.S.6)
 =================== =============================== ===============================
+
+equiv, rtl, gatesim, power, ir, mutants, sdc, macros and the other checks
+that had passed still pass. The drc markers were not traced; the first lies
+at (49.06, 15.26) um on M3. The routing check had not ended when this record
+was written.
 
 The shorts and opens lie on nets whose cells repair_timing gave swapped
 input pins (``g_lane[0].u_triplet/_03262_`` to ``_03263_``, for example).
