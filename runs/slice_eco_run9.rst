@@ -99,8 +99,18 @@ drc                 pass                            5 corner-to-corner markers
 
 equiv, rtl, gatesim, power, ir, mutants, sdc, macros and the other checks
 that had passed still pass. The drc markers were not traced; the first lies
-at (49.06, 15.26) um on M3. The routing check had not ended when this record
-was written.
+at (49.06, 15.26) um on M3. The run ended ``SIGNOFF FAIL nlc_slice (not
+signed off): 21 passed; failed: routing, drc, lvs, parasitics; open: slack,
+clocks, electrical``.
+
+The routing check's own router checker found 69 markers (38 Corner_Spacing
+on M3, 12 Lef58EolKeepOut on M2, 8 Corner_Spacing on M2 and 11 others),
+against the 20 that the ECO's router reported. Each pairs a rerouted net with
+another net, for example ``clknet_0_g_lane[0].u_triplet/clk_s2`` and the new
+``u_regs/net20482`` at (44.811, 132.090) um. While the other nets are held
+as special nets, the router does not apply these rules between them and the
+nets that it routes, so the held route must end with a check and repair of
+the whole database, which it does not yet have.
 
 The shorts and opens lie on nets whose cells repair_timing gave swapped
 input pins (``g_lane[0].u_triplet/_03262_`` to ``_03263_``, for example).

@@ -37,17 +37,20 @@ with every other routed net held: on slice run 9 it split 17 slow clock
 leaves, moved the late port register `u_regs/rsp_valid` to a leaf near the
 mean, repaired 10 slew misses and 107 hold endpoints, and took the extracted
 slack from -6.4 ps (setup) and -8.0 ps (hold) to +0.5 and +3.2 ps. The router
-ended it with 20 markers on M2 between held nets and new ones, which stay
-until the stage may also take up the held nets beside a marker.
+ended it with 20 markers on M2 between held nets and new ones, and sign-off
+found more (below).
 
 A whole `signoff run` on that ECO result (build/signoff/nlc_slice_run9eco)
 shows what it mended and what it broke. Clock-pin slew now passes, port skew
 is down to one register (`corr_data[28]`, 71.1 ps at SS against 50, made late
 by its split leaf), slew misses are down from 18 pins to 4 (`u_regs/_1778_/A`
 still 427 ps), and hold misses from 39 endpoints to 5 (-3.9 ps at FF) with
-setup met; equiv, rtl, gatesim, power, ir and mutants still pass. But drc
-found 5 corner-to-corner markers on M2 and M3 (not traced), lvs 20 shorts
-and 16 opens, and parasitics 16 nets with partial wires: repair_timing had swapped the nets on the input pins of some
+setup met; equiv, rtl, gatesim, power, ir and mutants still pass. But the
+routing check found 69 rule markers between rerouted and held nets (the
+router applies no corner or end-of-line spacing against the held special
+nets, so the held route needs a whole-database repair after it, not yet
+written), drc 5 corner-to-corner markers on M2 and M3, lvs 20 shorts and
+16 opens, and parasitics 16 nets with partial wires: repair_timing had swapped the nets on the input pins of some
 cells, the stage compared each cell's nets as a set, saw no change, and left
 the old wires on swapped pins. The stage now compares pin by pin (tested on
 a swap, which it now catches), and slice run 9's ECO is running again with
@@ -64,8 +67,8 @@ unread flops, kept and scanned, made the RTL comparison fail on `bus_valid`
 no marker (1.87 hours on six threads); its routed ECO on the slice's new
 final views and its sign-off have not run.
 
-Open next: the held-net route's last markers (take up the held nets beside
-each one); `corr_data[28]` in the slice, late behind the output clock gate
+Open next: a check and repair of the whole database after the held-net
+route, whose markers sign-off reads (69 in the slice); `corr_data[28]` in the slice, late behind the output clock gate
 after its leaf was split; top run 22's ECO, final stage and sign-off; the
 top's VSS drop (1.83 % against 1.8 % in top run 20).
 
@@ -85,7 +88,7 @@ top's VSS drop (1.83 % against 1.8 % in top run 20).
 | Top sign-off | whole run on top run 20 ends SIGNOFF FAIL: 19 checks pass, routing among them; drc failed on M4 in the strip and lvs on a short, both from merged same-named vias (fixed in the GDS step; drc, run again on 157 of its 570 windows, showed no judged M4 marker there, and lvs then found a VDD-VSS short through the old early abstract's margins, which top run 22 no longer has); rtl on `bus_valid` (fixed in the RTL, 5fc50b5); ir misses on VSS at 1.83 %; open: slack (hold -35.4 ps at SS, -16.9 ps at FF), clocks (port skew 126.3 ps at SS on 10 registers, clock-pin slew 147 ps at TT), electrical (75 pins over 320 ps), macros (early abstract) and levels. Top run 22 has not been through sign-off |
 | Scan | every chain shifts in the simulation of the routed netlists of slice run 9 and top run 20: 76 chains over the whole top, 8 in each slice (769 and 770 flops) and 12 of the top's own (at most 886) |
 | Static IR drop | at most 2.5 % a rail (1.8 % top, 0.7 % slice) | slice 0.56 % in sign-off; top 1.52 % (VDD) and 1.83 % (VSS) in sign-off from the bumps, an estimate, since the slices' power comes from their views; 2.4 % over both levels | slice run 9, top run 20 |
-| `make ci` | last passed in a fresh clone of 9bf4bc7 with an empty HOME (38.2 minutes on three cores, beside slice run 9's ECO); before that 6fd058b (35.7 minutes on three cores) and f711860 (20.9 minutes) |
+| `make ci` | last passed in a fresh clone of 9bf4bc7 with an empty HOME (38.2 minutes on three cores, beside slice run 9's ECO); before that 6fd058b (35.7 minutes on three cores) and f711860 (20.9 minutes); not run since the RTL change 5fc50b5, after which `make bench` passes (14 of 14 items) |
 
 Known weaknesses: the scan shift simulation is zero-delay; the write-back
 check sends single updates; six mutant survivors listed in `runs/mutants.rst`
