@@ -81,7 +81,7 @@ top's VSS drop (1.83 % against 1.8 % in top run 20).
 | Slice clock tree | slice run 9: registers on port paths within 33.4 ps of the mean arrival at SS with 74 delay buffers and 5 moves, macros 104.9 ps ahead of their feeding registers with +5.6 ps of hold at FF (global-route estimate); in sign-off one port register is 90.5 ps from the mean |
 | Slice route | slice run 9: global route with no overflow, +2.9 ps at SS and +3.7 ps at FF, 52.7 %; detailed route with no violation after 17 passes (4.1 hours on twelve threads); routed ECO (`eco_clock`, `eco`) on the extracted wires: setup +0.5 ps at SS and hold +3.2 ps, 20 router markers left on M2 |
 | Slice GDS and hand-off views | slice run 9 after its routed ECO: GDS (the table macro left empty, as the kit has no layout for it), abstract, and SS, TT and FF views, each from a session of its own with the extraction read back; insertion 374.1 ps at SS, 287.3 ps at TT, 237.3 ps at FF. Early views from the global route (417.3 and 281.9 ps) for the top's placement and route |
-| Slice sign-off | whole run on slice run 9 after its routed ECO (first version, run 9eco): clock-pin slew passes; open: port skew 71.1 ps at SS on one register (`corr_data[28]`), hold -3.9 ps at FF on 5 endpoints with setup met, slew 4 pins (worst 427 ps); fail: lvs (20 shorts, 16 opens) and parasitics (16 nets), from pin swaps that the ECO did not reroute, and drc (5 corner-to-corner markers on M2 and M3, not traced). Before the ECO: 23 checks passed, with slack -6.4 ps (setup) and -11.1 ps (hold at FF), port skew 90.5 ps, clock-pin slew 170 ps on 20 pins and 18 slew misses open |
+| Slice sign-off | whole run on slice run 9 after its routed ECO (first version, run 9eco): clock-pin slew passes; open: port skew 71.1 ps at SS on one register (`corr_data[28]`), hold -3.9 ps at FF on 5 endpoints with setup met, slew 4 pins (worst 427 ps); fail: routing (69 rule markers between rerouted and held nets, and 16 opens), lvs (20 shorts, 16 opens) and parasitics (16 nets), from pin swaps that the ECO did not reroute and from its held route, and drc (5 corner-to-corner markers on M2 and M3, not traced). Before the ECO: 23 checks passed, with slack -6.4 ps (setup) and -11.1 ps (hold at FF), port skew 90.5 ps, clock-pin slew 170 ps on 20 pins and 18 slew misses open |
 | Top clock tree | top run 20: slice clock pins within 1.7 ps; top registers 427.3 ps behind them at SS against the early views' 417.3 ps, which the final views lower to 373.4 ps; 7,644 hold buffers |
 | Top route | top run 22: global route +8.2 ps with no overflow; detailed route with no violation after 7 passes (1.87 hours on six threads), on the early abstract that covers the whole die; its routed ECO has not run. Top run 20: extracted against the slice's final views, setup +53.6 ps at SS and hold -13.5 ps at FF, the ECO's repair off |
 | Top GDS | written from top run 20 with slice run 9's GDS, streamed again with the slice's own cells renamed (292a75a) |
@@ -148,7 +148,7 @@ is signed off.
 | Outline | 2:1, long side south | 745.2 x 372.6 um | top run 17 |
 | Slice utilization | 53 % | 52.7 % routed in the resized outline (window 45 to 54 % in `scripts/checks/targets.tcl`); 47.1 % routed in the old one | slice runs 9 and 7 |
 | Channels between slices | at most 12 um | 10.152 um | top run 17 |
-| Layers | slice M1 to M6, top M1 to M7, supply M8 and M9 | both routed with no router violation; sign-off's routing and drc pass on the slice | slice run 9, top run 20 |
+| Layers | slice M1 to M6, top M1 to M7, supply M8 and M9 | both routed with no router violation; sign-off's routing and drc passed on the slice before its routed ECO and fail after it (69 and 5 markers) | slice run 9 (9eco), top run 20 |
 | SLVT share | at most 32 % | slice 0.5 %, top 0.0 %, all levels 0.5 % routed (`make checks-targets CHECKS_STAGE=final`) | slice run 9, top run 20 |
 | Static IR drop | at most 2.5 % a rail (1.8 % top, 0.7 % slice) | slice 0.80 % and top 1.20 % in sign-off, 2.0 % over both levels; the top's figure is an estimate | slice run 7, top run 18 |
 | Write-back bound | 7 cycles | 7 cycles; assertion on in every bench run | `scripts/checks/targets.tcl` |
