@@ -50,8 +50,8 @@ routing check found 69 rule markers between rerouted and held nets (the
 router applies no corner or end-of-line spacing against the held special
 nets, so the held route needs a whole-database repair after it, not yet
 written), drc 5 corner-to-corner markers on M2 and M3, lvs 20 shorts and
-16 opens, and parasitics 16 nets with partial wires: repair_timing had swapped the nets on the input pins of some
-cells, the stage compared each cell's nets as a set, saw no change, and left
+16 opens, and parasitics 16 nets with partial wires. repair_timing had
+swapped the nets on the input pins of some cells, and the stage compared each cell's nets as a set, saw no change, and left
 the old wires on swapped pins. The stage now compares pin by pin (tested on
 a swap, which it now catches), and slice run 9's ECO is running again with
 that fix; its results are not in this commit.
@@ -68,8 +68,8 @@ no marker (1.87 hours on six threads); its routed ECO on the slice's new
 final views and its sign-off have not run.
 
 Open next: a check and repair of the whole database after the held-net
-route, whose markers sign-off reads (69 in the slice); `corr_data[28]` in the slice, late behind the output clock gate
-after its leaf was split; top run 22's ECO, final stage and sign-off; the
+route, whose markers sign-off reads (69 in the slice); `corr_data[28]` in
+the slice, late behind the output clock gate after its leaf was split; top run 22's ECO, final stage and sign-off; the
 top's VSS drop (1.83 % against 1.8 % in top run 20).
 
 | Item | State |
