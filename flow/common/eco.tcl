@@ -32,7 +32,7 @@ proc instance_states {} {
 
 # Take the wires off every net that an added, moved, resized or removed instance touches,
 # and off the nets that an instance's pins left or joined, so that the incremental routers
-# route those nets afresh
+# route those nets afresh. Returns the names of the nets whose wires went.
 proc destroy_changed_wires {before} {
     set block [ord::get_db_block]
     set after [instance_states]
@@ -71,14 +71,14 @@ proc destroy_changed_wires {before} {
             }
         }
     }
-    set destroyed 0
+    set destroyed {}
     foreach name [dict keys $nets] {
         set net [$block findNet $name]
         if {$net eq "NULL"} continue
         set wire [$net getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
-            incr destroyed
+            lappend destroyed $name
         }
     }
     return $destroyed
@@ -279,9 +279,123 @@ proc release_held_nets {held} {
     }
 }
 
+# Route the nets without wires, with every routed net held. Returns the router's
+# remaining violations.
+proc route_unrouted_nets {round} {
+    global build_dir stage_name
+    set held [hold_routed_nets]
+    global_route -congestion_report_file $build_dir/$stage_name/congestion_$round.rpt -allow_congestion
+    # At most 20 passes: slice run 8's route kept about 56 M3 markers from its tenth pass
+    # on, which the router's 64 default passes would carry for hours; what is left counts
+    # in drc_count.
+    detailed_route -output_drc $build_dir/$stage_name/drc_$round.rpt -verbose 1 -droute_end_iter 20
+    set violations [detailed_route_num_drvs]
+    release_held_nets $held
+    return $violations
+}
+
+# Boxes (dbu) to check around the nets NAMES: the die cut into strips of 40 um, each
+# overlapping the next by 1 um, and each cut to the span of the nets' pins within it, 5 um
+# wider. The router's checker took 57 s on a strip of 81 by 40 um and had not ended after
+# 25 minutes on the whole slice (slice run 9).
+proc check_boxes {names} {
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    set margin [ord::microns_to_dbu 5]
+    set nets {}
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} continue
+        set x1 {}
+        foreach iterm [$net getITerms] {
+            set box [[$iterm getInst] getBBox]
+            lappend x1 [$box xMin]; lappend x2 [$box xMax]; lappend y1 [$box yMin]; lappend y2 [$box yMax]
+        }
+        foreach bterm [$net getBTerms] {
+            set box [$bterm getBBox]
+            lappend x1 [$box xMin]; lappend x2 [$box xMax]; lappend y1 [$box yMin]; lappend y2 [$box yMax]
+        }
+        if {![llength $x1]} continue
+        lappend nets [list [expr {[tcl::mathfunc::min {*}$x1] - $margin}] [expr {[tcl::mathfunc::min {*}$y1] - $margin}] \
+            [expr {[tcl::mathfunc::max {*}$x2] + $margin}] [expr {[tcl::mathfunc::max {*}$y2] + $margin}]]
+    }
+    set height [ord::microns_to_dbu 40]
+    set overlap [ord::microns_to_dbu 1]
+    set boxes {}
+    for {set y [$die yMin]} {$y < [$die yMax]} {incr y $height} {
+        set top [expr {min($y + $height + $overlap, [$die yMax])}]
+        set bottom [expr {max($y - $overlap, [$die yMin])}]
+        set left {}
+        set right {}
+        foreach box $nets {
+            lassign $box a b c d
+            if {$d < $bottom || $b > $top} continue
+            lappend left $a
+            lappend right $c
+        }
+        if {![llength $left]} continue
+        lappend boxes [list [expr {max([tcl::mathfunc::min {*}$left], [$die xMin])}] $bottom \
+            [expr {min([tcl::mathfunc::max {*}$right], [$die xMax])}] $top]
+    }
+    return $boxes
+}
+
+# Check BOXES of the routed database with the router's checker, writing reports named
+# after PREFIX. Returns one item for each marker, once: its type, layer, nets and place.
+proc check_routed_database {prefix boxes} {
+    set block [ord::get_db_block]
+    set markers {}
+    set index 0
+    foreach box $boxes {
+        set file ${prefix}_$index.rpt
+        set category eco_check_[file tail $prefix]_$index
+        drt::check_drc -box $box -output_file $file -marker_name $category
+        set type ""
+        set nets {}
+        set count 0
+        foreach line [split [read_file $file] \n] {
+            set line [string trim $line]
+            if {$line eq ""} continue
+            if {[regexp {^violation type: (.*)$} $line -> type]} {
+                set nets {}
+                continue
+            }
+            if {[regexp {^srcs:(.*)$} $line -> sources]} {
+                # Split on blanks, not as a Tcl list, which would drop the backslashes
+                # that the database's names hold
+                foreach source [regexp -all -inline {\S+} $sources] {
+                    if {![string match net:* $source]} continue
+                    set name [string range $source 4 end]
+                    set net [$block findNet $name]
+                    if {$net eq "NULL"} {
+                        set net [$block findNet [string map {\\ ""} $name]]
+                    }
+                    if {$net eq "NULL"} {
+                        error "eco: no net $name in the marker report $file"
+                    }
+                    lappend nets [$net getName]
+                }
+                continue
+            }
+            if {[regexp {^bbox = (.*) on Layer (\S+)$} $line -> place layer]} {
+                dict set markers [list $type $layer $nets $place] 1
+                incr count
+                continue
+            }
+            error "eco: unparsed line in $file: $line"
+        }
+        set expected [[$block findMarkerCategory $category] getMarkerCount]
+        if {$count != $expected} {
+            error "eco: $count markers read from $file, $expected in the database"
+        }
+        incr index
+    }
+    return [dict keys $markers]
+}
+
 # Legalize the cells that EDITS added or changed, route the nets that they touch, and
-# time the result on its own extracted wires. Returns the nets routed again and the
-# router's remaining violations.
+# time the result on its own extracted wires. Returns the number of nets routed again, the
+# router's remaining violations and the markers left on them at the last check.
 proc repair_routed {edits corners} {
     global build_dir stage_name
     set before [instance_states]
@@ -291,17 +405,50 @@ proc repair_routed {edits corners} {
     unlock_instances $locked
     check_placement
     set rerouted [destroy_changed_wires $before]
-    puts "$rerouted nets to route again"
+    puts "[llength $rerouted] nets to route again"
+    set violations [route_unrouted_nets 0]
 
-    # Route them with the other nets held
-    set held [hold_routed_nets]
-    global_route -congestion_report_file $build_dir/$stage_name/congestion.rpt -allow_congestion
-    # At most 20 passes: slice run 8's route kept about 56 M3 markers from its tenth pass
-    # on, which the router's 64 default passes would carry for hours; what is left counts
-    # in drc_count.
-    detailed_route -output_drc $build_dir/$stage_name/drc.rpt -verbose 1 -droute_end_iter 20
-    set violations [detailed_route_num_drvs]
-    release_held_nets $held
+    # The router checks new wires against held ones only in part: sign-off found 69
+    # corner-spacing, end-of-line and spacing markers between them (slice run 9's first
+    # ECO). So the database is checked around the nets routed here, and the nets of each
+    # marker that holds one are routed again, with the rest held, for at most four rounds.
+    # Markers among untouched nets are the first route's and stay; check_markers counts
+    # those left on nets routed here.
+    set routed_here {}
+    foreach name $rerouted {
+        dict set routed_here $name 1
+    }
+    for {set round 1} {1} {incr round} {
+        set markers [check_routed_database $build_dir/$stage_name/check_$round [check_boxes [dict keys $routed_here]]]
+        set again {}
+        set ours_count 0
+        foreach marker $markers {
+            set nets [lindex $marker 2]
+            set ours 0
+            foreach name $nets {
+                if {[dict exists $routed_here $name]} { set ours 1 }
+            }
+            if {!$ours} continue
+            incr ours_count
+            foreach name $nets {
+                set net [[ord::get_db_block] findNet $name]
+                if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+                dict set again $name 1
+            }
+        }
+        puts "eco: check $round, $ours_count of [llength $markers] markers on nets routed here, [dict size $again] nets to route again"
+        if {![dict size $again] || $round > 4} break
+        foreach name [dict keys $again] {
+            set net [[ord::get_db_block] findNet $name]
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            dict set routed_here $name 1
+        }
+        set violations [route_unrouted_nets $round]
+    }
+    set check_markers $ours_count
+
     set unrouted 0
     foreach net [[ord::get_db_block] getNets] {
         if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
@@ -315,9 +462,9 @@ proc repair_routed {edits corners} {
 
     write_db $build_dir/$stage_name/$stage_name.odb
     annotate_routed_parasitics $build_dir/$stage_name/$stage_name.odb $build_dir/$stage_name/$stage_name.spef $corners
-    puts [format "repaired: setup %.1f ps, hold %.1f ps, %d routing violations" \
-        [expr {1e12 * [sta::worst_slack_cmd max]}] [expr {1e12 * [sta::worst_slack_cmd min]}] $violations]
-    return [list $rerouted $violations]
+    puts [format "repaired: setup %.1f ps, hold %.1f ps, %d routing violations, %d markers" \
+        [expr {1e12 * [sta::worst_slack_cmd max]}] [expr {1e12 * [sta::worst_slack_cmd min]}] $violations $check_markers]
+    return [list [dict size $routed_here] $violations $check_markers]
 }
 
 # open_tree_stage with the typical libraries loaded too, for the clock slew limit at TT
@@ -363,6 +510,72 @@ proc port_register_iterms {} {
         }
     }
     return $iterms
+}
+
+# Give the load pins that still pass their slew limit on the routed wires a buffer halfway
+# between their driver and them, one for each net. repair_design judges a net by its Steiner
+# tree, which does not see a detour: u_regs/_1778_/A came to 427 ps at SS against 320 on a
+# 54 um route over a 34 um span, in M2 and M3 jogs (slice run 9's first ECO). Ports and
+# clock nets are left to the port buffers and the tree. Returns the buffers added.
+proc buffer_slow_routed_loads {master} {
+    utl::redirectStringBegin
+    report_check_types -max_slew -violators
+    set text [utl::redirectStringEnd]
+    set loads {}
+    foreach line [split $text \n] {
+        if {![string match *VIOLATED* $line]} continue
+        if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)\s*$} $line -> name]} {
+            error "eco: unparsed slew line: $line"
+        }
+        set pin [get_pins -quiet $name]
+        if {![llength $pin]} {
+            if {![llength [get_ports -quiet $name]]} {
+                error "eco: no pin or port $name"
+            }
+            continue
+        }
+        if {[get_property $pin direction] ne "input"} continue
+        set net [get_nets -of_objects $pin]
+        if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} continue
+        dict set loads [get_full_name $net] [get_full_name $pin] 1
+    }
+    set added 0
+    dict for {net pins} $loads {
+        set driver [get_pins -quiet -of_objects [get_nets $net] -filter "direction == output"]
+        if {[llength $driver] != 1} {
+            puts "eco: $net has no single driving pin, left"
+            continue
+        }
+        set sx 0.0
+        set sy 0.0
+        foreach pin [dict keys $pins] {
+            lassign [pin_location [get_pins $pin]] x y
+            set sx [expr {$sx + $x}]
+            set sy [expr {$sy + $y}]
+        }
+        set count [dict size $pins]
+        lassign [pin_location $driver] dx dy
+        set x [expr {($dx + $sx / $count) / 2}]
+        set y [expr {($dy + $sy / $count) / 2}]
+        set name slew_buffer_$added
+        insert_buffer -buffer_cell $master -load_pins [get_pins [dict keys $pins]] -buffer_name $name \
+            -net_name ${name}_net -location [list $x $y]
+        puts [format "eco: %s buffers %d loads of %s at (%.1f, %.1f)" $name $count $net $x $y]
+        incr added
+    }
+    return $added
+}
+
+# Location (um) of an instance pin: its instance's center
+proc pin_location {pin} {
+    set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+    return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+        [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# Full names of the clock pins of the registers on port paths
+proc port_register_pin_names {} {
+    return [lmap iterm [port_register_iterms] {get_full_name [iterm_pin $iterm]}]
 }
 
 proc iterm_pin {iterm} {

@@ -17,13 +17,14 @@ puts [format "routed: setup %.1f ps, hold %.1f ps" [expr {1e12 * [sta::worst_sla
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.08
 
-# Repair ports, slew, setup and hold, with the hold buffers free for hold repair
+# Repair ports, slew (on the routed wires too), setup and hold, with the hold buffers free for hold repair
 lassign [repair_routed {
     lassign [balance_routed_port_registers 40e-12 40 BUFx2_ASAP7_75t_L] port_moves port_delays
     repair_design
+    set slew_buffers [buffer_slow_routed_loads BUFx4_ASAP7_75t_L]
     repair_timing -setup -skip_vt_swap
     unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
     repair_timing -hold -hold_margin 4
-} $eco_corners] rerouted violations
-report_stage [dict merge [clock_figures] [dict create drc_count $violations rerouted_nets $rerouted \
-    port_moves $port_moves port_delay_buffers $port_delays]]
+} $eco_corners] rerouted violations check_markers
+report_stage [dict merge [clock_figures] [dict create drc_count $violations check_markers $check_markers rerouted_nets $rerouted \
+    port_moves $port_moves port_delay_buffers $port_delays slew_buffers $slew_buffers]]

@@ -18,15 +18,16 @@ set_global_routing_layer_adjustment M2 0.35
 set_global_routing_layer_adjustment M3 0.2
 set_global_routing_layer_adjustment M4-$max_routing_layer 0.1
 
-# Repair ports, slew, setup and hold
+# Repair ports, slew (on the routed wires too), setup and hold
 # The hold margin of 4 ps covers the 3.1 ps by which sign-off's extraction read the worst
 # hold at FF below this flow's (slice run 9: -11.1 against -8.0 ps).
 lassign [repair_routed {
     lassign [balance_routed_port_registers 40e-12 40 BUFx2_ASAP7_75t_L] port_moves port_delays
     repair_design
+    set slew_buffers [buffer_slow_routed_loads BUFx4_ASAP7_75t_L]
     allow_slvt
     repair_timing -setup
     repair_timing -hold -hold_margin 4
-} $eco_corners] rerouted violations
-report_stage [dict merge [tree_figures] [dict create drc_count $violations rerouted_nets $rerouted \
-    port_moves $port_moves port_delay_buffers $port_delays]]
+} $eco_corners] rerouted violations check_markers
+report_stage [dict merge [tree_figures] [dict create drc_count $violations check_markers $check_markers rerouted_nets $rerouted \
+    port_moves $port_moves port_delay_buffers $port_delays slew_buffers $slew_buffers]]

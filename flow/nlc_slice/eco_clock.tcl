@@ -29,11 +29,13 @@ set_global_routing_layer_adjustment M4-$max_routing_layer 0.1
 # Registers on port paths more than 40 ps from the mean arrival at SS move toward it (the
 # limit is 50), and the other clock pins over 50 ps at TT (the limit is 60) get a leaf
 # buffer near them. The buffer delays its pins, so a late port register must move first:
-# split, u_regs/rsp_valid went from 90 to 137 ps behind the mean (slice run 9). Timing
-# repair waits for the next stage, which times the new clock wires.
+# split, u_regs/rsp_valid went from 90 to 137 ps behind the mean (slice run 9). The port
+# registers stay on their leaves: split, the register of corr_data[28], behind the output
+# clock gate where no move can bring it back, came 71 ps behind the mean (slice run 9's
+# first ECO). Timing repair waits for the next stage, which times the new clock wires.
 lassign [repair_routed {
     lassign [balance_routed_port_registers 40e-12 40 BUFx2_ASAP7_75t_L] port_moves port_delays port_left port_pins
-    split_slow_clock_leaves TT 50 15 BUFx8_ASAP7_75t_L $port_pins
-} $eco_corners] rerouted violations
-report_stage [dict merge [tree_figures] [dict create drc_count $violations rerouted_nets $rerouted \
+    split_slow_clock_leaves TT 50 15 BUFx8_ASAP7_75t_L [port_register_pin_names]
+} $eco_corners] rerouted violations check_markers
+report_stage [dict merge [tree_figures] [dict create drc_count $violations check_markers $check_markers rerouted_nets $rerouted \
     clock_buffers [llength [get_cells eco_clock_*]] port_moves $port_moves port_delay_buffers $port_delays]]
