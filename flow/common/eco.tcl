@@ -430,9 +430,12 @@ proc repair_routed {edits corners} {
             }
             if {!$ours} continue
             incr ours_count
+            # Port nets stay: in a second route of one session the router stopped on a
+            # port net's new guide (DRT-0218, pick_select[300], slice run 9), so the
+            # marker's other nets move
             foreach name $nets {
                 set net [[ord::get_db_block] findNet $name]
-                if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+                if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getBTermCount]} continue
                 dict set again $name 1
             }
         }
