@@ -4,7 +4,7 @@ SHELL := /bin/bash
 export TMPDIR := /tmp
 THREADS ?= 6
 
-.PHONY: all ci ci-function ci-slice ci-top bench model-test four-state top-early signoff clean
+.PHONY: all ci ci-function ci-slice ci-top bench model-test four-state eco-test top-early signoff clean
 
 all: slice-place top-place
 
@@ -32,6 +32,10 @@ ci: model-test
 ci-function:
 	signoff run signoff/nlc.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci
 	$(MAKE) --no-print-directory four-state
+
+# Test of the routed ECO's repair loop on the kit's example design gcd
+eco-test:
+	bash tests/eco/run.sh
 
 # Four-state simulation: no control output unknown after reset
 four-state:

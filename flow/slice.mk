@@ -26,7 +26,8 @@ SLICE_INPUTS_cts := flow/common/tree.tcl
 SLICE_INPUTS_cts_repair := flow/common/tree.tcl
 SLICE_INPUTS_grt := flow/common/tree.tcl
 SLICE_INPUTS_drt := flow/common/tree.tcl
-SLICE_INPUTS_eco_clock := flow/common/tree.tcl flow/common/eco.tcl flow/common/extract.tcl
+SLICE_INPUTS_eco_clock := flow/common/tree.tcl flow/common/eco.tcl flow/common/eco_round.tcl flow/common/extract.tcl \
+    flow/nlc_slice/eco_routing.tcl
 SLICE_INPUTS_eco := $(SLICE_INPUTS_eco_clock)
 SLICE_INPUTS_final := flow/common/tree.tcl
 SLICE_RTL = $(shell $(PYTHON_EXE) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \

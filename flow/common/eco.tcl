@@ -284,13 +284,31 @@ proc release_held_nets {held} {
 proc route_unrouted_nets {round} {
     global build_dir stage_name
     set held [hold_routed_nets]
-    global_route -congestion_report_file $build_dir/$stage_name/congestion_$round.rpt -allow_congestion
-    # At most 20 passes: slice run 8's route kept about 56 M3 markers from its tenth pass
-    # on, which the router's 64 default passes would carry for hours; what is left counts
-    # in drc_count.
-    detailed_route -output_drc $build_dir/$stage_name/drc_$round.rpt -verbose 1 -droute_end_iter 20
-    set violations [detailed_route_num_drvs]
+    # The held nets are released whether or not the routers stop
+    set failed [catch {
+        global_route -congestion_report_file $build_dir/$stage_name/congestion_$round.rpt -allow_congestion
+        # A second global route in one session left guides on held nets, and the detailed
+        # router then stopped on them (DRT-0218, slice run 9): only the nets to route keep
+        # any
+        set stale 0
+        foreach item $held {
+            set net [lindex $item 0]
+            if {[llength [$net getGuides]]} {
+                $net clearGuides
+                incr stale
+            }
+        }
+        puts "eco: route $round, guides cleared from $stale held nets"
+        # At most 20 passes: slice run 8's route kept about 56 M3 markers from its tenth
+        # pass on, which the router's 64 default passes would carry for hours; what is left
+        # counts in drc_count.
+        detailed_route -output_drc $build_dir/$stage_name/drc_$round.rpt -verbose 1 -droute_end_iter 20
+        set violations [detailed_route_num_drvs]
+    } result options]
     release_held_nets $held
+    if {$failed} {
+        return -options $options $result
+    }
     return $violations
 }
 
@@ -393,9 +411,42 @@ proc check_routed_database {prefix boxes} {
     return [dict keys $markers]
 }
 
-# Legalize the cells that EDITS added or changed, route the nets that they touch, and
-# time the result on its own extracted wires. Returns the number of nets routed again, the
-# router's remaining violations and the markers left on them at the last check.
+# Run one round of the routed-database repair in an OpenROAD session of its own
+# (flow/common/eco_round.tcl): ACTION check or route, on the database INPUT. The router
+# keeps the design that its checker or an earlier route loaded, and a second detailed route
+# in one session stopped on guides that did not match it (DRT-0218, slice run 9's second
+# ECO), so each check and each route after the first runs in a new session.
+proc run_eco_round {action round input nets} {
+    global build_dir design stage_name
+    set prefix $build_dir/$stage_name/${action}_$round
+    write_file $prefix.nets "[join $nets \n]\n"
+    set ::env(ECO_DESIGN) $design
+    set ::env(ECO_STAGE) $stage_name
+    set ::env(ECO_ACTION) $action
+    set ::env(ECO_ROUND) $round
+    set ::env(ECO_INPUT) $input
+    set ::env(ECO_PREFIX) $prefix
+    file delete $prefix.out
+    if {[catch {exec openroad -no_init -exit -threads [ord::thread_count] flow/common/eco_round.tcl \
+            > $prefix.log 2>@1} message]} {
+        error "eco: $action round $round failed ($prefix.log): $message"
+    }
+    if {![file exists $prefix.out]} {
+        error "eco: $action round $round wrote no result ($prefix.log)"
+    }
+    set result {}
+    foreach line [split [read_file $prefix.out] \n] {
+        if {$line ne ""} { lappend result $line }
+    }
+    return $result
+}
+
+# Legalize the cells that EDITS added or changed, route the nets that they touch, check
+# the routed database around them and route the nets of new markers again, and time the
+# result on its own extracted wires. The stage's database is the last round's, written by
+# its own session; the netlist in this session is the same, and its timing comes from that
+# database's extraction. Returns the number of nets routed again, the router's remaining
+# violations and the markers left on them at the last check.
 proc repair_routed {edits corners} {
     global build_dir stage_name
     set before [instance_states]
@@ -407,6 +458,12 @@ proc repair_routed {edits corners} {
     set rerouted [destroy_changed_wires $before]
     puts "[llength $rerouted] nets to route again"
     set violations [route_unrouted_nets 0]
+    set unrouted [count_unrouted_nets]
+    if {$unrouted} {
+        error "eco: $unrouted nets have no wires after routing"
+    }
+    set database $build_dir/$stage_name/round_0.odb
+    write_db $database
 
     # The router checks new wires against held ones only in part: sign-off found 69
     # corner-spacing, end-of-line and spacing markers between them (slice run 9's first
@@ -419,7 +476,7 @@ proc repair_routed {edits corners} {
         dict set routed_here $name 1
     }
     for {set round 1} {1} {incr round} {
-        set markers [check_routed_database $build_dir/$stage_name/check_$round [check_boxes [dict keys $routed_here]]]
+        set markers [run_eco_round check $round $database [dict keys $routed_here]]
         set again {}
         set ours_count 0
         foreach marker $markers {
@@ -430,9 +487,7 @@ proc repair_routed {edits corners} {
             }
             if {!$ours} continue
             incr ours_count
-            # Port nets stay: in a second route of one session the router stopped on a
-            # port net's new guide (DRT-0218, pick_select[300], slice run 9), so the
-            # marker's other nets move
+            # Port nets stay, as their pins' guides come from the first route
             foreach name $nets {
                 set net [[ord::get_db_block] findNet $name]
                 if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getBTermCount]} continue
@@ -442,16 +497,23 @@ proc repair_routed {edits corners} {
         puts "eco: check $round, $ours_count of [llength $markers] markers on nets routed here, [dict size $again] nets to route again"
         if {![dict size $again] || $round > 4} break
         foreach name [dict keys $again] {
-            set net [[ord::get_db_block] findNet $name]
-            if {[$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
             dict set routed_here $name 1
         }
-        set violations [route_unrouted_nets $round]
+        set violations [lindex [run_eco_round route $round $database [dict keys $again]] 0]
+        set database $build_dir/$stage_name/route_$round.odb
+        puts "eco: route $round, $violations router violations"
     }
     set check_markers $ours_count
 
+    file copy -force $database $build_dir/$stage_name/$stage_name.odb
+    annotate_routed_parasitics $build_dir/$stage_name/$stage_name.odb $build_dir/$stage_name/$stage_name.spef $corners
+    puts [format "repaired: setup %.1f ps, hold %.1f ps, %d routing violations, %d markers" \
+        [expr {1e12 * [sta::worst_slack_cmd max]}] [expr {1e12 * [sta::worst_slack_cmd min]}] $violations $check_markers]
+    return [list [dict size $routed_here] $violations $check_markers]
+}
+
+# Signal nets with two or more pins and no wires
+proc count_unrouted_nets {} {
     set unrouted 0
     foreach net [[ord::get_db_block] getNets] {
         if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
@@ -459,15 +521,7 @@ proc repair_routed {edits corners} {
             incr unrouted
         }
     }
-    if {$unrouted} {
-        error "eco: $unrouted nets have no wires after routing"
-    }
-
-    write_db $build_dir/$stage_name/$stage_name.odb
-    annotate_routed_parasitics $build_dir/$stage_name/$stage_name.odb $build_dir/$stage_name/$stage_name.spef $corners
-    puts [format "repaired: setup %.1f ps, hold %.1f ps, %d routing violations, %d markers" \
-        [expr {1e12 * [sta::worst_slack_cmd max]}] [expr {1e12 * [sta::worst_slack_cmd min]}] $violations $check_markers]
-    return [list [dict size $routed_here] $violations $check_markers]
+    return $unrouted
 }
 
 # open_tree_stage with the typical libraries loaded too, for the clock slew limit at TT

@@ -14,8 +14,7 @@ puts [format "routed: setup %.1f ps, hold %.1f ps" [expr {1e12 * [sta::worst_sla
     [expr {1e12 * [sta::worst_slack_cmd min]}]]
 
 # Routing as in grt.tcl
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.08
+source flow/nlc/eco_routing.tcl
 
 # Repair ports, slew (on the routed wires too), setup and hold, with the hold buffers free for hold repair
 lassign [repair_routed {

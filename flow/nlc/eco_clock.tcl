@@ -63,8 +63,7 @@ puts [format "routed: setup %.1f ps, hold %.1f ps" [expr {1e12 * [sta::worst_sla
     [expr {1e12 * [sta::worst_slack_cmd min]}]]
 
 # Routing as in grt.tcl
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.08
+source flow/nlc/eco_routing.tcl
 
 # Balance the port registers and split slow leaves
 # Registers on port paths more than 40 ps from the mean arrival at SS move toward it (the

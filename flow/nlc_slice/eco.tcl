@@ -13,10 +13,7 @@ puts [format "routed: setup %.1f ps, hold %.1f ps" [expr {1e12 * [sta::worst_sla
     [expr {1e12 * [sta::worst_slack_cmd min]}]]
 
 # Routing as in grt.tcl
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
-set_global_routing_layer_adjustment M2 0.35
-set_global_routing_layer_adjustment M3 0.2
-set_global_routing_layer_adjustment M4-$max_routing_layer 0.1
+source flow/nlc_slice/eco_routing.tcl
 
 # Repair ports, slew (on the routed wires too), setup and hold
 # The hold margin of 4 ps covers the 3.1 ps by which sign-off's extraction read the worst

@@ -1,0 +1,4 @@
+# Routing settings of the top's routed ECO, as in grt.tcl; read by its stages and by each
+# round of their repair (flow/common/eco_round.tcl)
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.08
