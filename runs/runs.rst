@@ -589,3 +589,33 @@ not make. The records beside this table give the causes and fixes.
      - 0
      - 6,090.4
      - :doc:`top_route_run22`
+   * - nlc_slice
+     - 10
+     - cts
+     - -316.9
+     - -52,411.0
+     - -408.1
+     - -
+     - -
+     - 9,107.3
+     - :doc:`slice_run10`
+   * - nlc_slice
+     - 10
+     - cts_repair
+     - -0.7
+     - -1.8
+     - 9.3 (FF)
+     - -
+     - -
+     - 9,568.0
+     - :doc:`slice_run10`
+   * - nlc_slice
+     - 10
+     - grt
+     - +2.9
+     - 0.0
+     - 3.7 (FF)
+     - 0
+     - -
+     - 9,623.8
+     - :doc:`slice_run10`

@@ -123,3 +123,39 @@ slice run 9 was started again with that fix.
 The remaining slew pin, ``u_regs/_1778_/A``, is a 123 um wire from the
 placement buffer ``u_regs/place12218`` at the top of the slice to an
 inverter by the south pins, which repair_design did not split.
+
+Second ECO: the check and its rounds
+------------------------------------
+
+The second version of the stage (0e9dd29, 152f3a0) added three things:
+``destroy_changed_wires`` pin by pin; ``buffer_slow_routed_loads``, which
+puts a BUFx4 halfway between the driver and the loads of each net still over
+the slew limit after repair_design (10 buffers on the ``eco_clock``
+database, ``u_regs/net12218`` among them); and a check of the routed
+database with the router's checker (``drt::check_drc -box``) in strips of
+40 um cut to the span of the rerouted nets' pins, with up to four rounds that
+route the nets of each new marker again. The checker took 57 s on one strip
+of 81 by 40 um and had not ended after 25 minutes on the whole slice, hence
+the strips.
+
+On the ``drt`` database, ``eco_clock`` routed 10 nets with no router
+violation after 7 passes, and check 1 then found 5 markers on them: 4
+end-of-line markers on M5 on ``clknet_3_2_0_g_lane[0].u_triplet/clk_s2`` and
+one corner-spacing marker between ``pick_select[300]`` and that clock net.
+The second route of the session then stopped::
+
+    [ERROR DRT-0218] Guide is not connected to design for net pick_select\[300\].
+
+with many ``DRT-0215`` (pin not covered by guide) before it. The router keeps
+the design that ``drt::check_drc`` loaded, with every net regular, and
+OpenROAD has no command that clears it. Leaving port nets out of the rounds
+(152f3a0) did not help: the next marker net failed the same way. So every
+check, and every route after the first, now runs in an OpenROAD session of
+its own (``flow/common/eco_round.tcl``, e074e17); the stage's database is
+the last round's file, and its timing comes from that file's extraction.
+``make eco-test`` shows the loop on the kit's gcd design (check 1: 3 of 8
+markers on the 27 nets routed; route 1: 6 nets; check 2: none on them).
+
+No slice result of this version exists yet: the machine was replaced before
+it ran, and the slice is being rebuilt from the committed files (slice run
+10 in ``runs/runs.rst``).

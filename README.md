@@ -38,7 +38,9 @@ leaves, moved the late port register `u_regs/rsp_valid` to a leaf near the
 mean, repaired 10 slew misses and 107 hold endpoints, and took the extracted
 slack from -6.4 ps (setup) and -8.0 ps (hold) to +0.5 and +3.2 ps. The router
 ended it with 20 markers on M2 between held nets and new ones, and sign-off
-found more (below).
+found more (below). The stage now checks the routed database after its
+route and routes the nets of new markers again (below); that version has
+not yet run on the slice.
 
 A whole `signoff run` on that ECO result (build/signoff/nlc_slice_run9eco)
 shows what it mended and what it broke. Clock-pin slew now passes, port skew
@@ -48,13 +50,24 @@ still 427 ps), and hold misses from 39 endpoints to 5 (-3.9 ps at FF) with
 setup met; equiv, rtl, gatesim, power, ir and mutants still pass. But the
 routing check found 69 rule markers between rerouted and held nets (the
 router applies no corner or end-of-line spacing against the held special
-nets, so the held route needs a whole-database repair after it, not yet
-written), drc 5 corner-to-corner markers on M2 and M3, lvs 20 shorts and
+nets), drc 5 corner-to-corner markers on M2 and M3, lvs 20 shorts and
 16 opens, and parasitics 16 nets with partial wires. repair_timing had
 swapped the nets on the input pins of some cells, and the stage compared each cell's nets as a set, saw no change, and left
 the old wires on swapped pins. The stage now compares pin by pin (tested on
-a swap, which it now catches), and slice run 9's ECO is running again with
-that fix; its results are not in this commit.
+a swap, which it now catches).
+
+After its route the stage now checks the database with the router's checker
+around the nets that it routed, and routes the nets of each marker that
+touches one of them again, for at most four rounds. A first version ran the
+checks and the later routes in the stage's own session, and its second route
+stopped on slice run 9 (DRT-0218): the router keeps the design that the
+checker loaded. Each check and each route after the first now runs in an
+OpenROAD session of its own (`flow/common/eco_round.tcl`), and the stage's
+database is the last round's. `make eco-test` runs the loop on the kit's
+example design gcd: 12 resized cells, 27 nets routed with every other net
+held and no router violation, then the check finds 3 corner-spacing and
+spacing markers on those nets, a second route clears them and the next
+check finds none on them; the test fails on a loop without rounds.
 
 The top's whole run on top run 20 ended SIGNOFF FAIL. Its drc, lvs and rtl
 misses are traced: the slice's and the top's grids wrote vias of the same
@@ -67,8 +80,8 @@ unread flops, kept and scanned, made the RTL comparison fail on `bus_valid`
 no marker (1.87 hours on six threads); its routed ECO on the slice's new
 final views and its sign-off have not run.
 
-Open next: a check and repair of the whole database after the held-net
-route, whose markers sign-off reads (69 in the slice); `corr_data[28]` in
+Open next: the new ECO loop on the slice, whose routing markers sign-off
+reads (69 after the first version); `corr_data[28]` in
 the slice, late behind the output clock gate after its leaf was split; top run 22's ECO, final stage and sign-off; the
 top's VSS drop (1.83 % against 1.8 % in top run 20).
 
@@ -88,16 +101,19 @@ top's VSS drop (1.83 % against 1.8 % in top run 20).
 | Top sign-off | whole run on top run 20 ends SIGNOFF FAIL: 19 checks pass, routing among them; drc failed on M4 in the strip and lvs on a short, both from merged same-named vias (fixed in the GDS step; drc, run again on 157 of its 570 windows, showed no judged M4 marker there, and lvs then found a VDD-VSS short through the old early abstract's margins, which top run 22 no longer has); rtl on `bus_valid` (fixed in the RTL, 5fc50b5); ir misses on VSS at 1.83 %; open: slack (hold -35.4 ps at SS, -16.9 ps at FF), clocks (port skew 126.3 ps at SS on 10 registers, clock-pin slew 147 ps at TT), electrical (75 pins over 320 ps), macros (early abstract) and levels. Top run 22 has not been through sign-off |
 | Scan | every chain shifts in the simulation of the routed netlists of slice run 9 and top run 20: 76 chains over the whole top, 8 in each slice (769 and 770 flops) and 12 of the top's own (at most 886) |
 | Static IR drop | at most 2.5 % a rail (1.8 % top, 0.7 % slice) | slice 0.56 % in sign-off; top 1.52 % (VDD) and 1.83 % (VSS) in sign-off from the bumps, an estimate, since the slices' power comes from their views; 2.4 % over both levels | slice run 9, top run 20 |
-| `make ci` | last passed in a fresh clone of 9bf4bc7 with an empty HOME (38.2 minutes on three cores, beside slice run 9's ECO); before that 6fd058b (35.7 minutes on three cores) and f711860 (20.9 minutes); not run since the RTL change 5fc50b5, after which `make bench` passes (14 of 14 items) |
+| `make ci` | last passed in a fresh clone of 152f3a0 with an empty HOME on a new machine (35.0 minutes on three cores, beside the slice's rebuild); before that 9bf4bc7 (38.2 minutes) and f711860 (20.9 minutes) |
+| `make eco-test` | passes at e074e17 (66 s); seen to fail on a copy of the loop that stops before its first round |
 
 Known weaknesses: the scan shift simulation is zero-delay; the write-back
 check sends single updates; six mutant survivors listed in `runs/mutants.rst`
 have no test that reaches them; after the clock tree the flow's own mode
 gives `scan_en` the 10 ns shift cycle (`flow/nlc/tree_constraints.tcl`), and
 no sign-off mode times its transitions; the routed ECO's route holds every
-unchanged net, so it cannot clear a marker between a held net and a new one
-(20 left in slice run 9), and its stages cleared the held nets' global-route
-guides; the ECO's port balance can move no late register behind a clock
+unchanged net; its check covers boxes around the nets that it routed (strips
+of 40 um cut to their pins' span, 5 um wider), not the whole database, it
+never routes a port net again, and it stops after four rounds with what is
+left counted in `check_markers`; its stages clear the held nets'
+global-route guides; the ECO's port balance can move no late register behind a clock
 gate, and its leaf split can make one late (`corr_data[28]`, 74.4 ps); the
 top is balanced to the slice's early insertion delay, 43 ps above the final
 one;
@@ -165,6 +181,7 @@ is signed off.
 | `make slice-final`, `make top-final` | each level after the routed ECO stage and fill, with its GDS (and for the slice its abstract and timing views) |
 | `make top-sources` | write `signoff/nlc.sources.toml`, the bump feed points for sign-off's IR run, from the top's grid |
 | `make top-ir` | the early static IR estimate of the top grid |
+| `make eco-test` | the routed ECO's repair loop on the kit's example design gcd (`tests/eco/run.sh`) |
 | `make checks-slice`, `make checks-top`, `make checks-bad` | the project's own checks (scan shift, flat timing, targets) and their bad-input tests |
 | `make signoff` | both levels from a clean checkout to GDS, then `signoff run` on each and the project's checks |
 | `make cases` | regenerate `tests/cases/` from the reference model |
