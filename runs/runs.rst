@@ -619,3 +619,13 @@ not make. The records beside this table give the causes and fixes.
      - -
      - 9,623.8
      - :doc:`slice_run10`
+   * - nlc_slice
+     - 10
+     - drt
+     - +3.3
+     - 0.0
+     - 3.7 (FF)
+     - -
+     - 0
+     - 9,623.8
+     - :doc:`slice_run10`
