@@ -629,3 +629,23 @@ not make. The records beside this table give the causes and fixes.
      - 0
      - 9,623.8
      - :doc:`slice_run10`
+   * - nlc
+     - 23
+     - cts_repair
+     - +7.2
+     - 0.0
+     - +9.3
+     - -
+     - -
+     - 6,058.5
+     - :doc:`top_run23`
+   * - nlc
+     - 23
+     - grt
+     - +8.2
+     - 0.0
+     - +4.8
+     - 0
+     - -
+     - 6,090.4
+     - :doc:`top_run23`
