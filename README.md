@@ -31,6 +31,16 @@ The figures below come from slice run 9 with its routed ECO (flow of
 (`runs/top_route_run22.rst`), and older rows name their runs. The design is
 **not signed off**. Every miss stands in `signoff/pending` with its figure.
 
+The machine that held every result was replaced, and every result was
+rebuilt from the committed files with `make`: slice run 10 through detailed
+routing (no marker, 3.31 hours on twelve threads) and top run 23 through
+global routing match slice run 9 and top run 22 figure for figure
+(`runs/slice_run10.rst`, `runs/top_run23.rst`). The rows below that name
+those earlier runs therefore stand for the rebuilt databases too, as far as
+each was rebuilt; the slice's routed ECO and final stage, the top's detailed
+route and everything after them have not been rebuilt in this commit, and
+no sign-off has run on the rebuilt databases.
+
 Both levels are routed to GDS. The slice's routed ECO now runs in two
 stages, `eco_clock` and `eco`, and routes only the nets that it changes,
 with every other routed net held: on slice run 9 it split 17 slow clock
