@@ -456,14 +456,23 @@ proc repair_routed {edits corners} {
     unlock_instances $locked
     check_placement
     set rerouted [destroy_changed_wires $before]
-    puts "[llength $rerouted] nets to route again"
-    set violations [route_unrouted_nets 0]
-    set unrouted [count_unrouted_nets]
-    if {$unrouted} {
-        error "eco: $unrouted nets have no wires after routing"
+    # The nets to route: those whose wires went and the edits' new nets
+    set to_route {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
+        if {[$net getITermCount] + [$net getBTermCount] > 1} {
+            lappend to_route [$net getName]
+        }
     }
-    set database $build_dir/$stage_name/round_0.odb
+    puts "[llength $rerouted] nets to route again, [llength $to_route] nets to route"
+    # Every route runs in a session of its own, the first too: the router's design stays in
+    # the session's memory (about 20 GB on the slice), and with a round's session beside it
+    # the machine ran out of memory and the stage was killed (slice run 10)
+    set database $build_dir/$stage_name/edited.odb
     write_db $database
+    set violations [lindex [run_eco_round route 0 $database $to_route] 0]
+    set database $build_dir/$stage_name/route_0.odb
+    puts "eco: route 0, $violations router violations"
 
     # The router checks new wires against held ones only in part: sign-off found 69
     # corner-spacing, end-of-line and spacing markers between them (slice run 9's first
@@ -472,7 +481,7 @@ proc repair_routed {edits corners} {
     # Markers among untouched nets are the first route's and stay; check_markers counts
     # those left on nets routed here.
     set routed_here {}
-    foreach name $rerouted {
+    foreach name $to_route {
         dict set routed_here $name 1
     }
     for {set round 1} {1} {incr round} {
