@@ -156,6 +156,22 @@ the last round's file, and its timing comes from that file's extraction.
 ``make eco-test`` shows the loop on the kit's gcd design (check 1: 3 of 8
 markers on the 27 nets routed; route 1: 6 nets; check 2: none on them).
 
-No slice result of this version exists yet: the machine was replaced before
-it ran, and the slice is being rebuilt from the committed files (slice run
-10 in ``runs/runs.rst``).
+The first slice run of this version, ``eco_clock`` on slice run 10's
+detailed route (the same database as slice run 9's, ``runs/slice_run10.rst``),
+went as far as one round. The route of the 10 changed nets ended with no
+router violation after 14 minutes; check 1 found 966 markers in its two
+strips, 9 of them on the nets routed here, and route 1 took the 10 nets of
+those 9 markers up again and ended with no router violation after 19 minutes
+(its passes cover the whole die, about 7 minutes each, though only 10 nets
+move). The kernel then killed the stage for want of memory: its own session
+still held the router's design from the first route (about 20 GB) beside the
+round's session (17 GB) and the top's detailed route. The first route now
+runs in a session of its own as well, and the stage was started again.
+
+The other 957 markers lie on nets that no ECO touched, in a database that the
+router had ended with no marker, and they cluster on a few lines (x = 27.90,
+31.93, 51.84 and 55.87 um; y = 111.69 and 211.48 um among others), and
+the sign-off command's manual says that a bare ``drt::check_drc`` reports
+false markers at its tiles' edges; whether these are such markers was not
+traced. The loop leaves them, since it takes up only markers
+that touch a net that it routed.

@@ -90,6 +90,12 @@ unread flops, kept and scanned, made the RTL comparison fail on `bus_valid`
 no marker (1.87 hours on six threads); its routed ECO on the slice's new
 final views and its sign-off have not run.
 
+Its first run on the slice (slice run 10's `eco_clock`) rerouted the 10
+nets of 9 markers in one round and was then killed for want of memory, as
+the stage's own session still held the router's design; the first route now
+runs in a session of its own too, and the stage is running again, with no
+result in this commit (`runs/slice_eco_run9.rst`).
+
 Open next: the new ECO loop on the slice, whose routing markers sign-off
 reads (69 after the first version); `corr_data[28]` in
 the slice, late behind the output clock gate after its leaf was split; top run 22's ECO, final stage and sign-off; the
@@ -123,7 +129,10 @@ unchanged net; its check covers boxes around the nets that it routed (strips
 of 40 um cut to their pins' span, 5 um wider), not the whole database, it
 never routes a port net again, and it stops after four rounds with what is
 left counted in `check_markers`; its stages clear the held nets'
-global-route guides; the ECO's port balance can move no late register behind a clock
+global-route guides; its check also reports markers on nets that no ECO
+touched (957 of 966 in the first round on slice run 10, not traced), which it
+leaves; each route round takes about 20 minutes on the slice, since the
+router's passes cover the whole die however few nets move; the ECO's port balance can move no late register behind a clock
 gate, and its leaf split can make one late (`corr_data[28]`, 74.4 ps); the
 top is balanced to the slice's early insertion delay, 43 ps above the final
 one;
