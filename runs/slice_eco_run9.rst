@@ -167,6 +167,10 @@ move). The kernel then killed the stage for want of memory: its own session
 still held the router's design from the first route (about 20 GB) beside the
 round's session (17 GB) and the top's detailed route. The first route now
 runs in a session of its own as well, and the stage was started again.
+The check now also covers the edits' new nets (the 12 new leaf buffers'
+outputs), 22 nets in all: the first route ended with no router violation,
+and check 1 found 12 of 969 markers on those nets, whose 16 nets route 1
+takes up. The stage had not ended when this record was written.
 
 The other 957 markers lie on nets that no ECO touched, in a database that the
 router had ended with no marker, and they cluster on a few lines (x = 27.90,

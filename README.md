@@ -93,8 +93,9 @@ final views and its sign-off have not run.
 Its first run on the slice (slice run 10's `eco_clock`) rerouted the 10
 nets of 9 markers in one round and was then killed for want of memory, as
 the stage's own session still held the router's design; the first route now
-runs in a session of its own too, and the stage is running again, with no
-result in this commit (`runs/slice_eco_run9.rst`).
+runs in a session of its own too, and the stage is running again (its
+first route of 22 nets clean, then 12 markers on them and 16 nets in its
+second route), with no result in this commit (`runs/slice_eco_run9.rst`).
 
 Open next: the new ECO loop on the slice, whose routing markers sign-off
 reads (69 after the first version); `corr_data[28]` in
