@@ -6,9 +6,9 @@ SLICE_THREADS := 8
 SLICE_ROUTE_THREADS := 12
 SLICE_THREADS_drt := $(SLICE_ROUTE_THREADS)
 # The routed ECO: eco_clock routes only the nets that it changes, on eight threads; eco
-# routes the whole slice again, on twelve as in detailed routing.
+# routes the whole slice again, on ten, beside the top's ECO on five.
 SLICE_THREADS_eco_clock := 8
-SLICE_THREADS_eco := 12
+SLICE_THREADS_eco := 10
 # Slice run 8 was placed on four threads and given its tree on seven, beside other runs;
 # the counts are kept so that a rebuild repeats it.
 SLICE_THREADS_gpl := 4

@@ -2,16 +2,18 @@
 
 TOP_BUILD := build/nlc
 # Pinned, since results repeat at a fixed thread count. Three up to global routing, so that
-# the top runs beside the slice's detailed route and ECO on twelve; six for its own detailed
-# route and ECO, which run once the slice's route is done.
+# the top runs beside the slice's detailed route on twelve; six for its own detailed route,
+# which runs once the slice's route is done; five for its ECO stages, which run beside the
+# slice's ECO on ten.
 TOP_THREADS := 3
 TOP_THREADS_drt := 6
-TOP_THREADS_eco_clock := 6
-TOP_THREADS_eco := 6
+TOP_THREADS_eco_clock := 5
+TOP_THREADS_eco := 5
 TOP_STAGES := floorplan pins rows pdn scan gpl repair dpl
 TOP_TREE_STAGES := cts_repair grt drt eco_clock eco final
-TOP_INPUTS_eco_clock := flow/common/eco.tcl flow/common/eco_round.tcl flow/common/extract.tcl flow/nlc/eco_routing.tcl
-TOP_INPUTS_eco := $(TOP_INPUTS_eco_clock) flow/common/eco_full.tcl flow/common/eco_full_route.tcl
+TOP_INPUTS_eco_clock := flow/common/eco.tcl flow/common/eco_round.tcl flow/common/extract.tcl flow/nlc/eco_routing.tcl \
+    flow/common/eco_full.tcl flow/common/eco_full_route.tcl
+TOP_INPUTS_eco := $(TOP_INPUTS_eco_clock)
 TOP_COMMON := flow/common/platform.tcl flow/common/stage.tcl flow/common/derates.tcl \
     flow/common/scan.tcl flow/nlc/settings.tcl flow/nlc/bumps.tcl constraints/nlc.sdc
 TOP_RTL = $(sort $(wildcard rtl/*.sv))

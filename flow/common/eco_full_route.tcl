@@ -6,7 +6,18 @@
 source flow/$::env(ECO_DESIGN)/settings.tcl
 set stage_name $::env(ECO_STAGE)
 set prefix $::env(ECO_PREFIX)
+# The slow corner's timing and the constraints, as in the stages' own sessions: without
+# them the global route is not timing-driven (GRT-0300) and finds no clock nets, so that
+# clock nets lose their M4 floor and critical nets their priority. On slice run 11 the
+# full route then sent a 94 um critical net on a detour to 64 um off its line (setup
+# -56.7 ps against -9.4 ps before the ECO) and put clock leaves on M2 and M3 (clock-pin
+# slew 79.5 ps at TT).
+read_platform_libs SS
 read_db $::env(ECO_INPUT)
+set_platform_rules
+set_wire_rc -clock -layer M5
+set ::clock_tree_built 1
+read_constraints $sdc_file
 source flow/$::env(ECO_DESIGN)/eco_routing.tcl
 set block [ord::get_db_block]
 
@@ -40,7 +51,23 @@ foreach lib [[ord::get_db] getLibs] {
 }
 puts "eco full route: wires taken off $destroyed nets"
 
-global_route -congestion_report_file $build_dir/$stage_name/full_route_congestion.rpt -allow_congestion -verbose
+utl::redirectStringBegin
+set failed [catch {global_route -congestion_report_file $build_dir/$stage_name/full_route_congestion.rpt \
+    -allow_congestion -verbose} message]
+set report [utl::redirectStringEnd]
+puts $report
+if {$failed} {
+    error $message
+}
+# A global route that was not timing-driven, or that found no clock net, is the fault
+# above again: stop rather than route it
+if {[regexp {GRT-0300} $report]} {
+    error "eco full route: global route is not timing-driven (GRT-0300)"
+}
+if {![regexp {Found (\d+) clock nets} $report -> clock_nets] || $clock_nets == 0} {
+    error "eco full route: global route found no clock nets"
+}
+puts "eco full route: $clock_nets clock nets"
 detailed_route -output_drc $build_dir/$stage_name/full_route_drc.rpt -verbose 1
 set violations [detailed_route_num_drvs]
 set unrouted 0

@@ -3,6 +3,7 @@
 source flow/nlc/settings.tcl
 source flow/common/tree.tcl
 source flow/common/eco.tcl
+source flow/common/eco_full.tcl
 
 # The typical corner is loaded for the clock pins' slew limit, which the specification
 # sets at TT
@@ -73,10 +74,12 @@ source flow/nlc/eco_routing.tcl
 # registers stay on their leaves: split, the register of corr_data[28], behind the output
 # clock gate where no move can bring it back, came 71 ps behind the mean (slice run 9's
 # first ECO). Timing repair waits for the next stage, which times the new clock wires.
-lassign [repair_routed {
+# The block is routed again whole (flow/common/eco_full.tcl): the held route of the changed
+# nets alone left 25, 12, 11 and 15 markers in its rounds (top run 24).
+lassign [repair_routed_full {
     lassign [balance_routed_port_registers 40e-12 40 BUFx2_ASAP7_75t_L] port_moves port_delays port_left port_pins
     split_slow_clock_leaves TT 50 15 BUFx8_ASAP7_75t_L [port_register_pin_names]
-} $eco_corners] rerouted violations check_markers
-report_stage [dict merge [clock_figures] [dict create drc_count $violations check_markers $check_markers rerouted_nets $rerouted \
+} $eco_corners] rerouted violations
+report_stage [dict merge [clock_figures] [dict create drc_count $violations rerouted_nets $rerouted \
     abstract_covered $abstract_covered clock_buffers [llength [get_cells eco_clock_*]] \
     port_moves $port_moves port_delay_buffers $port_delays]]

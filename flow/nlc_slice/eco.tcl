@@ -17,6 +17,8 @@ puts [format "routed: setup %.1f ps, hold %.1f ps" [expr {1e12 * [sta::worst_sla
 source flow/nlc_slice/eco_routing.tcl
 
 # Repair ports, slew (on the routed wires too), setup and hold
+# The setup margin of 10 ps covers the full route's differences from the routed wires that
+# the repair sees (after the timing-driven full route; see flow/common/eco_full_route.tcl).
 # The hold margin of 10 ps: with 4 ps, sign-off still read -3.9 ps at FF on 5 endpoints
 # after the ECO (slice run 9eco), since the rerouted wires differ from the estimate that
 # the repair saw; and a slice's hold reads a few picoseconds worse in flat timing across
@@ -28,7 +30,7 @@ lassign [repair_routed_full {
     repair_design
     set slew_buffers [buffer_slow_routed_loads BUFx4_ASAP7_75t_L]
     allow_slvt
-    repair_timing -setup
+    repair_timing -setup -setup_margin 10
     repair_timing -hold -hold_margin 10
 } $eco_corners] rerouted violations
 report_stage [dict merge [tree_figures] [dict create drc_count $violations rerouted_nets $rerouted \
