@@ -17,7 +17,7 @@ SLICE_THREADS_dpl := 4
 SLICE_THREADS_cts := 7
 SLICE_THREADS_cts_repair := 7
 SLICE_THREADS_grt := 7
-SLICE_STAGES := floorplan macros pins taps pdn scan gpl repair dpl cts cts_repair grt drt eco_clock eco final
+SLICE_STAGES := floorplan macros pins taps pdn scan gpl repair dpl cts cts_repair grt drt eco_clock eco eco_swap final
 SLICE_COMMON := flow/common/platform.tcl flow/common/stage.tcl flow/common/derates.tcl \
     flow/nlc_slice/settings.tcl constraints/nlc_slice.sdc
 SLICE_INPUTS_pins := flow/nlc_slice/pin_order.tcl
@@ -30,6 +30,7 @@ SLICE_INPUTS_drt := flow/common/tree.tcl
 SLICE_INPUTS_eco_clock := flow/common/tree.tcl flow/common/eco.tcl flow/common/eco_round.tcl flow/common/extract.tcl \
     flow/nlc_slice/eco_routing.tcl
 SLICE_INPUTS_eco := $(SLICE_INPUTS_eco_clock) flow/common/eco_full.tcl flow/common/eco_full_route.tcl
+SLICE_INPUTS_eco_swap := flow/common/tree.tcl flow/common/eco.tcl flow/common/eco_swap.tcl
 SLICE_INPUTS_final := flow/common/tree.tcl
 SLICE_RTL = $(shell $(PYTHON_EXE) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
     designs/nlc_slice.json)

@@ -2,7 +2,9 @@
 
 source flow/nlc_slice/settings.tcl
 source flow/common/tree.tcl
-open_tree_stage final eco
+# The swap stage may have placed RVT cells (flow/common/eco_swap.tcl)
+lappend flavors R
+open_tree_stage final eco_swap
 
 # Fill the empty sites with fill of each row's Vt. Fill cells carry only the rails, so routed
 # wires are not disturbed.

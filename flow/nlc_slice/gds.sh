@@ -13,11 +13,12 @@ cp $platform/lef/asap7_tech_1x_201209.lef $final/klayout_tech.lef
 $PYTHON_EXE $FLOW_HOME/util/generate_klayout_tech.py --template $platform/KLayout/asap7.lyt \
     --output $final/klayout.lyt --reference-dir $final \
     --lef-files $final/klayout_tech.lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-    $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef $platform/lef/fakeregfile_64x64.lef
+    $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+    $platform/lef/fakeregfile_64x64.lef
 
 echo "writing $final/nlc_slice.gds"
 GDS_ALLOW_EMPTY='fakeregfile.*' klayout -zz -rd design_name=nlc_slice -rd in_def=$final/final.def \
-    -rd in_files="$platform/gds/asap7sc7p5t_28_L_220121a.gds $platform/gds/asap7sc7p5t_28_SL_220121a.gds" \
+    -rd in_files="$platform/gds/asap7sc7p5t_28_L_220121a.gds $platform/gds/asap7sc7p5t_28_SL_220121a.gds $platform/gds/asap7sc7p5t_28_R_220121a.gds" \
     -rd seal_file="" -rd out_file=$final/nlc_slice.gds -rd tech_file=$final/klayout.lyt -rd layer_map="" \
     -r $FLOW_HOME/util/def2stream.py
 test -s $final/nlc_slice.gds

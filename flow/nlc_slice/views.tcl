@@ -18,6 +18,10 @@ switch -- $source {
 }
 file mkdir $final
 
+# The routed slice may hold RVT cells from the swap stage (flow/common/eco_swap.tcl)
+if {$source eq "final"} {
+    lappend flavors R
+}
 read_platform_libs $corner
 read_db $database
 set_platform_rules
