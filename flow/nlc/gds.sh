@@ -15,9 +15,10 @@ cp build/nlc/slice/nlc_slice.lef $final/nlc_slice.lef
 $PYTHON_EXE $FLOW_HOME/util/generate_klayout_tech.py --template $platform/KLayout/asap7.lyt \
     --output $final/klayout.lyt --reference-dir $final \
     --lef-files $final/klayout_tech.lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-    $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef $final/nlc_slice.lef
+    $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+    $final/nlc_slice.lef
 
-cells="$platform/gds/asap7sc7p5t_28_L_220121a.gds $platform/gds/asap7sc7p5t_28_SL_220121a.gds"
+cells="$platform/gds/asap7sc7p5t_28_L_220121a.gds $platform/gds/asap7sc7p5t_28_SL_220121a.gds $platform/gds/asap7sc7p5t_28_R_220121a.gds"
 empty='fakeregfile.*'
 if [ -s $slice_gds ]; then
     echo "merging the slice from $slice_gds, its own cells renamed apart from the top's"

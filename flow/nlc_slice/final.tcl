@@ -8,7 +8,8 @@ open_tree_stage final eco_swap
 
 # Fill the empty sites with fill of each row's Vt. Fill cells carry only the rails, so routed
 # wires are not disturbed.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL \
+    FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 check_placement
 
 # Time the ECO's extraction, since the held nets' guides are gone

@@ -1,0 +1,18 @@
+# The top's final database, read again from its DEF with the slice's final abstract
+#
+# The top is placed and routed on the slice's early abstract, and that master stays in its
+# database through every stage; sign-off compares the abstract in the database with the
+# one handed off (macros: 10 differences in top run 25). The DEF carries the placement,
+# the wires and the grid, so the database is rebuilt from it with the final abstract. The
+# early obstructions cover the final ones on every layer (abstract_covered in eco_clock).
+
+source flow/nlc/settings.tcl
+lappend flavors R
+read_platform_lefs
+read_def $build_dir/final/final.def
+set master [[ord::get_db] findMaster nlc_slice]
+if {$master eq "NULL"} {
+    error "final: no nlc_slice master after reading the DEF"
+}
+write_db $build_dir/final/final.odb
+puts "final: database rebuilt from final.def with $slice_views/nlc_slice.lef"
