@@ -93,30 +93,41 @@ proc endpoint_slack {endpoint delay} {
     return [get_property $path slack]
 }
 
+# Whether the worst path of DELAY into ENDPOINT starts at an input port
+proc endpoint_from_port {endpoint delay} {
+    set path [lindex [find_timing_paths -to $endpoint -path_delay $delay -group_path_count 1] 0]
+    set start [get_property [lindex [get_property $path points] 0] pin]
+    return [expr {[get_cells -quiet -of_objects $start] eq ""}]
+}
+
 proc endpoint_instances {endpoint delay} {
     set path [lindex [find_timing_paths -to $endpoint -path_delay $delay -group_path_count 1] 0]
     return [lmap inst [path_data_instances $path] {$inst getName}]
 }
 
 # One swap pass. DELAY is min (hold: slow cells down) or max (setup: speed them up).
-# Endpoints with slack under MARGIN ps are taken, worst first; a swap stays where the
-# other check's slack through the cell stays at KEEP ps or more and the endpoint's slack
-# rose. Returns the number of swaps kept.
-proc swap_pass {delay margin keep {max_endpoints 2000}} {
+# Endpoints with slack under MARGIN ps (PORT_MARGIN on hold paths from an input port) are
+# taken, worst first; a swap stays where the other check's slack through the cell stays at
+# KEEP ps or more and the endpoint's slack rose. Returns the number of swaps kept.
+proc swap_pass {delay margin keep {port_margin ""} {max_endpoints 2000}} {
+    if {$port_margin eq "" || $delay ne "min"} {
+        set port_margin $margin
+    }
     set other [expr {$delay eq "min" ? "max" : "min"}]
     set order [expr {$delay eq "min" ? {SL L R} : {R L SL}}]
     set block [ord::get_db_block]
     set kept 0
     set tried {}
     set endpoints {}
-    foreach path [find_timing_paths -path_delay $delay -slack_max $margin \
+    foreach path [find_timing_paths -path_delay $delay -slack_max [expr {max($margin, $port_margin)}] \
             -group_path_count $max_endpoints -endpoint_path_count 1 -sort_by_slack] {
         lappend endpoints [get_property $path endpoint]
     }
     foreach endpoint $endpoints {
+        set target [expr {[endpoint_from_port $endpoint $delay] ? $port_margin : $margin}]
         set slack [endpoint_slack $endpoint $delay]
         foreach name [endpoint_instances $endpoint $delay] {
-            if {$slack >= $margin} break
+            if {$slack >= $target} break
             if {[dict exists $tried $name]} continue
             dict set tried $name 1
             set inst [$block findInst $name]
@@ -138,12 +149,52 @@ proc swap_pass {delay margin keep {max_endpoints 2000}} {
     return $kept
 }
 
+# How much later, in ps, the reference register of the input delays (at_mean_arrival in the
+# constraints) is clocked at CORNER than the register that a session with CORNER alone
+# picks, as sign-off's does. With several corners loaded the constraints pick the register
+# nearest the mean at every corner at once; at FF on slice run 13 sign-off's pick was
+# clocked earlier, so inputs launched earlier there and sign-off read the port hold 20 ps
+# below this flow. Hold from input ports is repaired to that much more margin.
+proc port_reference_offset {clock corner} {
+    lassign [::clock_arrival::measure $clock] name pins means
+    if {![dict exists $means $corner]} {
+        error "eco swap: no mean arrival of $clock at $corner (corners [dict keys $means])"
+    }
+    set chosen ""
+    foreach key [array names ::clock_arrival::chosen "$name,*"] {
+        set chosen $::clock_arrival::chosen($key)
+    }
+    if {$chosen eq ""} {
+        error "eco swap: the constraints chose no reference register for $clock"
+    }
+    set mean [dict get $means $corner]
+    set best ""
+    set best_off 1e9
+    set chosen_time ""
+    dict for {pin corners} $pins {
+        set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+        if {![dict exists $rising $name $corner]} continue
+        set time [dict get $rising $name $corner]
+        if {$pin eq $chosen} { set chosen_time $time }
+        set off [expr {abs($time - $mean)}]
+        if {$off < $best_off} {
+            set best_off $off
+            set best $time
+        }
+    }
+    if {$chosen_time eq "" || $best eq ""} {
+        error "eco swap: no arrival at $corner for the reference registers of $clock"
+    }
+    # The arrivals are in seconds
+    return [expr {max(0.0, 1e12 * ($chosen_time - $best))}]
+}
+
 # Hold then setup passes until neither keeps a swap. Returns the hold and setup swaps.
-proc repair_by_swaps {hold_margin setup_margin {rounds 4}} {
+proc repair_by_swaps {hold_margin setup_margin {port_hold_margin ""} {rounds 4}} {
     set hold_swaps 0
     set setup_swaps 0
     for {set round 1} {$round <= $rounds} {incr round} {
-        set hold [swap_pass min $hold_margin $setup_margin]
+        set hold [swap_pass min $hold_margin $setup_margin $port_hold_margin]
         set setup [swap_pass max $setup_margin $hold_margin]
         incr hold_swaps $hold
         incr setup_swaps $setup

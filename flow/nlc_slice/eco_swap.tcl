@@ -16,10 +16,14 @@ foreach corner $eco_corners {
 puts [format "routed: setup %.1f ps, hold %.1f ps" [expr {1e12 * [sta::worst_slack_cmd max]}] \
     [expr {1e12 * [sta::worst_slack_cmd min]}]]
 
-# Hold margin 15 ps: sign-off read the hold of the input port reg_addr[1] 10.8 ps below
-# this flow's figure (slice run 12: -26.8 against -16.0 ps at FF), and a slice's hold reads
-# a few picoseconds worse in flat timing across the levels. Setup keeps 5 ps.
-lassign [repair_by_swaps 15 5] hold_swaps setup_swaps
+# Hold margin 15 ps, since a slice's hold reads a few picoseconds worse in flat timing
+# across the levels than alone. Hold from input ports gets the reference register's offset
+# at FF on top (port_reference_offset): sign-off read the port hold 20 ps below this flow
+# (slice run 13: -12.8 ps at FF on reg_addr[1], +15 ps or more here). Setup keeps 5 ps.
+set port_offset [port_reference_offset sym_clk FF]
+puts [format "input delays' reference register: %.1f ps later at FF than sign-off's" $port_offset]
+lassign [repair_by_swaps 15 5 [expr {15 + $port_offset}]] hold_swaps setup_swaps
 # The wires are unchanged, so the ECO's extraction still holds; the database records the
 # swaps only
-save_stage [dict merge [tree_figures] [dict create hold_swaps $hold_swaps setup_swaps $setup_swaps]]
+save_stage [dict merge [tree_figures] [dict create hold_swaps $hold_swaps setup_swaps $setup_swaps \
+    port_reference_offset_ps [format %.1f $port_offset]]]
