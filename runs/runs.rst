@@ -709,3 +709,53 @@ not make. The records beside this table give the causes and fixes.
      - 0
      - 9,663.9
      - :doc:`slice_run11`
+   * - nlc_slice
+     - 12
+     - eco
+     - -3.3
+     - -5.6
+     - -16.0 (FF)
+     - 0
+     - 0
+     - 9,664.0
+     - :doc:`slice_run12`
+   * - nlc_slice
+     - 13
+     - eco_swap
+     - +5.3
+     - 0.0
+     - -6.9 (FF)
+     - -
+     - -
+     - 9,664.0
+     - :doc:`slice_run12`
+   * - nlc
+     - 25
+     - eco_clock
+     - +73.6
+     - 0.0
+     - -72.1 (FF)
+     - 0
+     - 0
+     - 6,098.5
+     - :doc:`top_run25`
+   * - nlc
+     - 25
+     - eco
+     - +4.1
+     - 0.0
+     - -7.2 (FF)
+     - 0
+     - 0
+     - 6,188.7
+     - :doc:`top_run25`
+   * - nlc
+     - 25
+     - eco_swap
+     - +22.2
+     - 0.0
+     - -4.6 (FF)
+     - -
+     - -
+     - 6,188.7
+     - :doc:`top_run25`
