@@ -40,17 +40,19 @@ foreach netlist [list $top_netlist $slice_netlist] {
 }
 
 # Read the libraries of the corner
-# The cells are LVT and SLVT. The SDC drives inputs with an RVT buffer, so RVT's buffers come too.
+# The cells are LVT and SLVT, and RVT where the swap stage slowed or sped them
+# (flow/common/eco_swap.tcl); the SDC drives inputs with an RVT buffer. Each family comes in
+# the release that the flow reads (flow/common/platform.tcl), since the kit has two of
+# RVT's SIMPLE at FF.
 set library_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set libraries {}
-foreach flavor {LVT SLVT} {
-    foreach family {AO INVBUF OA SIMPLE SEQ} {
-        lappend libraries {*}[glob -nocomplain $library_dir/asap7sc7p5t_${family}_${flavor}_${corner}_nldm_2*.lib*]
+foreach flavor {LVT SLVT RVT} {
+    foreach {family release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123} {
+        lappend libraries {*}[glob -nocomplain $library_dir/asap7sc7p5t_${family}_${flavor}_${corner}_nldm_${release}.lib*]
     }
 }
-lappend libraries {*}[glob -nocomplain $library_dir/asap7sc7p5t_INVBUF_RVT_${corner}_nldm_2*.lib*]
-if {[llength $libraries] != 11} {
-    fail "found [llength $libraries] of 11 cell libraries for $corner in $library_dir"
+if {[llength $libraries] != 15} {
+    fail "found [llength $libraries] of 15 cell libraries for $corner in $library_dir"
 }
 lappend libraries $library_dir/fakeregfile_64x64.lib
 
