@@ -21,4 +21,8 @@ save_stage [clock_figures]
 write_def $build_dir/final/final.def
 write_verilog $build_dir/final/nlc.v
 # The database with the slice's final abstract, in a session of its own (flow/nlc/final_db.tcl)
+# The core outline goes with it: read from a DEF, the core is only the rows' box (the strip),
+# and sign-off read a core of 38,319 um2 (top run 27)
+set core [[ord::get_db_block] getCoreArea]
+set ::env(FINAL_CORE) [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
 exec openroad -no_init -exit -threads 1 flow/nlc/final_db.tcl > $build_dir/final/final_db.log 2>@1

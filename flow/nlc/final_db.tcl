@@ -10,6 +10,13 @@ source flow/nlc/settings.tcl
 lappend flavors R
 read_platform_lefs
 read_def $build_dir/final/final.def
+lassign $::env(FINAL_CORE) x1 y1 x2 y2
+set block [ord::get_db_block]
+$block setCoreArea [odb::Rect core $x1 $y1 $x2 $y2]
+set core [$block getCoreArea]
+if {[list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] ne [list $x1 $y1 $x2 $y2]} {
+    error "final: the core outline did not take"
+}
 set master [[ord::get_db] findMaster nlc_slice]
 if {$master eq "NULL"} {
     error "final: no nlc_slice master after reading the DEF"
