@@ -759,3 +759,13 @@ not make. The records beside this table give the causes and fixes.
      - -
      - 6,188.7
      - :doc:`top_run25`
+   * - nlc
+     - 27
+     - eco_swap
+     - +22.2
+     - 0.0
+     - -6.3 (FF)
+     - -
+     - -
+     - 6,188.7
+     - :doc:`top_run25`

@@ -127,3 +127,13 @@ Sign-off of top run 27 (``signoff run signoff/nlc.toml -j 12``, out
   strip only. The final stage now carries the core outline over
   (``flow/nlc/final.tcl``, ``flow/nlc/final_db.tcl``); setup and hold moved
   from the figures recorded on top run 20.
+
+Top run 28: the mended final stage (1d8f772) on top run 27's swap database,
+its GDS the same as run 27's but for the time stamps, then
+``signoff run signoff/nlc.toml --only
+size,design,structure,placement,macros,routing,parasitics,slack,electrical,clocks,ir,levels,record
+--record`` (out ``build/signoff/nlc_run28``, 30 minutes): SIGNOFF PARTIAL,
+8 passed; core area 275,252 um2; slack, electrical, ir and levels as in run
+27; the 8 figures written to ``runs/signoff.csv`` (setup +16.1 ps, hold
+-109.9 ps, the ``shift`` miss above). drc, lvs and the netlist checks were
+not run again, since the GDS and the netlist are run 27's.

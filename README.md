@@ -25,105 +25,64 @@ of the top's own wiring runs.
 
 ## Status
 
-The slice's figures below come from slice run 11 with its full-route ECO
-(flow of 8ccd553, `runs/slice_run11.rst`), where a row names it, and
-otherwise from slice run 9 (`runs/slice_route_run8.rst`,
-`runs/slice_eco_run9.rst`); the top's from top run 20 (flow of 8190d1a,
-`runs/top_route_run20.rst`) and top runs 22 and 24 through detailed routing
-(`runs/top_route_run22.rst`, `runs/top_run24.rst`), and older rows name
-their runs. The design is **not signed off**. Every miss stands in
-`signoff/pending` with its figure.
+The design is **not signed off**. Every miss stands in `signoff/pending`
+with its figure. The figures below come from slice run 13 and top run 27
+(`runs/slice_run12.rst`, `runs/top_run25.rst`), made by the flow of
+d3e0b1f (the top's final stage by 33ed788 and d3e0b1f), unless a row names
+an older run. Both levels are routed to GDS with no router violation, and
+`signoff run` has run whole on both levels in both modes.
 
-The machine that held every result was replaced twice, and each time every
-result was rebuilt from the committed files with `make`: slice runs 10 and
-11 through detailed routing (no marker; 1.59 hours on twelve threads on the
-present machine) and top runs 23 and 24 through detailed routing (no
-marker, 43 minutes on six threads) match slice run 9 and top run 22 figure
-for figure (`runs/slice_run10.rst`, `runs/slice_run11.rst`,
-`runs/top_run23.rst`, `runs/top_run24.rst`). The rows below that name those
-earlier runs therefore stand for the rebuilt databases too, as far as each
-was rebuilt. Slice run 11 then went through its routed ECO, final stage and a
-whole sign-off (below); the top's ECO, final stage and sign-off have not
-run on the rebuilt databases in this commit (top run 24's `eco_clock` was
-running).
+**Slice, slice run 13: SIGNOFF OPEN**, 25 checks pass (routing, drc, lvs,
+parasitics, ir at 0.56 %, equiv, rtl, gatesim, power, mutants among them).
+Open:
 
-Both levels are routed to GDS. The slice's routed ECO now runs in two
-stages, `eco_clock` and `eco`, and routes only the nets that it changes,
-with every other routed net held: on slice run 9 it split 17 slow clock
-leaves, moved the late port register `u_regs/rsp_valid` to a leaf near the
-mean, repaired 10 slew misses and 107 hold endpoints, and took the extracted
-slack from -6.4 ps (setup) and -8.0 ps (hold) to +0.5 and +3.2 ps. The router
-ended it with 20 markers on M2 between held nets and new ones, and sign-off
-found more (below). The stage now checks the routed database after its
-route and routes the nets of new markers again (below); that version has
-not yet run on the slice.
+- slack: setup met at every corner; hold -12.8 ps at FF on 7 of 13,617
+  endpoints, worst the input `reg_addr[1]`;
+- clocks: port skew 66.2 ps at SS against 50 on 5 of 518 port registers;
+  clock-pin slew 84.0 ps at TT against 60 on 13 pins;
+- electrical: 34 pins over the 320 ps slew limit at SS, worst 487 ps.
 
-A whole `signoff run` on that ECO result (build/signoff/nlc_slice_run9eco)
-shows what it mended and what it broke. Clock-pin slew now passes, port skew
-is down to one register (`corr_data[28]`, 71.1 ps at SS against 50, made late
-by its split leaf), slew misses are down from 18 pins to 4 (`u_regs/_1778_/A`
-still 427 ps), and hold misses from 39 endpoints to 5 (-3.9 ps at FF) with
-setup met; equiv, rtl, gatesim, power, ir and mutants still pass. But the
-routing check found 69 rule markers between rerouted and held nets (the
-router applies no corner or end-of-line spacing against the held special
-nets), drc 5 corner-to-corner markers on M2 and M3, lvs 20 shorts and
-16 opens, and parasitics 16 nets with partial wires. repair_timing had
-swapped the nets on the input pins of some cells, and the stage compared each cell's nets as a set, saw no change, and left
-the old wires on swapped pins. The stage now compares pin by pin (tested on
-a swap, which it now catches).
+**Top, top run 27: SIGNOFF FAIL**, 24 checks pass; rtl, lvs, macros and
+clocks (port skew and clock-pin slew) pass for the first time. It failed its
+`record` row: the core area read 38,319 um2, since the final database read
+back from its DEF had only the rows' box as its core (mended in the final
+stage since: top run 28, `signoff run --only` on the mended database with
+`--record`, read 275,252 um2 and recorded the new figures in
+`runs/signoff.csv`), and setup and hold had moved from top run 20's
+recorded figures. Open:
 
-After its route the stage now checks the database with the router's checker
-around the nets that it routed, and routes the nets of each marker that
-touches one of them again, for at most four rounds. A first version ran the
-checks and the later routes in the stage's own session, and its second route
-stopped on slice run 9 (DRT-0218): the router keeps the design that the
-checker loaded. Each check and each route after the first now runs in an
-OpenROAD session of its own (`flow/common/eco_round.tcl`), and the stage's
-database is the last round's. `make eco-test` runs the loop on the kit's
-example design gcd: 12 resized cells, 27 nets routed with every other net
-held and no router violation, then the check finds 3 corner-spacing and
-spacing markers on those nets, a second route clears them and the next
-check finds none on them; the test fails on a loop without rounds.
+- slack: setup met at every corner; hold in `func` -6.3 ps at SS on 1 of
+  22,648 endpoints (a slice output into a strip register); hold in `shift`
+  -109.9 ps at SS on `sym_rst_n` into the first stage of its synchronizer,
+  a path that the flow's own mode gives no hold check;
+- electrical: 18 pins over the slew limit at SS, worst 362 ps;
+- ir: VSS 1.83 % against 1.8 %, as before (the grid has not changed);
+- drc: 9,190 `M4.W.3` markers over the slices' macro columns, on the M4
+  pads of the slice's own grid vias over the table macros (0.096 um tall),
+  which the slice's own drc windows did not reach.
 
-The top's whole run on top run 20 ended SIGNOFF FAIL. Its drc, lvs and rtl
-misses are traced: the slice's and the top's grids wrote vias of the same
-name, which KLayout merged into one cell with the slice's larger M4 pads
-(fixed in the GDS step, 292a75a, after which the judged M4 markers were gone
-from the 157 windows run again); the top's M5 straps lay in the margins of
-the old early abstract, inside the slices' outline; and the end bus hops'
-unread flops, kept and scanned, made the RTL comparison fail on `bus_valid`
-(5fc50b5 drops them). Top run 22 carries all three fixes and is routed with
-no marker (1.87 hours on six threads); its routed ECO on the slice's new
-final views and its sign-off have not run.
+The top's routed ECO was repaired against slice run 11's views and signed
+off on slice run 13's, whose insertion delays are 2.3 ps lower; a plain
+`make` therefore runs the top's ECO again.
 
-The loop does not converge on the slice (slice run 11,
-`runs/slice_run11.rst`). In `eco_clock`, its five checks found 12, 3, 8, 7
-and 5 markers on the nets that it had routed: each route of a marker's nets,
-with every other net held, meets new held neighbours, since the router does
-not apply corner-spacing and end-of-line rules against held nets, and
-markers on port nets are never routed again. A trial that gave those nets
-twice the layers' spacing made it worse (277 router violations, 112 of them
-shorts, in its first such route) and was reverted. In `eco`, the hold margin
-of 10 ps (raised from 4, which left -3.9 ps in sign-off) took 506 hold
-buffers for 425 endpoints, so 1,089 nets were routed: the router ended with
-50 violations and the first check with 200 markers on them. That run was
-stopped, and the `eco` stage now routes the whole repaired slice again from
-a new global route (`flow/common/eco_full.tcl`, 9f1ed2d), as detailed routing
-did, so that every rule applies between all wires; it takes about as long as
-the first detailed route. On slice run 11 it routed the
-whole slice with no violation in 17 passes (1.6 hours), and the slice's
-whole `signoff run` then passed routing, drc, lvs and parasitics, all of
-which had failed after the held route of slice run 9, and port skew (28.2
-ps). It ended SIGNOFF FAIL on its `record` row, since setup fell to -56.7
-ps (a 94 um wire into `g_lane[0].u_triplet/sum_s2[29]` that the new route
-laid slower than the wires that the repair had timed), with hold -6.8 ps at
-FF on 11 scan inputs, clock-pin slew 79.5 ps at TT on 13 pins and 20 slew
-misses open.
+How these runs got here. The routed ECO now routes the whole repaired block
+again from a timing-driven global route (`flow/common/eco_full.tcl`,
+c0ed7cb), since the held route of the changed nets alone left markers that
+its rounds never cleared (slice run 11, top run 24), and the first full
+route, not timing-driven, laid a critical net 64 um off its line (slice run
+11, -56.7 ps). A full route still moves slack away from what the repair saw
+(slice run 12: +10 ps of hold repaired, -16.0 ps extracted), so a last
+stage, `eco_swap` (`flow/common/eco_swap.tcl`, e715854), swaps cells between
+LVT, RVT and SLVT, which share outline and pins in the kit and so need no
+new wire. On the slice it made 1,696 hold swaps and 17 setup swaps, taking
+sign-off from -3.3 ps of setup and -26.8 ps of hold at FF to setup met and
+-12.8 ps. What is left at the slice needs buffers and a route.
 
-Open next: a timing repair of the fully routed slice, routing only its
-few changed nets, then sign-off again; the top's ECO, final stage and sign-off on
-the slice's final views; the top's VSS drop (1.83 % against 1.8 % in top
-run 20).
+Open next: a repair of the fully routed slice judged on its own wires (port
+balance, leaf splits, slew and hold buffers), then one more full route; a
+hold check on `sym_rst_n` in the flow's own mode, so that the top's ECO
+repairs what sign-off's `shift` mode times; the top's VSS drop; the cell
+count over all levels.
 
 | Item | State |
 |---|---|
@@ -132,47 +91,52 @@ run 20).
 | Bench (10 runs, 13.3 s of simulation) | BENCH PASS in every run under `signoff` |
 | Mutants, coverage | 29 of 30 and 15 of 20 (control) caught; 100 % of lines and 98.4 % of branches (run bench-3) |
 | Slice clock tree | slice run 9: registers on port paths within 33.4 ps of the mean arrival at SS with 74 delay buffers and 5 moves, macros 104.9 ps ahead of their feeding registers with +5.6 ps of hold at FF (global-route estimate); in sign-off one port register is 90.5 ps from the mean |
-| Slice route | slice run 9: global route with no overflow, +2.9 ps at SS and +3.7 ps at FF, 52.7 %; detailed route with no violation after 17 passes (4.1 hours on twelve threads); routed ECO (`eco_clock`, `eco`) on the extracted wires: setup +0.5 ps at SS and hold +3.2 ps, 20 router markers left on M2; slice run 11 repeats it through detailed routing (1.59 hours on twelve threads), and its held ECO rounds left 5 markers after `eco_clock` and 200 after the first route of `eco`, which now routes the whole slice again: no violation after 17 passes (1.6 hours) |
-| Slice GDS and hand-off views | slice run 11 after its full-route ECO: GDS (the table macro left empty, as the kit has no layout for it), abstract, and SS, TT and FF views, each from a session of its own with the extraction read back; insertion 370.5 ps at SS, 284.7 ps at TT, 235.1 ps at FF. Early views from the global route (417.3, 331.7 and 281.9 ps) for the top's placement and route |
-| Slice sign-off | whole run on slice run 11 after its full-route ECO (`build/signoff/nlc_slice_run11`, 16 minutes): SIGNOFF FAIL on `record` (setup -56.7 ps against the recorded -6.4 ps); routing, drc, lvs, parasitics, ir (0.57 %), equiv, rtl, gatesim, power, mutants and port skew (28.2 ps) pass; open: setup -56.7 ps at SS (10 endpoints), hold -6.8 ps at FF (11), clock-pin slew 79.5 ps at TT (13 pins), slew 20 pins at SS (worst 430 ps). Slice run 9's held ECO had failed routing (69 markers), drc, lvs and parasitics |
+| Slice route | slice run 9: global route with no overflow, +2.9 ps at SS and +3.7 ps at FF, 52.7 %; detailed route with no violation after 17 passes; slice runs 10 and 11 repeat it (1.59 hours on twelve threads); slice run 12's ECO routes the whole repaired slice again from a timing-driven global route: no violation after 18 passes (1 h 41 min on ten threads, 33.6 GB at its peak), setup -3.3 ps and hold -16.0 ps extracted; slice run 13's swaps: setup +5.3 ps, hold -6.9 ps extracted |
+| Slice GDS and hand-off views | slice run 13: GDS (the table macro left empty, as the kit has no layout for it) with the RVT cells of the swap stage, abstract, and SS, TT and FF views, each from a session of its own with the extraction read back; insertion 368.2 ps at SS, 282.4 ps at TT, 232.8 ps at FF. Early views from the global route (417.3, 331.7 and 281.9 ps) for the top's placement and route |
+| Slice sign-off | whole run on slice run 13 (`build/signoff/nlc_slice_run13`, 22 minutes): SIGNOFF OPEN, 25 checks pass; open: slack (hold -12.8 ps at FF, 7 endpoints), clocks (port skew 66.2 ps at SS, clock-pin slew 84.0 ps at TT) and electrical (34 slew pins). Slice run 12, before the swaps: setup -3.3 ps, hold -26.8 ps at FF (17 endpoints) |
 | Top clock tree | top run 20: slice clock pins within 1.7 ps; top registers 427.3 ps behind them at SS against the early views' 417.3 ps, which the final views lower to 373.4 ps; 7,644 hold buffers |
-| Top route | top runs 22 and 24 (the same figures): global route +8.2 ps with no overflow; detailed route with no violation after 7 passes (1.87 hours on six threads, 43 minutes in top run 24), on the early abstract that covers the whole die; its routed ECO has not run. Top run 20: extracted against the slice's final views, setup +53.6 ps at SS and hold -13.5 ps at FF, the ECO's repair off |
-| Top GDS | written from top run 20 with slice run 9's GDS, streamed again with the slice's own cells renamed (292a75a) |
-| Top sign-off | whole run on top run 20 ends SIGNOFF FAIL: 19 checks pass, routing among them; drc failed on M4 in the strip and lvs on a short, both from merged same-named vias (fixed in the GDS step; drc, run again on 157 of its 570 windows, showed no judged M4 marker there, and lvs then found a VDD-VSS short through the old early abstract's margins, which top run 22 no longer has); rtl on `bus_valid` (fixed in the RTL, 5fc50b5); ir misses on VSS at 1.83 %; open: slack (hold -35.4 ps at SS, -16.9 ps at FF), clocks (port skew 126.3 ps at SS on 10 registers, clock-pin slew 147 ps at TT), electrical (75 pins over 320 ps), macros (early abstract) and levels. Top run 22 has not been through sign-off |
-| Scan | every chain shifts in the simulation of the routed netlists of slice run 9 and top run 20: 76 chains over the whole top, 8 in each slice (769 and 770 flops) and 12 of the top's own (at most 886); the 8 chains of slice run 11's final netlist shift too (`make checks-slice CHECKS_STAGE=final`, 95 s) |
-| Static IR drop | slice 0.57 % (VDD) and 0.56 % (VSS) in sign-off on slice run 11, against 0.7 %; top 1.52 % (VDD) and 1.83 % (VSS) in sign-off from the bumps on top run 20, against 1.8 %, an estimate, since the slices' power comes from their views; 2.4 % over both levels against 2.5 % |
-| `make ci` | passed in CI on 6170507 (21.1 minutes); before that in a fresh clone of 152f3a0 with an empty HOME on a new machine (35.0 minutes on three cores, beside the slice's rebuild) |
+| Top route | top runs 22 and 24 (the same figures): global route +8.2 ps with no overflow; detailed route with no violation after 7 passes (43 minutes on six threads in top run 24), on the early abstract that covers the whole die. Top run 25's ECO: `eco_clock` and `eco` each route the whole top again (0 violations, 44 and 43 minutes on five threads), setup +4.1 ps and hold -7.2 ps extracted; its swaps (2,419 hold, 1 setup): setup +22.2 ps, hold -6.3 ps |
+| Top GDS | top run 27 with slice run 13's GDS merged, the slice's own cells renamed (292a75a), from a final database read back from its DEF with the slice's final abstract (33ed788) |
+| Top sign-off | whole run on top run 27 (`build/signoff/nlc_run27`, 50 minutes): SIGNOFF FAIL on `record` (core area, mended since); 24 checks pass, rtl, lvs, macros and clocks among them; open: slack (hold -6.3 ps at SS in `func`, -109.9 ps in `shift` on `sym_rst_n`), electrical (18 slew pins), ir (VSS 1.83 %), drc (9,190 `M4.W.3` markers on the slice's macro-grid vias) and levels. Top run 20 had failed drc, lvs and rtl |
+| Scan | every chain shifts in the simulation of the final netlists: the 8 chains of slice run 13 (`make checks-slice CHECKS_STAGE=final`) and the 76 chains over the whole top of top run 26 with slice run 13 (`scripts/checks/scan_shift.py`, 21 minutes); top run 27 differs from run 26 only in the flavors of swapped cells |
+| Static IR drop | slice 0.56 % in sign-off on slice run 13, against 0.7 %; top 1.83 % (VSS) in sign-off from the bumps on top run 27, against 1.8 %, an estimate, since the slices' power comes from their views; 2.4 % over both levels against 2.5 % |
+| `make ci` | passed in CI on 3230190 (797 s); not run again since, on flow changes that touch none of the stages it runs (the slice to global placement, the top's synthesis) |
 | `make eco-test` | passes at e074e17, d126d1e, 6776987 and d9eb6cd (66 s to 5 minutes); seen to fail on a copy of the loop that stops before its first round |
 
 Known weaknesses: the scan shift simulation is zero-delay; the write-back
 check sends single updates; six mutant survivors listed in `runs/mutants.rst`
 have no test that reaches them; after the clock tree the flow's own mode
 gives `scan_en` the 10 ns shift cycle (`flow/nlc/tree_constraints.tcl`), and
-no sign-off mode times its transitions; the routed ECO's `eco_clock` stage routes only the nets that it
-changes and holds every other net, which the router does not check for
-corner-spacing and end-of-line rules, so it ends with markers (5 in slice
-run 11) that only the `eco` stage's full route replaces; its check covers
-boxes around the nets that it routed (strips of 40 um cut to their pins'
-span, 5 um wider), not the whole database, it never routes a port net
-again, and it stops after four rounds; its check also reports markers on
-nets that no ECO touched (957 to 1,070 in the boxes checked on slice runs 10
-and 11, not traced); the `eco` stage's full route takes as long as the
-first detailed route (about 1.6 hours on the slice); the ECO's port balance can move no late register behind a clock
-gate, and its leaf split can make one late (`corr_data[28]`, 74.4 ps, in slice run
-9); the top is balanced to the slice's early insertion delay, 47 ps above
-the final one of slice run 11;
-the slice's first three routing passes meet over 10,000 markers on M3, likely
-from the via landings under the M5 straps (not shown); the top's register
-tree trails the slices through a chain of BUFx2, which scales from SS to FF
-unlike the slices' own tree and leaves hold into the slices to repair (7,644
-buffers in top run 20); thread counts are pinned by stage (`flow/slice.mk`,
-`flow/top.mk`), odd ones among them, because results repeat only at a fixed
-count; the flow runs no equivalence check between its own stages, so a fault
-such as slice run 8's tree step shows only when `signoff` is run on a later
-database; the slice's scan-out buffers share their names with their nets
-until the ECO stage renames such nets, so a netlist written before it cannot
-be read by Yosys; all levels hold 638,584 cells after routing, over the
-plan's window (`signoff/pending`, `cells_all_levels`).
+no sign-off mode times its transitions; the flow's own mode sets no hold
+check on `sym_rst_n` and `cfg_rst_n`, which sign-off's `shift` mode times
+(top run 27: -109.9 ps); the routed ECO's `eco_clock` stage on the slice
+still routes only the nets that it changes with every other net held, which
+the router does not check for corner-spacing and end-of-line rules, so it
+ends with markers (5 in slice run 11) that only the `eco` stage's full route
+replaces; each full route takes as long as a first detailed route (1.7
+hours on the slice) and moves slack by up to 26 ps from what the repair saw,
+so closure by full routes converges slowly; the swap stage reads the kit's
+RVT views, which disagree between corners on the arcs of XOR, XNOR and half
+adders (STA-1111), so it never swaps those; with several corners loaded the
+constraints' reference register for port delays is not the one that
+sign-off picks at FF (11.8 ps apart on slice run 13), so the flow reads
+port hold at FF better than sign-off; the ECO's port balance can move no
+late register behind a clock gate; the top's ECO ran on older slice views
+than those it was signed off with (2.3 ps of insertion apart); the slice's
+first three routing passes meet over 10,000 markers on M3, likely from the
+via landings under the M5 straps (not shown); the top's register tree
+trails the slices through a chain of BUFx2, which scales from SS to FF
+unlike the slices' own tree and leaves hold into the slices to repair;
+thread counts are pinned by stage (`flow/slice.mk`, `flow/top.mk`), odd
+ones among them, because results repeat only at a fixed count; the flow
+runs no equivalence check between its own stages, so a fault such as slice
+run 8's tree step shows only when `signoff` is run on a later database; the
+slice's scan-out buffers share their names with their nets until the ECO
+stage renames such nets, so a netlist written before it cannot be read by
+Yosys; the project's checks on final databases must be run with make's
+`-o` on those databases while a level's views are newer than its ECO, or
+make runs the ECO again (it did once here, and was stopped); the cells over
+all levels exceed the plan's window (`signoff/pending`, `cells_all_levels`).
 
 ## RTL freeze
 
@@ -199,20 +163,20 @@ is signed off.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Symbol clock | 1.0 GHz, 30 ps setup uncertainty | slice -56.7 ps in sign-off after its full-route ECO (10 endpoints; met after slice run 9's held ECO, which failed routing); top met in sign-off, +53.6 ps routed and extracted in the flow; -6.4 ps flat over the routed levels before the slice's ECO | slice run 11, top run 20 |
-| Configuration clock | 400 MHz, 75 ps setup uncertainty | +887.1 ps at global route, +901.9 ps routed and extracted | top run 20 |
-| Hold at FF | met | slice -6.8 ps in sign-off after its full-route ECO (11 endpoints); top -16.9 ps in sign-off (222 endpoints); -13.8 ps flat over the routed levels before the slice's ECO | slice run 11, top run 20, `make checks-flat CHECKS_STAGE=final` |
-| Registers on port paths | within 5 % of the period of the mean arrival | slice 28.2 ps at SS in sign-off (met); top 126.3 ps at SS (10 of 2,314) | slice run 11, top run 20 |
+| Symbol clock | 1.0 GHz, 30 ps setup uncertainty | met in sign-off at every corner on both levels (slice run 13, top run 27: +16.1 ps at the top); +5.3 ps flat over the routed levels at SS | slice run 13, top run 27, `make checks-flat CHECKS_STAGE=final` |
+| Configuration clock | 400 MHz, 75 ps setup uncertainty | met in sign-off; +869.8 ps routed and extracted in the flow | top run 27 |
+| Hold at FF | met | slice -12.8 ps in sign-off (7 endpoints, the input `reg_addr[1]`); top met at FF in `func`, -6.3 ps at SS (1 endpoint) and -65.2 ps at FF in `shift` (`sym_rst_n`); flat -6.9 ps at FF in `func` inside each slice and -52.2 ps in `shift` | slice run 13, top run 27, `make checks-flat CHECKS_STAGE=final` |
+| Registers on port paths | within 5 % of the period of the mean arrival | slice 66.2 ps at SS in sign-off (5 of 518 over; 28.2 ps in slice run 11); top met in sign-off | slice run 13, top run 27 |
 | Throughput | 32 symbols a cycle | 32.0 | bench `test=workload` |
-| Scan | full scan, chains of at most 1,000 flops | slice 8 chains of at most 770, top 12 of at most 886; every chain of the routed netlists shifts | slice run 9, top run 20, `scripts/checks/scan_shift.py` on the final databases |
+| Scan | full scan, chains of at most 1,000 flops | slice 8 chains of at most 770, top 12 of at most 886; every chain of the final netlists shifts | slice run 13, top run 26, `scripts/checks/scan_shift.py` on the final databases |
 | Outline | 2:1, long side south | 745.2 x 372.6 um | top run 17 |
-| Slice utilization | 53 % | 52.7 % routed in the resized outline (window 45 to 54 % in `scripts/checks/targets.tcl`); 47.1 % routed in the old one | slice runs 9 and 7 |
+| Slice utilization | 53 % | 52.8 % routed (window 45 to 54 % in `scripts/checks/targets.tcl`) | slice run 13 |
 | Channels between slices | at most 12 um | 10.152 um | top run 17 |
-| Layers | slice M1 to M6, top M1 to M7, supply M8 and M9 | both routed with no router violation; sign-off's routing and drc pass on the slice after its full-route ECO and passed on the top of top run 20 (routing) | slice run 11, top run 20 |
-| SLVT share | at most 32 % | slice 0.5 %, top 0.0 %, all levels 0.5 % routed (`make checks-targets CHECKS_STAGE=final`) | slice run 9, top run 20 |
-| Static IR drop | at most 2.5 % a rail (1.8 % top, 0.7 % slice) | slice 0.57 % and top 1.83 % (VSS) in sign-off, 2.4 % over both levels; the top's figure is an estimate | slice run 11, top run 20 |
+| Layers | slice M1 to M6, top M1 to M7, supply M8 and M9 | both routed with no router violation; sign-off's routing passes on both, drc on the slice (58 of 288 windows) and not on the top (the slice's macro-grid vias) | slice run 13, top run 27 |
+| SLVT share | at most 32 % | slice 0.6 %, top 0.0 %, all levels 0.6 % routed (`make checks-targets CHECKS_STAGE=final`) | slice run 13, top run 27 |
+| Static IR drop | at most 2.5 % a rail (1.8 % top, 0.7 % slice) | slice 0.56 % and top 1.83 % (VSS) in sign-off, 2.4 % over both levels; the top's figure is an estimate | slice run 13, top run 27 |
 | Write-back bound | 7 cycles | 7 cycles; assertion on in every bench run | `scripts/checks/targets.tcl` |
-| Placed cells | about 222,000 and 128 macros | 575,552 placed (slice run 4, top run 9; the plan's size is corrected to 576,000); 638,584 routed, taps and fill aside, over the window of a tenth (`cells_all_levels` pending) | slice run 9, top run 20 |
+| Placed cells | about 222,000 and 128 macros | 575,552 placed (slice run 4, top run 9; the plan's size is corrected to 576,000); 643,281 routed, taps and fill aside, 1.5 % over the window of a tenth (`cells_all_levels` pending) | slice run 13, top run 27 |
 
 ## Using the repository
 
