@@ -12,24 +12,25 @@ configuration packet network. Eight placed copies of the hardened partition
 
 <img src="doc/pictures/nlc_slice_routed.png" alt="Routed slice" width="120" align="right">
 
-The picture shows the routed slice of slice run 11 after its full-route ECO
-(81.0 x 318.6 um) with the
-supply grid left out: the 16 table macros in two columns along the edges
-with their pins facing the logic, the M5 wires that dominate the view, and
-the filled band at the top where the placer left rows empty. It was drawn by
-`scripts/routed_picture.tcl` and reduced with ImageMagick;
-`doc/pictures/nlc_slice_placed.png` shows slice run 7 placed, and
-`doc/pictures/nlc_routed.png` the top level of top run 20 after its ECO
-stage: eight slices over the 51.84 um strip along the south edge, where all
-of the top's own wiring runs.
+The picture shows the routed slice of slice run 13, the final database
+(81.0 x 318.6 um), with the supply grid left out: the 16 table macros in
+two columns along the edges with their pins facing the logic, the M5 wires
+that dominate the view, and the filled band at the top where the placer left
+rows empty. It was drawn by `scripts/routed_picture.tcl` and reduced with
+ImageMagick; `doc/pictures/nlc_slice_placed.png` shows slice run 7 placed,
+and `doc/pictures/nlc_routed.png` the final top level of top run 27: eight
+slices over the 51.84 um strip along the south edge, where all of the top's
+own wiring runs.
 
 ## Status
 
 The design is **not signed off**. Every miss stands in `signoff/pending`
-with its figure. The figures below come from slice run 13 and top run 27
-(`runs/slice_run12.rst`, `runs/top_run25.rst`), made by the flow of
-d3e0b1f (the top's final stage by 33ed788 and d3e0b1f), unless a row names
-an older run. Both levels are routed to GDS with no router violation, and
+with its figure. The figures below come from slice run 13 (the flow of
+e715854 and 33ed788; d3e0b1f rebuilds the same database byte for byte) and
+top runs 27 and 28 (the flow of d3e0b1f, and 1d8f772 for run 28's final
+stage), recorded in `runs/slice_run12.rst` and `runs/top_run25.rst`, unless
+a row names an older run; the flow files of this commit are those of
+1d8f772. Both levels are routed to GDS with no router violation, and
 `signoff run` has run whole on both levels in both modes.
 
 **Slice, slice run 13: SIGNOFF OPEN**, 25 checks pass (routing, drc, lvs,
