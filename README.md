@@ -82,8 +82,10 @@ sign-off from -3.3 ps of setup and -26.8 ps of hold at FF to setup met and
 Open next: a repair of the fully routed slice judged on its own wires (port
 balance, leaf splits, slew and hold buffers), then one more full route; a
 hold check on `sym_rst_n` in the flow's own mode, so that the top's ECO
-repairs what sign-off's `shift` mode times; the top's VSS drop; the cell
-count over all levels.
+repairs what sign-off's `shift` mode times; the slice's macro-grid vias
+(`M4.W.3`), which need a grid change and so a new slice route; the top's
+VSS drop; the cell count over all levels; flat hold (-6.9 ps in `func`,
+-52.2 ps in `shift`, the same two causes).
 
 | Item | State |
 |---|---|
