@@ -9,6 +9,8 @@ SLICE_THREADS_drt := $(SLICE_ROUTE_THREADS)
 # routes the whole slice again, on ten, beside the top's ECO on five.
 SLICE_THREADS_eco_clock := 8
 SLICE_THREADS_eco := 10
+# The second routed repair routes the whole slice again, also on ten.
+SLICE_THREADS_eco_again := 10
 # Slice run 8 was placed on four threads and given its tree on seven, beside other runs;
 # the counts are kept so that a rebuild repeats it.
 SLICE_THREADS_gpl := 4
@@ -17,7 +19,7 @@ SLICE_THREADS_dpl := 4
 SLICE_THREADS_cts := 7
 SLICE_THREADS_cts_repair := 7
 SLICE_THREADS_grt := 7
-SLICE_STAGES := floorplan macros pins taps pdn scan gpl repair dpl cts cts_repair grt drt eco_clock eco eco_swap final
+SLICE_STAGES := floorplan macros pins taps pdn scan gpl repair dpl cts cts_repair grt drt eco_clock eco eco_swap eco_again eco_again_swap final
 SLICE_COMMON := flow/common/platform.tcl flow/common/stage.tcl flow/common/derates.tcl \
     flow/nlc_slice/settings.tcl constraints/nlc_slice.sdc
 SLICE_INPUTS_pins := flow/nlc_slice/pin_order.tcl
@@ -27,10 +29,12 @@ SLICE_INPUTS_cts := flow/common/tree.tcl
 SLICE_INPUTS_cts_repair := flow/common/tree.tcl
 SLICE_INPUTS_grt := flow/common/tree.tcl
 SLICE_INPUTS_drt := flow/common/tree.tcl
-SLICE_INPUTS_eco_clock := flow/common/tree.tcl flow/common/eco.tcl flow/common/eco_round.tcl flow/common/extract.tcl \
+SLICE_INPUTS_eco_clock := flow/common/tree.tcl flow/common/eco.tcl flow/common/eco_round.tcl flow/common/extract.tcl flow/common/cuts.tcl \
     flow/nlc_slice/eco_routing.tcl
 SLICE_INPUTS_eco := $(SLICE_INPUTS_eco_clock) flow/common/eco_full.tcl flow/common/eco_full_route.tcl
 SLICE_INPUTS_eco_swap := flow/common/tree.tcl flow/common/eco.tcl flow/common/eco_swap.tcl
+SLICE_INPUTS_eco_again := $(SLICE_INPUTS_eco) flow/common/eco_swap.tcl flow/common/eco_again.tcl
+SLICE_INPUTS_eco_again_swap := $(SLICE_INPUTS_eco_swap)
 SLICE_INPUTS_final := flow/common/tree.tcl
 SLICE_RTL = $(shell $(PYTHON_EXE) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
     designs/nlc_slice.json)
@@ -88,7 +92,7 @@ $(eval $(call slice_stage,report,$(SLICE_BUILD)/dpl/dpl.odb,$(SLICE_BUILD)/repor
 $(SLICE_BUILD)/final/nlc_slice.gds: $(SLICE_BUILD)/final/final.odb flow/nlc_slice/gds.sh
 	flow/nlc_slice/gds.sh > $(SLICE_BUILD)/final/gds.log 2>&1 || { tail -30 $(SLICE_BUILD)/final/gds.log; exit 1; }
 
-$(SLICE_VIEWS) &: $(SLICE_BUILD)/final/final.odb flow/nlc_slice/views.tcl
+$(SLICE_VIEWS) &: $(SLICE_BUILD)/final/final.odb flow/nlc_slice/views.tcl flow/common/cuts.tcl
 	rm -f $(SLICE_VIEWS)
 	for corner in SS FF TT; do \
 	    CORNER=$$corner $(SLICE_OPENROAD) flow/nlc_slice/views.tcl > $(SLICE_BUILD)/final/views_$$corner.log 2>&1 \

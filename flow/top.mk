@@ -11,10 +11,10 @@ TOP_THREADS_eco_clock := 5
 TOP_THREADS_eco := 5
 TOP_STAGES := floorplan pins rows pdn scan gpl repair dpl
 TOP_TREE_STAGES := cts_repair grt drt eco_clock eco eco_swap final
-TOP_INPUTS_eco_clock := flow/common/eco.tcl flow/common/eco_round.tcl flow/common/extract.tcl flow/nlc/eco_routing.tcl \
+TOP_INPUTS_eco_clock := flow/common/eco.tcl flow/common/eco_round.tcl flow/common/extract.tcl flow/common/cuts.tcl flow/nlc/eco_routing.tcl \
     flow/common/eco_full.tcl flow/common/eco_full_route.tcl
-TOP_INPUTS_eco := $(TOP_INPUTS_eco_clock)
-TOP_INPUTS_eco_swap := flow/common/eco.tcl flow/common/eco_swap.tcl
+TOP_INPUTS_eco := $(TOP_INPUTS_eco_clock) flow/nlc/reset_hold.tcl
+TOP_INPUTS_eco_swap := flow/common/eco.tcl flow/common/eco_swap.tcl flow/nlc/reset_hold.tcl
 TOP_INPUTS_final := flow/nlc/final_db.tcl
 TOP_COMMON := flow/common/platform.tcl flow/common/stage.tcl flow/common/derates.tcl \
     flow/common/scan.tcl flow/nlc/settings.tcl flow/nlc/bumps.tcl constraints/nlc.sdc

@@ -34,6 +34,8 @@ proc repair_routed_full {edits corners} {
     set ::env(ECO_STAGE) $stage_name
     set ::env(ECO_INPUT) $database
     set ::env(ECO_PREFIX) $prefix
+    # The route's session reads the stage's Vt flavors, RVT among them after a swap stage
+    set ::env(ECO_FLAVORS) $::flavors
     file delete $prefix.out
     if {[catch {exec openroad -no_init -exit -threads [ord::thread_count] flow/common/eco_full_route.tcl \
             > $prefix.log 2>@1} message]} {

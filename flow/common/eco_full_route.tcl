@@ -1,9 +1,13 @@
 # Full detailed route of a repaired database, in a session of its own (see
 # repair_routed_full in flow/common/eco_full.tcl). Environment: ECO_DESIGN, ECO_STAGE,
-# ECO_INPUT (database), ECO_PREFIX (ECO_PREFIX.out gets the router's violations). Writes
+# ECO_INPUT (database), ECO_PREFIX (ECO_PREFIX.out gets the router's violations), ECO_FLAVORS
+# (the Vt flavors to read, optional). Writes
 # build/DESIGN/STAGE/full_route.odb.
 
 source flow/$::env(ECO_DESIGN)/settings.tcl
+if {[info exists ::env(ECO_FLAVORS)]} {
+    set flavors $::env(ECO_FLAVORS)
+}
 set stage_name $::env(ECO_STAGE)
 set prefix $::env(ECO_PREFIX)
 # The slow corner's timing and the constraints, as in the stages' own sessions: without

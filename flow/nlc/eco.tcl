@@ -8,6 +8,8 @@ source flow/common/eco_full.tcl
 set eco_corners {SS FF TT}
 open_eco_stage eco eco_clock $eco_corners
 source flow/nlc/tree_constraints.tcl
+# Hold from the resets, which sign-off's shift mode times (flow/nlc/reset_hold.tcl)
+source flow/nlc/reset_hold.tcl
 foreach corner $eco_corners {
     read_spef -corner $corner $build_dir/eco_clock/eco_clock.spef
 }

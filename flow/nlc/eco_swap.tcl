@@ -9,6 +9,8 @@ lappend flavors R
 set eco_corners {SS FF TT}
 open_eco_stage eco_swap eco $eco_corners
 source flow/nlc/tree_constraints.tcl
+# Hold from the resets, which sign-off's shift mode times (flow/nlc/reset_hold.tcl)
+source flow/nlc/reset_hold.tcl
 read_rvt_lef
 foreach corner $eco_corners {
     read_spef -corner $corner $build_dir/eco/eco.spef

@@ -30,6 +30,10 @@ if {$source eq "final"} {
     # Extract the routed wires
     # The extraction is only timed once read back: without read_spef the view had ideal
     # wires and came out about 300 ps early (slice run 7).
+    # The cuts get the kit's resistances first, as in the ECO's extraction and sign-off's
+    # (flow/common/cuts.tcl)
+    source flow/common/cuts.tcl
+    set_cut_resistances
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
     write_spef $final/nlc_slice_$corner.spef
