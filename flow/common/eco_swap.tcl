@@ -20,8 +20,10 @@ proc read_rvt_lef {} {
 
 # The master of the same cell in FLAVOR (L, R or SL), or NULL
 proc flavor_master {master flavor} {
-    # The kit's RVT views disagree between corners on the arcs of these cells (STA-1111)
-    if {[regexp {^(XOR|XNOR|HA|FA)} [$master getName]]} {
+    # The kit's RVT views disagree between corners on the arcs of these cells (STA-1111), so
+    # they never swap to or from RVT; between LVT and SLVT they do. Slice run 14's worst
+    # setup path (-24.3 ps, ten XOR and XNOR cells) was out of the swaps' reach without.
+    if {[regexp {^(XOR|XNOR|HA|FA)} [$master getName]] && ($flavor eq "R" || [flavor_of $master] eq "R")} {
         return NULL
     }
     if {![regexp {^(.*_ASAP7_75t_)(L|R|SL)$} [$master getName] -> stem]} {

@@ -19,6 +19,7 @@ puts [format "routed: setup %.1f ps, hold %.1f ps" [expr {1e12 * [sta::worst_sla
 
 set port_offset [port_reference_offset sym_clk FF]
 puts [format "input delays' reference register: %.1f ps later at FF than sign-off's" $port_offset]
-lassign [repair_by_swaps 15 5 [expr {15 + $port_offset}]] hold_swaps setup_swaps
+# Up to eight rounds: with four, setup still rose in the last (slice run 14: -10.9 to -5.8 ps)
+lassign [repair_by_swaps 15 5 [expr {15 + $port_offset}] 8] hold_swaps setup_swaps
 save_stage [dict merge [tree_figures] [dict create hold_swaps $hold_swaps setup_swaps $setup_swaps \
     port_reference_offset_ps [format %.1f $port_offset]]]
