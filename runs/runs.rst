@@ -769,3 +769,63 @@ not make. The records beside this table give the causes and fixes.
      - -
      - 6,188.7
      - :doc:`top_run25`
+   * - nlc_slice
+     - 14
+     - eco_again
+     - -41.9
+     - -307.7
+     - -12.4 (FF)
+     - 0
+     - 0
+     - 9,668.0
+     - :doc:`slice_run14`
+   * - nlc_slice
+     - 14
+     - eco_again_swap
+     - +1.4
+     - 0.0
+     - -8.9 (FF)
+     - -
+     - -
+     - 9,668.0
+     - :doc:`slice_run14`
+   * - nlc
+     - 29
+     - eco
+     - +14.2
+     - 0.0
+     - -9.2 (FF)
+     - 0
+     - 0
+     - -
+     - :doc:`slice_run14`
+   * - nlc
+     - 29
+     - eco_swap
+     - +14.2
+     - 0.0
+     - +0.5 (FF)
+     - -
+     - -
+     - -
+     - :doc:`slice_run14`
+   * - nlc
+     - 30
+     - eco
+     - +8.0
+     - 0.0
+     - -4.2 (FF)
+     - 0
+     - 0
+     - 6,183.8
+     - :doc:`slice_run14`
+   * - nlc
+     - 30
+     - eco_swap
+     - +8.0
+     - 0.0
+     - +0.7 (FF)
+     - -
+     - -
+     - 6,183.8
+     - :doc:`slice_run14`
