@@ -25,67 +25,57 @@ own wiring runs.
 ## Status
 
 The design is **not signed off**. Every miss stands in `signoff/pending`
-with its figure. The figures below come from slice run 13 (the flow of
-e715854 and 33ed788; d3e0b1f rebuilds the same database byte for byte) and
-top runs 27 and 28 (the flow of d3e0b1f, and 1d8f772 for run 28's final
-stage), recorded in `runs/slice_run12.rst` and `runs/top_run25.rst`, unless
-a row names an older run; the flow files of this commit are those of
-1d8f772. Both levels are routed to GDS with no router violation, and
+with its figure. The figures below come from slice run 14 (the flow of
+63429c0; its `eco_again` stage ran on 8a4cbea) and top run 30 (the flow of
+63429c0), recorded in `runs/slice_run14.rst`, unless a row names an older
+run. Both levels are routed to GDS with no router violation, and
 `signoff run` has run whole on both levels in both modes.
 
-**Slice, slice run 13: SIGNOFF OPEN**, 25 checks pass (routing, drc, lvs,
-parasitics, ir at 0.56 %, equiv, rtl, gatesim, power, mutants among them).
+**Slice, slice run 14: SIGNOFF OPEN**, 25 checks pass (routing, drc, lvs,
+parasitics, ir at 0.58 %, equiv, rtl, gatesim, power, mutants among them).
 Open:
 
-- slack: setup met at every corner; hold -12.8 ps at FF on 7 of 13,617
-  endpoints, worst the input `reg_addr[1]`;
-- clocks: port skew 66.2 ps at SS against 50 on 5 of 518 port registers;
-  clock-pin slew 84.0 ps at TT against 60 on 13 pins;
-- electrical: 34 pins over the 320 ps slew limit at SS, worst 487 ps.
+- slack: setup met at every corner; hold -8.9 ps at FF on 5 of 13,617
+  endpoints, scan inputs fed straight from another flop whose capture flops
+  hang on a clock leaf that the second repair split;
+- clocks: port skew 54.4 ps at SS against 50 on 1 of 518 port registers
+  (`corr_data[28]`); clock-pin slew passes;
+- electrical: 36 pins over the 320 ps slew limit at SS, worst 395 ps.
 
-**Top, top run 27: SIGNOFF FAIL**, 24 checks pass; rtl, lvs, macros and
-clocks (port skew and clock-pin slew) pass for the first time. It failed its
-`record` row: the core area read 38,319 um2, since the final database read
-back from its DEF had only the rows' box as its core (mended in the final
-stage since: top run 28, `signoff run --only` on the mended database with
-`--record`, read 275,252 um2 and recorded the new figures in
-`runs/signoff.csv`), and setup and hold had moved from top run 20's
-recorded figures. Open:
+**Top, top run 30: SIGNOFF OPEN or FAIL, its drc still running at this
+commit** (`build/signoff/nlc_run30`). Passed so far: lvs, clocks (port skew
+and clock-pin slew), macros, rtl, gatesim, crossings, power and the rest of
+the checks before drc. Open:
 
-- slack: setup met at every corner; hold in `func` -6.3 ps at SS on 1 of
-  22,648 endpoints (a slice output into a strip register); hold in `shift`
-  -109.9 ps at SS on `sym_rst_n` into the first stage of its synchronizer,
-  a path that the flow's own mode gives no hold check;
-- electrical: 18 pins over the slew limit at SS, worst 362 ps;
-- ir: VSS 1.83 % against 1.8 %, as before (the grid has not changed);
-- drc: 9,190 `M4.W.3` markers over the slices' macro columns, on the M4
-  pads of the slice's own grid vias over the table macros (0.096 um tall),
-  which the slice's own drc windows did not reach.
+- slack: hold met at every corner in both modes, the resets' paths in
+  `shift` among them (-109.9 ps in top run 27); setup -2.6 ps at SS in
+  `func` on 1 of 22,703 endpoints (`soft_in_valid` into a strip's clock
+  gate enable), which the flow read at +8.0 ps;
+- electrical: 22 pins over the slew limit at SS, worst 345 ps;
+- ir: VSS 1.83 % against 1.8 %, as before (the grid has not changed).
 
-The top's routed ECO was repaired against slice run 11's views and signed
-off on slice run 13's, whose insertion delays are 2.3 ps lower; a plain
-`make` therefore runs the top's ECO again.
+The top's ECO stages ran on slice run 14's views, the same that sign-off
+reads.
 
-How these runs got here. The routed ECO now routes the whole repaired block
+How these runs got here. The routed ECO routes the whole repaired block
 again from a timing-driven global route (`flow/common/eco_full.tcl`,
 c0ed7cb), since the held route of the changed nets alone left markers that
-its rounds never cleared (slice run 11, top run 24), and the first full
-route, not timing-driven, laid a critical net 64 um off its line (slice run
-11, -56.7 ps). A full route still moves slack away from what the repair saw
-(slice run 12: +10 ps of hold repaired, -16.0 ps extracted), so a last
-stage, `eco_swap` (`flow/common/eco_swap.tcl`, e715854), swaps cells between
-LVT, RVT and SLVT, which share outline and pins in the kit and so need no
-new wire. On the slice it made 1,696 hold swaps and 17 setup swaps, taking
-sign-off from -3.3 ps of setup and -26.8 ps of hold at FF to setup met and
--12.8 ps. What is left at the slice needs buffers and a route.
+its rounds never cleared (slice run 11, top run 24). A full route moves
+slack away from what the repair saw, so a swap stage (`eco_swap`,
+`flow/common/eco_swap.tcl`) follows, which swaps cells between LVT, RVT and
+SLVT; they share outline and pins in the kit and so need no new wire. Slice
+run 14 adds a second repair on the swapped, routed slice (`eco_again`:
+clock-leaf splits, slew buffers, setup and hold, then one more full route)
+and a second swap stage; the second route again moved setup by about 50 ps
+(-41.9 ps), which the swaps, now also on XOR and XNOR cells between LVT
+and SLVT, brought back to +1.4 ps. The slice's final stage gives the
+macro-grid vias 0.072 um M4 pads (`M4.W.3`, 9,190 markers in top run 27).
+The top's ECO stages time hold from the resets, which sign-off's `shift`
+mode checks (`flow/nlc/reset_hold.tcl`).
 
-Open next: a repair of the fully routed slice judged on its own wires (port
-balance, leaf splits, slew and hold buffers), then one more full route; a
-hold check on `sym_rst_n` in the flow's own mode, so that the top's ECO
-repairs what sign-off's `shift` mode times; the slice's macro-grid vias
-(`M4.W.3`), which need a grid change and so a new slice route; the top's
-VSS drop; the cell count over all levels; flat hold (-6.9 ps in `func`,
--52.2 ps in `shift`, the same two causes).
+Open next: buffers with a route that keeps the other wires for the slice's
+last hold, port and slew misses; the top's VSS drop; the cell count over all
+levels; flat hold.
 
 | Item | State |
 |---|---|
@@ -94,14 +84,14 @@ VSS drop; the cell count over all levels; flat hold (-6.9 ps in `func`,
 | Bench (10 runs, 13.3 s of simulation) | BENCH PASS in every run under `signoff` |
 | Mutants, coverage | 29 of 30 and 15 of 20 (control) caught; 100 % of lines and 98.4 % of branches (run bench-3) |
 | Slice clock tree | slice run 9: registers on port paths within 33.4 ps of the mean arrival at SS with 74 delay buffers and 5 moves, macros 104.9 ps ahead of their feeding registers with +5.6 ps of hold at FF (global-route estimate); in sign-off one port register is 90.5 ps from the mean |
-| Slice route | slice run 9: global route with no overflow, +2.9 ps at SS and +3.7 ps at FF, 52.7 %; detailed route with no violation after 17 passes; slice runs 10 and 11 repeat it (1.59 hours on twelve threads); slice run 12's ECO routes the whole repaired slice again from a timing-driven global route: no violation after 18 passes (1 h 41 min on ten threads, 33.6 GB at its peak), setup -3.3 ps and hold -16.0 ps extracted; slice run 13's swaps: setup +5.3 ps, hold -6.9 ps extracted |
-| Slice GDS and hand-off views | slice run 13: GDS (the table macro left empty, as the kit has no layout for it) with the RVT cells of the swap stage, abstract, and SS, TT and FF views, each from a session of its own with the extraction read back; insertion 368.2 ps at SS, 282.4 ps at TT, 232.8 ps at FF. Early views from the global route (417.3, 331.7 and 281.9 ps) for the top's placement and route |
-| Slice sign-off | whole run on slice run 13 (`build/signoff/nlc_slice_run13`, 22 minutes): SIGNOFF OPEN, 25 checks pass; open: slack (hold -12.8 ps at FF, 7 endpoints), clocks (port skew 66.2 ps at SS, clock-pin slew 84.0 ps at TT) and electrical (34 slew pins). Slice run 12, before the swaps: setup -3.3 ps, hold -26.8 ps at FF (17 endpoints) |
+| Slice route | slice run 9: global route with no overflow, +2.9 ps at SS and +3.7 ps at FF, 52.7 %; detailed route with no violation after 17 passes; slice runs 10 and 11 repeat it (1.59 hours on twelve threads); slice run 12's ECO routes the whole repaired slice again from a timing-driven global route (no violation after 18 passes, 1 h 41 min on ten threads, 33.6 GB at its peak); slice run 13's swaps: setup +5.3 ps, hold -6.9 ps; slice run 14's second repair and full route: no violation after 17 passes (1 h 41 min, 32.7 GB), setup -41.9 ps and hold -12.4 ps extracted, +1.4 ps and -8.9 ps after its swaps |
+| Slice GDS and hand-off views | slice run 14: GDS (the table macro left empty, as the kit has no layout for it) with the swap stages' RVT cells and the 0.072 um macro-grid via pads, abstract, and SS, TT and FF views, each from a session of its own with the extraction read back; insertion 367.4 ps at SS, 282.0 ps at TT, 232.6 ps at FF. Early views from the global route (417.3, 331.7 and 281.9 ps) for the top's placement and route |
+| Slice sign-off | whole run on slice run 14 (`build/signoff/nlc_slice_run14`, 16 minutes): SIGNOFF OPEN, 25 checks pass, drc with no `M4.W.3` marker; open: slack (hold -8.9 ps at FF, 5 scan inputs), clocks (port skew 54.4 ps at SS on 1 register) and electrical (36 slew pins, worst 395 ps). Slice run 13: hold -12.8 ps, port skew 66.2 ps on 5, clock-pin slew 84.0 ps, 34 slew pins at up to 487 ps |
 | Top clock tree | top run 20: slice clock pins within 1.7 ps; top registers 427.3 ps behind them at SS against the early views' 417.3 ps, which the final views lower to 373.4 ps; 7,644 hold buffers |
 | Top route | top runs 22 and 24 (the same figures): global route +8.2 ps with no overflow; detailed route with no violation after 7 passes (43 minutes on six threads in top run 24), on the early abstract that covers the whole die. Top run 25's ECO: `eco_clock` and `eco` each route the whole top again (0 violations, 44 and 43 minutes on five threads), setup +4.1 ps and hold -7.2 ps extracted; its swaps (2,419 hold, 1 setup): setup +22.2 ps, hold -6.3 ps |
 | Top GDS | top run 27 with slice run 13's GDS merged, the slice's own cells renamed (292a75a), from a final database read back from its DEF with the slice's final abstract (33ed788) |
 | Top sign-off | whole run on top run 27 (`build/signoff/nlc_run27`, 50 minutes): SIGNOFF FAIL on `record` (core area, mended since); 24 checks pass, rtl, lvs, macros and clocks among them; open: slack (hold -6.3 ps at SS in `func`, -109.9 ps in `shift` on `sym_rst_n`), electrical (18 slew pins), ir (VSS 1.83 %), drc (9,190 `M4.W.3` markers on the slice's macro-grid vias) and levels. Top run 20 had failed drc, lvs and rtl |
-| Scan | every chain shifts in the simulation of the final netlists: the 8 chains of slice run 13 (`make checks-slice CHECKS_STAGE=final`) and the 76 chains over the whole top of top run 26 with slice run 13 (`scripts/checks/scan_shift.py`, 21 minutes); top run 27 differs from run 26 only in the flavors of swapped cells |
+| Scan | every chain shifts in the simulation of the final netlists: the 8 chains of slice run 14 (`make checks-scan-slice CHECKS_STAGE=final`) and the 76 chains over the whole top of top run 26 with slice run 13 (`scripts/checks/scan_shift.py`, 21 minutes); not run on top run 30, whose ECO added hold buffers |
 | Static IR drop | slice 0.56 % in sign-off on slice run 13, against 0.7 %; top 1.83 % (VSS) in sign-off from the bumps on top run 27, against 1.8 %, an estimate, since the slices' power comes from their views; 2.4 % over both levels against 2.5 % |
 | `make ci` | passed in CI on 3230190 (797 s); not run again since, on flow changes that touch none of the stages it runs (the slice to global placement, the top's synthesis) |
 | `make eco-test` | passes at e074e17, d126d1e, 6776987 and d9eb6cd (66 s to 5 minutes); seen to fail on a copy of the loop that stops before its first round |
@@ -111,8 +101,8 @@ check sends single updates; six mutant survivors listed in `runs/mutants.rst`
 have no test that reaches them; after the clock tree the flow's own mode
 gives `scan_en` the 10 ns shift cycle (`flow/nlc/tree_constraints.tcl`), and
 no sign-off mode times its transitions; the flow's own mode sets no hold
-check on `sym_rst_n` and `cfg_rst_n`, which sign-off's `shift` mode times
-(top run 27: -109.9 ps); the routed ECO's `eco_clock` stage on the slice
+check on `sym_rst_n` and `cfg_rst_n`; only the top's ECO stages restore it
+(`flow/nlc/reset_hold.tcl`), so the top's placement and tree never see it; the routed ECO's `eco_clock` stage on the slice
 still routes only the nets that it changes with every other net held, which
 the router does not check for corner-spacing and end-of-line rules, so it
 ends with markers (5 in slice run 11) that only the `eco` stage's full route
@@ -124,8 +114,7 @@ adders (STA-1111), so it never swaps those; with several corners loaded the
 constraints' reference register for port delays is not the one that
 sign-off picks at FF (11.8 ps apart on slice run 13), so the flow reads
 port hold at FF better than sign-off; the ECO's port balance can move no
-late register behind a clock gate; the top's ECO ran on older slice views
-than those it was signed off with (2.3 ps of insertion apart); the slice's
+late register behind a clock gate; the slice's
 first three routing passes meet over 10,000 markers on M3, likely from the
 via landings under the M5 straps (not shown); the top's register tree
 trails the slices through a chain of BUFx2, which scales from SS to FF
@@ -142,7 +131,18 @@ make runs the ECO again (it did once here, and was stopped); the slice's own
 drc ran on 58 of its 288 windows and found none of the 9,190 `M4.W.3`
 markers that the top's windows found on the slice's macro-grid vias, so the
 slice's drc pass does not cover its macro columns (the windows that it
-chose were not read); the cells over
+chose were not read); the swap stages do not check slew, and
+hold swaps to RVT on high-fanout buffers add to the slew misses (slice run
+14: `wire20994`); the second repair's clock-leaf splits delay their flops by
+up to 48 ps, which that repair cannot time before the route, and they caused
+slice run 14's last hold misses; the slice's stages `eco_clock`, `eco` and
+`eco_swap` of slice runs 12 and 13 ran before `flow/common/extract.tcl`,
+`flow/common/eco_full.tcl` and `flow/common/eco_full_route.tcl` changed in
+8a4cbea, and `eco_again` before `flow/common/eco_swap.tcl` changed in
+63429c0 (procedures that it does not call), so a plain `make` runs the
+slice's ECO chain again from `eco_clock`; `eco_again`'s own log was lost
+when make restarted the stage, and its database was restored from the
+stage's `full_route.odb` (`runs/slice_run14.rst`); the cells over
 all levels exceed the plan's window (`signoff/pending`, `cells_all_levels`).
 
 ## RTL freeze
