@@ -92,7 +92,7 @@ levels; flat hold.
 | Top GDS | top run 27 with slice run 13's GDS merged, the slice's own cells renamed (292a75a), from a final database read back from its DEF with the slice's final abstract (33ed788) |
 | Top sign-off | whole run on top run 27 (`build/signoff/nlc_run27`, 50 minutes): SIGNOFF FAIL on `record` (core area, mended since); 24 checks pass, rtl, lvs, macros and clocks among them; open: slack (hold -6.3 ps at SS in `func`, -109.9 ps in `shift` on `sym_rst_n`), electrical (18 slew pins), ir (VSS 1.83 %), drc (9,190 `M4.W.3` markers on the slice's macro-grid vias) and levels. Top run 20 had failed drc, lvs and rtl |
 | Scan | every chain shifts in the simulation of the final netlists: the 8 chains of slice run 14 (`make checks-scan-slice CHECKS_STAGE=final`) and the 76 chains over the whole top of top run 26 with slice run 13 (`scripts/checks/scan_shift.py`, 21 minutes); not run on top run 30, whose ECO added hold buffers |
-| Static IR drop | slice 0.56 % in sign-off on slice run 13, against 0.7 %; top 1.83 % (VSS) in sign-off from the bumps on top run 27, against 1.8 %, an estimate, since the slices' power comes from their views; 2.4 % over both levels against 2.5 % |
+| Static IR drop | slice 0.58 % in sign-off on slice run 14, against 0.7 %; top 1.83 % (VSS) in sign-off from the bumps on top run 30, against 1.8 %, an estimate, since the slices' power comes from their views; 2.4 % over both levels against 2.5 % |
 | `make ci` | passed in CI on 3230190 (797 s); not run again since, on flow changes that touch none of the stages it runs (the slice to global placement, the top's synthesis) |
 | `make eco-test` | passes at e074e17, d126d1e, 6776987 and d9eb6cd (66 s to 5 minutes); seen to fail on a copy of the loop that stops before its first round |
 
@@ -170,20 +170,20 @@ is signed off.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Symbol clock | 1.0 GHz, 30 ps setup uncertainty | met in sign-off at every corner on both levels (slice run 13, top run 27: +16.1 ps at the top); +5.3 ps flat over the routed levels at SS | slice run 13, top run 27, `make checks-flat CHECKS_STAGE=final` |
+| Symbol clock | 1.0 GHz, 30 ps setup uncertainty | met in sign-off at every corner on the slice (slice run 14); top -2.6 ps at SS in `func` on one input path (top run 30); +1.4 ps flat over the routed levels at SS | slice run 14, top run 30, `make checks-flat CHECKS_STAGE=final` |
 | Configuration clock | 400 MHz, 75 ps setup uncertainty | met in sign-off; +869.8 ps routed and extracted in the flow | top run 27 |
-| Hold at FF | met | slice -12.8 ps in sign-off (7 endpoints, the input `reg_addr[1]`); top met at FF in `func`, -6.3 ps at SS (1 endpoint) and -65.2 ps at FF in `shift` (`sym_rst_n`); flat -6.9 ps at FF in `func` inside each slice and -52.2 ps in `shift` | slice run 13, top run 27, `make checks-flat CHECKS_STAGE=final` |
-| Registers on port paths | within 5 % of the period of the mean arrival | slice 66.2 ps at SS in sign-off (5 of 518 over; 28.2 ps in slice run 11); top met in sign-off | slice run 13, top run 27 |
+| Hold at FF | met | slice -8.9 ps in sign-off (5 scan inputs); top met at every corner in both modes; flat -8.9 ps at FF in both modes, the slice's own misses | slice run 14, top run 30, `make checks-flat CHECKS_STAGE=final` |
+| Registers on port paths | within 5 % of the period of the mean arrival | slice 54.4 ps at SS in sign-off (1 of 518 over; 66.2 ps on 5 in slice run 13); top met in sign-off | slice run 14, top run 30 |
 | Throughput | 32 symbols a cycle | 32.0 | bench `test=workload` |
 | Scan | full scan, chains of at most 1,000 flops | slice 8 chains of at most 770, top 12 of at most 886; every chain of the final netlists shifts | slice run 13, top run 26, `scripts/checks/scan_shift.py` on the final databases |
 | Outline | 2:1, long side south | 745.2 x 372.6 um | top run 17 |
-| Slice utilization | 53 % | 52.8 % routed (window 45 to 54 % in `scripts/checks/targets.tcl`) | slice run 13 |
+| Slice utilization | 53 % | 52.9 % routed (window 45 to 54 % in `scripts/checks/targets.tcl`) | slice run 14 |
 | Channels between slices | at most 12 um | 10.152 um | top run 17 |
 | Layers | slice M1 to M6, top M1 to M7, supply M8 and M9 | both routed with no router violation; sign-off's routing passes on both, drc on the slice (58 of 288 windows) and not on the top (the slice's macro-grid vias) | slice run 13, top run 27 |
-| SLVT share | at most 32 % | slice 0.6 %, top 0.0 %, all levels 0.6 % routed (`make checks-targets CHECKS_STAGE=final`) | slice run 13, top run 27 |
-| Static IR drop | at most 2.5 % a rail (1.8 % top, 0.7 % slice) | slice 0.56 % and top 1.83 % (VSS) in sign-off, 2.4 % over both levels; the top's figure is an estimate | slice run 13, top run 27 |
-| Write-back bound | 7 cycles | 7 cycles; assertion on in every bench run | `scripts/checks/targets.tcl` |
-| Placed cells | about 222,000 and 128 macros | 575,552 placed (slice run 4, top run 9; the plan's size is corrected to 576,000); 643,281 routed, taps and fill aside, 1.5 % over the window of a tenth (`cells_all_levels` pending) | slice run 13, top run 27 |
+| SLVT share | at most 32 % | slice 0.7 %, top 0.0 %, all levels 0.7 % routed (`make checks-targets CHECKS_STAGE=final`) | slice run 14, top run 30 |
+| Static IR drop | at most 2.5 % a rail (1.8 % top, 0.7 % slice) | slice 0.58 % and top 1.83 % (VSS) in sign-off, 2.4 % over both levels; the top's figure is an estimate | slice run 14, top run 30 |
+| Write-back bound | 7 cycles | 7 cycles (16 of 16 updates on slice run 14's database); assertion on in every bench run | `scripts/checks/targets.tcl` |
+| Placed cells | about 222,000 and 128 macros | 575,552 placed (slice run 4, top run 9; the plan's size is corrected to 576,000); 643,570 routed, taps and fill aside, 1.6 % over the window of a tenth (`cells_all_levels` pending) | slice run 14, top run 30 |
 
 ## Using the repository
 
