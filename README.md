@@ -12,13 +12,13 @@ configuration packet network. Eight placed copies of the hardened partition
 
 <img src="doc/pictures/nlc_slice_routed.png" alt="Routed slice" width="120" align="right">
 
-The picture shows the routed slice of slice run 13, the final database
+The picture shows the routed slice of slice run 14, the final database
 (81.0 x 318.6 um), with the supply grid left out: the 16 table macros in
 two columns along the edges with their pins facing the logic, the M5 wires
 that dominate the view, and the filled band at the top where the placer left
 rows empty. It was drawn by `scripts/routed_picture.tcl` and reduced with
 ImageMagick; `doc/pictures/nlc_slice_placed.png` shows slice run 7 placed,
-and `doc/pictures/nlc_routed.png` the final top level of top run 27: eight
+and `doc/pictures/nlc_routed.png` the final top level of top run 30: eight
 slices over the 51.84 um strip along the south edge, where all of the top's
 own wiring runs.
 
