@@ -88,8 +88,8 @@ levels; flat hold.
 | Slice GDS and hand-off views | slice run 14: GDS (the table macro left empty, as the kit has no layout for it) with the swap stages' RVT cells and the 0.072 um macro-grid via pads, abstract, and SS, TT and FF views, each from a session of its own with the extraction read back; insertion 367.4 ps at SS, 282.0 ps at TT, 232.6 ps at FF. Early views from the global route (417.3, 331.7 and 281.9 ps) for the top's placement and route |
 | Slice sign-off | whole run on slice run 14 (`build/signoff/nlc_slice_run14`, 16 minutes): SIGNOFF OPEN, 25 checks pass, drc with no `M4.W.3` marker; open: slack (hold -8.9 ps at FF, 5 scan inputs), clocks (port skew 54.4 ps at SS on 1 register) and electrical (36 slew pins, worst 395 ps). Slice run 13: hold -12.8 ps, port skew 66.2 ps on 5, clock-pin slew 84.0 ps, 34 slew pins at up to 487 ps |
 | Top clock tree | top run 20: slice clock pins within 1.7 ps; top registers 427.3 ps behind them at SS against the early views' 417.3 ps, which the final views lower to 373.4 ps; 7,644 hold buffers |
-| Top route | top runs 22 and 24 (the same figures): global route +8.2 ps with no overflow; detailed route with no violation after 7 passes (43 minutes on six threads in top run 24), on the early abstract that covers the whole die. Top run 25's ECO: `eco_clock` and `eco` each route the whole top again (0 violations, 44 and 43 minutes on five threads), setup +4.1 ps and hold -7.2 ps extracted; its swaps (2,419 hold, 1 setup): setup +22.2 ps, hold -6.3 ps |
-| Top GDS | top run 27 with slice run 13's GDS merged, the slice's own cells renamed (292a75a), from a final database read back from its DEF with the slice's final abstract (33ed788) |
+| Top route | top runs 22 and 24 (the same figures): global route +8.2 ps with no overflow; detailed route with no violation after 7 passes (43 minutes on six threads in top run 24), on the early abstract that covers the whole die. Top run 30's ECO on slice run 14's views: `eco_clock` and `eco` each route the whole top again (0 violations, 51 and 43 minutes on five threads), 823 hold buffers with the resets' hold timed, setup +8.0 ps and hold -4.2 ps extracted; its swaps (2,449 hold): hold +0.7 ps |
+| Top GDS | top run 30 with slice run 14's GDS merged, the slice's own cells renamed (292a75a), from a final database read back from its DEF with the slice's final abstract (33ed788) and its core kept (1d8f772) |
 | Top sign-off | whole run on top run 27 (`build/signoff/nlc_run27`, 50 minutes): SIGNOFF FAIL on `record` (core area, mended since); 24 checks pass, rtl, lvs, macros and clocks among them; open: slack (hold -6.3 ps at SS in `func`, -109.9 ps in `shift` on `sym_rst_n`), electrical (18 slew pins), ir (VSS 1.83 %), drc (9,190 `M4.W.3` markers on the slice's macro-grid vias) and levels. Top run 20 had failed drc, lvs and rtl |
 | Scan | every chain shifts in the simulation of the final netlists: the 8 chains of slice run 14 (`make checks-scan-slice CHECKS_STAGE=final`) and the 76 chains over the whole top of top run 26 with slice run 13 (`scripts/checks/scan_shift.py`, 21 minutes); not run on top run 30, whose ECO added hold buffers |
 | Static IR drop | slice 0.58 % in sign-off on slice run 14, against 0.7 %; top 1.83 % (VSS) in sign-off from the bumps on top run 30, against 1.8 %, an estimate, since the slices' power comes from their views; 2.4 % over both levels against 2.5 % |
