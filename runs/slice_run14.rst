@@ -152,3 +152,28 @@ eco               828 hold endpoints, 823 hold buffers; ``sym_rst_n`` -93.3 ps b
 eco_swap          2,449 hold swaps; setup +8.0 ps, hold +0.7 ps; ``sym_rst_n`` +43.7 ps
 final             setup +8.0 ps, hold +0.7 ps
 ================= ===============================================
+
+Sign-off of top run 30 (``signoff run signoff/nlc.toml -j 12``, out
+``build/signoff/nlc_run30``, 51 minutes)::
+
+    SIGNOFF FAIL nlc (not signed off): 24 passed; failed: drc, record;
+    open: ir, slack, electrical, levels; not applicable: frozen, antenna, rebuilt, faults
+
+- drc: no judged marker in 570 of 2,850 windows; the 9,190 ``M4.W.3``
+  markers of top run 27 are gone with the trimmed pads. It failed only
+  because the pending row ``nlc:drc`` had nothing left under it; the row is
+  removed.
+- record: hold (+0.7 ps) lies above the recorded -109.9 ps; not recorded
+  again at this commit.
+- slack: hold met at every corner in both modes (the resets' ``shift``
+  paths among them); setup -2.6 ps at SS in ``func`` on 1 of 22,703
+  endpoints, ``soft_in_valid`` into the enable of
+  ``g_strip[2].u_strip/u_gate_t0``.
+- electrical: 22 pins over 320 ps at SS, worst 345 ps.
+- ir: VSS 1.83 % at ``u_slice_5``, as in top runs 20 and 27.
+
+Flat timing of slice run 14 and top run 30 (``make checks-flat
+CHECKS_STAGE=final``): setup +1.4 ps at SS in ``func``; hold -8.9 ps at FF in
+both modes, the slice's own scan-input misses in every copy (total -299.3
+ps). ``make checks-targets CHECKS_STAGE=final``: 643,570 cells over all
+levels, above the window's 633,600; the other targets pass.

@@ -42,17 +42,21 @@ Open:
   (`corr_data[28]`); clock-pin slew passes;
 - electrical: 36 pins over the 320 ps slew limit at SS, worst 395 ps.
 
-**Top, top run 30: SIGNOFF OPEN or FAIL, its drc still running at this
-commit** (`build/signoff/nlc_run30`). Passed so far: lvs, clocks (port skew
-and clock-pin slew), macros, rtl, gatesim, crossings, power and the rest of
-the checks before drc. Open:
+**Top, top run 30: SIGNOFF FAIL** (`build/signoff/nlc_run30`, 51 minutes),
+24 checks pass, lvs, routing, macros, rtl, gatesim, crossings and clocks
+(port skew and clock-pin slew) among them. Failed: drc, only because its
+pending row had nothing left under it (no judged marker in 570 of 2,850
+windows, the 9,190 `M4.W.3` markers of top run 27 gone; the row is removed
+since), and `record`, since hold (+0.7 ps) lies above the recorded -109.9 ps
+(`runs/signoff.csv` not recorded again at this commit). Open:
 
 - slack: hold met at every corner in both modes, the resets' paths in
   `shift` among them (-109.9 ps in top run 27); setup -2.6 ps at SS in
   `func` on 1 of 22,703 endpoints (`soft_in_valid` into a strip's clock
   gate enable), which the flow read at +8.0 ps;
 - electrical: 22 pins over the slew limit at SS, worst 345 ps;
-- ir: VSS 1.83 % against 1.8 %, as before (the grid has not changed).
+- ir: VSS 1.83 % against 1.8 %, as before (the grid has not changed);
+- levels: the slice's own run says OPEN.
 
 The top's ECO stages ran on slice run 14's views, the same that sign-off
 reads.
@@ -90,7 +94,7 @@ levels; flat hold.
 | Top clock tree | top run 20: slice clock pins within 1.7 ps; top registers 427.3 ps behind them at SS against the early views' 417.3 ps, which the final views lower to 373.4 ps; 7,644 hold buffers |
 | Top route | top runs 22 and 24 (the same figures): global route +8.2 ps with no overflow; detailed route with no violation after 7 passes (43 minutes on six threads in top run 24), on the early abstract that covers the whole die. Top run 30's ECO on slice run 14's views: `eco_clock` and `eco` each route the whole top again (0 violations, 51 and 43 minutes on five threads), 823 hold buffers with the resets' hold timed, setup +8.0 ps and hold -4.2 ps extracted; its swaps (2,449 hold): hold +0.7 ps |
 | Top GDS | top run 30 with slice run 14's GDS merged, the slice's own cells renamed (292a75a), from a final database read back from its DEF with the slice's final abstract (33ed788) and its core kept (1d8f772) |
-| Top sign-off | whole run on top run 27 (`build/signoff/nlc_run27`, 50 minutes): SIGNOFF FAIL on `record` (core area, mended since); 24 checks pass, rtl, lvs, macros and clocks among them; open: slack (hold -6.3 ps at SS in `func`, -109.9 ps in `shift` on `sym_rst_n`), electrical (18 slew pins), ir (VSS 1.83 %), drc (9,190 `M4.W.3` markers on the slice's macro-grid vias) and levels. Top run 20 had failed drc, lvs and rtl |
+| Top sign-off | whole run on top run 30 (`build/signoff/nlc_run30`, 51 minutes): SIGNOFF FAIL on drc (a pending row with nothing left under it, removed since) and `record` (hold better than recorded); 24 checks pass, lvs, routing, macros and clocks among them; open: slack (setup -2.6 ps at SS on one input path; hold met in both modes), electrical (22 slew pins), ir (VSS 1.83 %) and levels |
 | Scan | every chain shifts in the simulation of the final netlists: the 8 chains of slice run 14 (`make checks-scan-slice CHECKS_STAGE=final`) and the 76 chains over the whole top of top run 26 with slice run 13 (`scripts/checks/scan_shift.py`, 21 minutes); not run on top run 30, whose ECO added hold buffers |
 | Static IR drop | slice 0.58 % in sign-off on slice run 14, against 0.7 %; top 1.83 % (VSS) in sign-off from the bumps on top run 30, against 1.8 %, an estimate, since the slices' power comes from their views; 2.4 % over both levels against 2.5 % |
 | `make ci` | passed in CI on 3230190 (797 s); not run again since, on flow changes that touch none of the stages it runs (the slice to global placement, the top's synthesis) |
@@ -179,7 +183,7 @@ is signed off.
 | Outline | 2:1, long side south | 745.2 x 372.6 um | top run 17 |
 | Slice utilization | 53 % | 52.9 % routed (window 45 to 54 % in `scripts/checks/targets.tcl`) | slice run 14 |
 | Channels between slices | at most 12 um | 10.152 um | top run 17 |
-| Layers | slice M1 to M6, top M1 to M7, supply M8 and M9 | both routed with no router violation; sign-off's routing passes on both, drc on the slice (58 of 288 windows) and not on the top (the slice's macro-grid vias) | slice run 13, top run 27 |
+| Layers | slice M1 to M6, top M1 to M7, supply M8 and M9 | both routed with no router violation; sign-off's routing passes on both, and drc finds no judged marker on either (the slice in its windows, the top in 570 of 2,850) | slice run 14, top run 30 |
 | SLVT share | at most 32 % | slice 0.7 %, top 0.0 %, all levels 0.7 % routed (`make checks-targets CHECKS_STAGE=final`) | slice run 14, top run 30 |
 | Static IR drop | at most 2.5 % a rail (1.8 % top, 0.7 % slice) | slice 0.58 % and top 1.83 % (VSS) in sign-off, 2.4 % over both levels; the top's figure is an estimate | slice run 14, top run 30 |
 | Write-back bound | 7 cycles | 7 cycles (16 of 16 updates on slice run 14's database); assertion on in every bench run | `scripts/checks/targets.tcl` |
