@@ -1,18 +1,18 @@
 name,figure,value
 nlc,bench_symbols_per_cycle,32
-nlc,cell_area_um2,6095.93
+nlc,cell_area_um2,6091.12
 nlc,core_area_um2,275252
 nlc,die_area_um2,277662
 nlc,excepted_endpoints,472
 nlc,exceptions,10
-nlc,hold_slack_ns,-0.109936
+nlc,hold_slack_ns,0.000725
 nlc,max_delays_ns,13.5
 nlc,period_ns,1
 nlc,power_mw,1199.65
-nlc,setup_slack_ns,0.016065
+nlc,setup_slack_ns,-0.00261
 nlc,synth_cells,23454
 nlc,timed_endpoints,47938
-nlc,wire_length_um,468423
+nlc,wire_length_um,468326
 nlc_slice,bench_symbols_per_cycle,32
 nlc_slice,cell_area_um2,9517.02
 nlc_slice,core_area_um2,25376.2
