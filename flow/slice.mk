@@ -11,6 +11,8 @@ SLICE_THREADS_eco_clock := 8
 SLICE_THREADS_eco := 10
 # The second routed repair routes the whole slice again, also on ten.
 SLICE_THREADS_eco_again := 10
+# The patch routes the whole slice again inside the first route's guides, on ten.
+SLICE_THREADS_eco_patch := 10
 # Slice run 8 was placed on four threads and given its tree on seven, beside other runs;
 # the counts are kept so that a rebuild repeats it.
 SLICE_THREADS_gpl := 4
@@ -19,7 +21,7 @@ SLICE_THREADS_dpl := 4
 SLICE_THREADS_cts := 7
 SLICE_THREADS_cts_repair := 7
 SLICE_THREADS_grt := 7
-SLICE_STAGES := floorplan macros pins taps pdn scan gpl repair dpl cts cts_repair grt drt eco_clock eco eco_swap eco_again eco_again_swap final
+SLICE_STAGES := floorplan macros pins taps pdn scan gpl repair dpl cts cts_repair grt drt eco_clock eco eco_swap eco_again eco_again_swap eco_patch eco_patch_swap final
 SLICE_COMMON := flow/common/platform.tcl flow/common/stage.tcl flow/common/derates.tcl \
     flow/nlc_slice/settings.tcl constraints/nlc_slice.sdc
 SLICE_INPUTS_pins := flow/nlc_slice/pin_order.tcl
@@ -35,6 +37,9 @@ SLICE_INPUTS_eco := $(SLICE_INPUTS_eco_clock) flow/common/eco_full.tcl flow/comm
 SLICE_INPUTS_eco_swap := flow/common/tree.tcl flow/common/eco.tcl flow/common/eco_swap.tcl
 SLICE_INPUTS_eco_again := $(SLICE_INPUTS_eco) flow/common/eco_swap.tcl flow/common/eco_again.tcl
 SLICE_INPUTS_eco_again_swap := $(SLICE_INPUTS_eco_swap)
+SLICE_INPUTS_eco_patch := $(SLICE_INPUTS_eco_clock) flow/common/eco_swap.tcl flow/common/eco_patch.tcl \
+    flow/common/eco_guided.tcl flow/common/eco_guided_route.tcl
+SLICE_INPUTS_eco_patch_swap := $(SLICE_INPUTS_eco_swap) flow/common/eco_patch.tcl
 SLICE_INPUTS_final := flow/common/tree.tcl
 SLICE_RTL = $(shell $(PYTHON_EXE) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
     designs/nlc_slice.json)

@@ -95,11 +95,15 @@ proc endpoint_slack {endpoint delay} {
     return [get_property $path slack]
 }
 
-# Whether the worst path of DELAY into ENDPOINT starts at an input port
+# Whether the worst path of DELAY into ENDPOINT starts at a data input port. The test
+# compares the first point's name with the ports': get_cells on a port's pin gives the top
+# instance, not nothing, so an earlier test by that never found a port, and the port
+# margins were not applied (top run 30: soft_in_valid, which the setup swaps left at
+# -2.6 ps in sign-off).
 proc endpoint_from_port {endpoint delay} {
     set path [lindex [find_timing_paths -to $endpoint -path_delay $delay -group_path_count 1] 0]
-    set start [get_property [lindex [get_property $path points] 0] pin]
-    return [expr {[get_cells -quiet -of_objects $start] eq ""}]
+    set start [get_full_name [get_property [lindex [get_property $path points] 0] pin]]
+    return [expr {$start in [lmap port [all_inputs -no_clocks] {get_full_name $port}]}]
 }
 
 proc endpoint_instances {endpoint delay} {
@@ -108,11 +112,11 @@ proc endpoint_instances {endpoint delay} {
 }
 
 # One swap pass. DELAY is min (hold: slow cells down) or max (setup: speed them up).
-# Endpoints with slack under MARGIN ps (PORT_MARGIN on hold paths from an input port) are
+# Endpoints with slack under MARGIN ps (PORT_MARGIN on paths from an input port) are
 # taken, worst first; a swap stays where the other check's slack through the cell stays at
 # KEEP ps or more and the endpoint's slack rose. Returns the number of swaps kept.
 proc swap_pass {delay margin keep {port_margin ""} {max_endpoints 2000}} {
-    if {$port_margin eq "" || $delay ne "min"} {
+    if {$port_margin eq ""} {
         set port_margin $margin
     }
     set other [expr {$delay eq "min" ? "max" : "min"}]
@@ -191,13 +195,52 @@ proc port_reference_offset {clock corner} {
     return [expr {max(0.0, 1e12 * ($chosen_time - $best))}]
 }
 
-# Hold then setup passes until neither keeps a swap. Returns the hold and setup swaps.
-proc repair_by_swaps {hold_margin setup_margin {port_hold_margin ""} {rounds 4}} {
+# How much earlier, in ps, the reference register of the input delays is clocked at CORNER
+# than the register that a session with CORNER alone picks, as sign-off's does: inputs then
+# launch later in sign-off, and setup from input ports reads worse there than in this flow
+# (the counterpart of port_reference_offset for setup at SS).
+proc port_reference_lag {clock corner} {
+    lassign [::clock_arrival::measure $clock] name pins means
+    if {![dict exists $means $corner]} {
+        error "eco swap: no mean arrival of $clock at $corner (corners [dict keys $means])"
+    }
+    set chosen ""
+    foreach key [array names ::clock_arrival::chosen "$name,*"] {
+        set chosen $::clock_arrival::chosen($key)
+    }
+    if {$chosen eq ""} {
+        error "eco swap: the constraints chose no reference register for $clock"
+    }
+    set mean [dict get $means $corner]
+    set best ""
+    set best_off 1e9
+    set chosen_time ""
+    dict for {pin corners} $pins {
+        set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+        if {![dict exists $rising $name $corner]} continue
+        set time [dict get $rising $name $corner]
+        if {$pin eq $chosen} { set chosen_time $time }
+        set off [expr {abs($time - $mean)}]
+        if {$off < $best_off} {
+            set best_off $off
+            set best $time
+        }
+    }
+    if {$chosen_time eq "" || $best eq ""} {
+        error "eco swap: no arrival at $corner for the reference registers of $clock"
+    }
+    return [expr {max(0.0, 1e12 * ($best - $chosen_time))}]
+}
+
+# Hold then setup passes until neither keeps a swap, with PORT_HOLD_MARGIN and
+# PORT_SETUP_MARGIN on paths from input ports (the other margin where empty). Returns the
+# hold and setup swaps.
+proc repair_by_swaps {hold_margin setup_margin {port_hold_margin ""} {rounds 4} {port_setup_margin ""}} {
     set hold_swaps 0
     set setup_swaps 0
     for {set round 1} {$round <= $rounds} {incr round} {
         set hold [swap_pass min $hold_margin $setup_margin $port_hold_margin]
-        set setup [swap_pass max $setup_margin $hold_margin]
+        set setup [swap_pass max $setup_margin $hold_margin $port_setup_margin]
         incr hold_swaps $hold
         incr setup_swaps $setup
         puts [format "eco swap round %d: %d hold swaps, %d setup swaps; setup %.1f ps, hold %.1f ps" \

@@ -4,7 +4,7 @@ source flow/nlc/settings.tcl
 source flow/common/tree.tcl
 # The swap stage may have placed RVT cells (flow/common/eco_swap.tcl)
 lappend flavors R
-open_tree_stage final eco_swap
+open_tree_stage final eco_patch
 source flow/nlc/tree_constraints.tcl
 
 # Fill the empty sites with fill of each row's Vt. Fill cells carry only the rails, so routed

@@ -4,7 +4,7 @@ source flow/nlc_slice/settings.tcl
 source flow/common/tree.tcl
 # The swap stages may have placed RVT cells (flow/common/eco_swap.tcl)
 lappend flavors R
-open_tree_stage final eco_again_swap
+open_tree_stage final eco_patch_swap
 
 # Fill the empty sites with fill of each row's Vt. Fill cells carry only the rails, so routed
 # wires are not disturbed.
