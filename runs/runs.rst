@@ -829,3 +829,33 @@ not make. The records beside this table give the causes and fixes.
      - -
      - 6,183.8
      - :doc:`slice_run14`
+   * - nlc_slice
+     - 15
+     - eco_patch
+     - +1.1
+     - 0.0
+     - +5.3 (FF)
+     - -
+     - 0
+     - 9,671.5
+     - :doc:`slice_run15`
+   * - nlc_slice
+     - 15
+     - eco_patch_swap
+     - +5.0
+     - 0.0
+     - +8.2 (FF)
+     - -
+     - -
+     - 9,671.5
+     - :doc:`slice_run15`
+   * - nlc
+     - 31
+     - eco_patch
+     - +26.1
+     - 0.0
+     - -0.4 (SS)
+     - -
+     - -
+     - 6,183.8
+     - :doc:`slice_run15`
