@@ -120,7 +120,8 @@ The flow's own reading after ``eco_patch_swap`` (+5.0 ps, +8.2 ps) equals
 sign-off's. The scan shift of the final netlist passes on all 8 chains
 (``make checks-scan-slice CHECKS_STAGE=final``). The deck's further windows
 were drawn with ``--seed 2`` and ``--seed 3`` (``--only drc``):
-DRC_SEEDS
+both pass, with no judged marker
+(``build/signoff/nlc_slice_run15_drc2`` and ``_drc3``, 58 windows each).
 
 Top run 31: ``eco_patch`` on slice run 15's views (663077d)
 -----------------------------------------------------------
