@@ -5,13 +5,13 @@ nlc,core_area_um2,275252
 nlc,die_area_um2,277662
 nlc,excepted_endpoints,472
 nlc,exceptions,10
-nlc,hold_slack_ns,0.000725
+nlc,hold_slack_ns,-0.000401
 nlc,max_delays_ns,13.5
 nlc,period_ns,1
-nlc,power_mw,1199.65
-nlc,setup_slack_ns,-0.00261
+nlc,power_mw,1198.87
+nlc,setup_slack_ns,0.015454
 nlc,synth_cells,23454
-nlc,timed_endpoints,47938
+nlc,timed_endpoints,47930
 nlc,wire_length_um,468326
 nlc_slice,bench_symbols_per_cycle,32
 nlc_slice,cell_area_um2,9564.68

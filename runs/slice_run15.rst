@@ -138,8 +138,34 @@ miss that is left, -0.4 ps at SS, is a slice output (``u_slice_4``'s
 ``corr_data[37]``, 457.2 ps from its clock pin) into a strip register on a
 gated branch; the path holds no top cell to slow down.
 
-Sign-off of top run 31 (``signoff run signoff/nlc.toml``):
-SIGNOFF_TOP_RESULT
+Final stage and GDS with slice run 15's views and GDS. Sign-off of top run
+31 (``signoff run signoff/nlc.toml -j 10 --record``, out
+``build/signoff/nlc_run31``, 64 minutes, drc most of it)::
+
+    SIGNOFF OPEN nlc (not signed off): 27 passed; open: ir, slack;
+    not applicable: frozen, antenna, rebuilt, faults, record
+
+================= ========================================= =========================================
+Item              Top run 30                                Top run 31
+================= ========================================= =========================================
+Setup at SS       -2.6 ps (``soft_in_valid``)               +15.5 ps (the same path)
+Hold              met at every corner                       -0.4 ps at SS on 3 endpoints (slice outputs); +9.1 ps at TT, +6.3 ps at FF
+Slew at SS        22 pins, worst 345 ps                     none over; worst 308.1 ps
+Port skew         met                                       31.5 ps
+IR drop (VSS)     1.83 %                                    1.83 %
+drc               no judged marker (570 of 2,850 windows)   the same
+levels            the slice's run OPEN                      passes (slice run 15 PASS)
+================= ========================================= =========================================
+
+The hold miss at SS is new with slice run 15's views: the slice outputs'
+clock-to-output changed with the patch, and the capture registers sit on
+gated strip branches. The project's checks on the final databases: the scan
+shift passes on all 76 chains of the top and on the slice's 8
+(``make checks-scan-top``, ``make checks-scan-slice``, ``CHECKS_STAGE=final``);
+flat timing meets setup (+5.0 ps at SS) and misses hold by 0.1 ps at FF on
+``u_slice_7/corr_data[34]`` into ``g_strip[7].u_strip/corr_out_data[34]`` in
+both modes; the targets pass but the cell count over all levels (643,898
+against at most 633,600).
 
 A probe of the top's supply sources
 -----------------------------------

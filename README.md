@@ -12,7 +12,7 @@ configuration packet network. Eight placed copies of the hardened partition
 
 <img src="doc/pictures/nlc_slice_routed.png" alt="Routed slice" width="120" align="right">
 
-The picture shows the routed slice of slice run 14, the final database
+The picture shows the routed slice of slice run 15, the final database
 (81.0 x 318.6 um), with the supply grid left out: the 16 table macros in
 two columns along the edges with their pins facing the logic, the M5 wires
 that dominate the view, and the filled band at the top where the placer left
@@ -20,66 +20,67 @@ rows empty. It was drawn by `scripts/routed_picture.tcl` and reduced with
 ImageMagick; `doc/pictures/nlc_slice_placed.png` shows slice run 7 placed,
 and `doc/pictures/nlc_routed.png` the final top level of top run 30: eight
 slices over the 51.84 um strip along the south edge, where all of the top's
-own wiring runs.
+own wiring runs (top run 31 changes only cell flavors, no wire).
 
 ## Status
 
-The design is **not signed off**. Every miss stands in `signoff/pending`
-with its figure. The figures below come from slice run 14 (the flow of
-63429c0; its `eco_again` stage ran on 8a4cbea) and top run 30 (the flow of
-63429c0), recorded in `runs/slice_run14.rst`, unless a row names an older
+The slice **`nlc_slice` is signed off**: slice run 15 ends SIGNOFF PASS. The
+top **`nlc` is not signed off**: every miss stands in `signoff/pending` with
+its figure. The figures below come from slice run 15 and top run 31 (the
+flow of 663077d), recorded in `runs/slice_run15.rst` and in
+`runs/signoff.csv` (`--record` on both runs), unless a row names an older
 run. Both levels are routed to GDS with no router violation, and
 `signoff run` has run whole on both levels in both modes.
 
-**Slice, slice run 14: SIGNOFF OPEN**, 25 checks pass (routing, drc, lvs,
-parasitics, ir at 0.58 %, equiv, rtl, gatesim, power, mutants among them).
-Open:
+**Slice, slice run 15: SIGNOFF PASS** (`build/signoff/nlc_slice_run15`, 19
+minutes), 27 checks pass: setup +5.0 ps at SS, hold +8.2 ps at FF, port skew
+31.3 ps (limit 50), clock-pin slew 57.4 ps at TT (limit 60), no pin over the
+320 ps slew limit (worst 285.8 ps), IR 0.58 % (limit 0.7 %), drc, lvs,
+routing, equiv, gatesim, mutants and coverage among them. The deck's drc
+runs on 58 of the slice's 288 windows; two more seeds (`--only drc`) passed
+too.
 
-- slack: setup met at every corner; hold -8.9 ps at FF on 5 of 13,617
-  endpoints, scan inputs fed straight from another flop whose capture flops
-  hang on a clock leaf that the second repair split;
-- clocks: port skew 54.4 ps at SS against 50 on 1 of 518 port registers
-  (`corr_data[28]`); clock-pin slew passes;
-- electrical: 36 pins over the 320 ps slew limit at SS, worst 395 ps.
+**Top, top run 31: SIGNOFF OPEN** (`build/signoff/nlc_run31`, 64 minutes,
+recorded), 27 checks pass: setup +15.5 ps at SS (`soft_in_valid`, -2.6 ps
+in top run 30), no pin over the slew limit (worst 308.1 ps; 22 pins over in
+top run 30), port skew 31.5 ps, drc with no judged marker in 570 of 2,850
+windows, lvs, routing, macros, crossings, gatesim and levels (the slice's
+own run says PASS). Open:
 
-**Top, top run 30: SIGNOFF FAIL** (`build/signoff/nlc_run30`, 51 minutes),
-24 checks pass, lvs, routing, macros, rtl, gatesim, crossings and clocks
-(port skew and clock-pin slew) among them. Failed: drc, only because its
-pending row had nothing left under it (no judged marker in 570 of 2,850
-windows, the 9,190 `M4.W.3` markers of top run 27 gone; the row is removed
-since), and `record`, since hold (+0.7 ps) lies above the recorded -109.9 ps
-(`runs/signoff.csv` not recorded again at this commit). Open:
+- slack: hold -0.4 ps at SS in both modes on 3 of 22,648 endpoints, slice
+  outputs straight into strip registers on gated branches
+  (`u_slice_4/corr_data[37]` the worst); met at TT and FF;
+- ir: VSS 1.83 % against 1.8 %, as before (the grid has not changed); an
+  estimate, since the slices' power comes from their own runs.
 
-- slack: hold met at every corner in both modes, the resets' paths in
-  `shift` among them (-109.9 ps in top run 27); setup -2.6 ps at SS in
-  `func` on 1 of 22,703 endpoints (`soft_in_valid` into a strip's clock
-  gate enable), which the flow read at +8.0 ps;
-- electrical: 22 pins over the slew limit at SS, worst 345 ps;
-- ir: VSS 1.83 % against 1.8 %, as before (the grid has not changed);
-- levels: the slice's own run says OPEN.
-
-The top's ECO stages ran on slice run 14's views, the same that sign-off
-reads.
+Over both levels: flat timing (`make checks-flat CHECKS_STAGE=final`) meets
+setup (+5.0 ps at SS) and misses hold by 0.1 ps at FF on one such slice
+output (`u_slice_7/corr_data[34]`); the routed cells over all levels,
+643,898, are 1.6 % over the plan's window (both in `signoff/pending`).
 
 How these runs got here. The routed ECO routes the whole repaired block
-again from a timing-driven global route (`flow/common/eco_full.tcl`,
-c0ed7cb), since the held route of the changed nets alone left markers that
-its rounds never cleared (slice run 11, top run 24). A full route moves
-slack away from what the repair saw, so a swap stage (`eco_swap`,
-`flow/common/eco_swap.tcl`) follows, which swaps cells between LVT, RVT and
-SLVT; they share outline and pins in the kit and so need no new wire. Slice
-run 14 adds a second repair on the swapped, routed slice (`eco_again`:
-clock-leaf splits, slew buffers, setup and hold, then one more full route)
-and a second swap stage; the second route again moved setup by about 50 ps
-(-41.9 ps), which the swaps, now also on XOR and XNOR cells between LVT
-and SLVT, brought back to +1.4 ps. The slice's final stage gives the
-macro-grid vias 0.072 um M4 pads (`M4.W.3`, 9,190 markers in top run 27).
-The top's ECO stages time hold from the resets, which sign-off's `shift`
-mode checks (`flow/nlc/reset_hold.tcl`).
+again from a timing-driven global route (`flow/common/eco_full.tcl`), since
+the held route of the changed nets alone leaves markers that its rounds do
+not clear (slice run 11, and again in a first patch on slice run 14). A full
+route moves slack away from what the repair saw (about 50 ps of setup in
+slice runs 12 and 14), so swap stages follow (`flow/common/eco_swap.tcl`),
+which swap cells between LVT, RVT and SLVT; they share outline and pins in
+the kit and need no new wire. Slice run 15 adds a patch (`eco_patch`,
+`flow/common/eco_patch.tcl`): the late port register behind the output
+clock gate moves to a nearer leaf of its gate, 20 hold buffers go before the
+endpoints under 10 ps, and 22 slew buffers before the loads over 290 ps. It
+is routed inside the first route's guides (`flow/common/eco_guided.tcl`: an
+incremental global route of the 40 changed nets, then a detailed route of
+every net in its guides), which kept setup within 0.3 ps of the repair's
+reading and left no violation. The swap stages' port margins now apply
+(`endpoint_from_port` never found a port before 663077d). The top's patch
+swaps only: input-port setup to the reference register's lag, and drivers of
+pins over 310 ps of slew to a faster flavor.
 
-Open next: buffers with a route that keeps the other wires for the slice's
-last hold, port and slew misses; the top's VSS drop; the cell count over all
-levels; flat hold.
+Open next: hold buffers before the strip registers that slice outputs feed,
+routed inside the top's guides as in the slice's patch; the top's VSS drop
+(a grid change, or the slices' current spread over their pins); the cell
+count over all levels.
 
 | Item | State |
 |---|---|
@@ -88,17 +89,17 @@ levels; flat hold.
 | Bench (10 runs, 13.3 s of simulation) | BENCH PASS in every run under `signoff` |
 | Mutants, coverage | 29 of 30 and 15 of 20 (control) caught; 100 % of lines and 98.4 % of branches (run bench-3) |
 | Slice clock tree | slice run 9: registers on port paths within 33.4 ps of the mean arrival at SS with 74 delay buffers and 5 moves, macros 104.9 ps ahead of their feeding registers with +5.6 ps of hold at FF (global-route estimate); in sign-off one port register is 90.5 ps from the mean |
-| Slice route | slice run 9: global route with no overflow, +2.9 ps at SS and +3.7 ps at FF, 52.7 %; detailed route with no violation after 17 passes; slice runs 10 and 11 repeat it (1.59 hours on twelve threads); slice run 12's ECO routes the whole repaired slice again from a timing-driven global route (no violation after 18 passes, 1 h 41 min on ten threads, 33.6 GB at its peak); slice run 13's swaps: setup +5.3 ps, hold -6.9 ps; slice run 14's second repair and full route: no violation after 17 passes (1 h 41 min, 32.7 GB), setup -41.9 ps and hold -12.4 ps extracted, +1.4 ps and -8.9 ps after its swaps |
-| Slice GDS and hand-off views | slice run 14: GDS (the table macro left empty, as the kit has no layout for it) with the swap stages' RVT cells and the 0.072 um macro-grid via pads, abstract, and SS, TT and FF views, each from a session of its own with the extraction read back; insertion 367.4 ps at SS, 282.0 ps at TT, 232.6 ps at FF. Early views from the global route (417.3, 331.7 and 281.9 ps) for the top's placement and route |
-| Slice sign-off | whole run on slice run 14 (`build/signoff/nlc_slice_run14`, 16 minutes): SIGNOFF OPEN, 25 checks pass, drc with no `M4.W.3` marker; open: slack (hold -8.9 ps at FF, 5 scan inputs), clocks (port skew 54.4 ps at SS on 1 register) and electrical (36 slew pins, worst 395 ps). Slice run 13: hold -12.8 ps, port skew 66.2 ps on 5, clock-pin slew 84.0 ps, 34 slew pins at up to 487 ps |
+| Slice route | slice run 9: global route with no overflow, +2.9 ps at SS and +3.7 ps at FF, 52.7 %; detailed route with no violation after 17 passes (1.59 hours on twelve threads); slice runs 12 and 14 route the whole repaired slice again from a timing-driven global route (1 h 41 min on ten threads each, up to 33.6 GB), setup -41.9 ps extracted after slice run 14's; slice run 15's patch routes every net again inside the first route's guides: no violation after 17 passes, 1 h 45 min on ten threads, peak 35.0 GB, setup +1.1 ps and hold +5.3 ps extracted, +5.0 ps and +8.2 ps after its swaps |
+| Slice GDS and hand-off views | slice run 15: GDS (the table macro left empty, as the kit has no layout for it) with the swap stages' RVT cells and the 0.072 um macro-grid via pads, abstract, and SS, TT and FF views, each from a session of its own with the extraction read back; insertion 367.7 ps at SS, 282.2 ps at TT, 232.8 ps at FF. Early views from the global route (417.3, 331.7 and 281.9 ps) for the top's placement and route |
+| Slice sign-off | whole run on slice run 15 (`build/signoff/nlc_slice_run15`, 19 minutes, recorded): SIGNOFF PASS, 27 checks. Slice run 14: OPEN on hold -8.9 ps (5 scan inputs), port skew 54.4 ps on 1 register, 36 slew pins at up to 395 ps |
 | Top clock tree | top run 20: slice clock pins within 1.7 ps; top registers 427.3 ps behind them at SS against the early views' 417.3 ps, which the final views lower to 373.4 ps; 7,644 hold buffers |
-| Top route | top runs 22 and 24 (the same figures): global route +8.2 ps with no overflow; detailed route with no violation after 7 passes (43 minutes on six threads in top run 24), on the early abstract that covers the whole die. Top run 30's ECO on slice run 14's views: `eco_clock` and `eco` each route the whole top again (0 violations, 51 and 43 minutes on five threads), 823 hold buffers with the resets' hold timed, setup +8.0 ps and hold -4.2 ps extracted; its swaps (2,449 hold): hold +0.7 ps |
-| Top GDS | top run 30 with slice run 14's GDS merged, the slice's own cells renamed (292a75a), from a final database read back from its DEF with the slice's final abstract (33ed788) and its core kept (1d8f772) |
-| Top sign-off | whole run on top run 30 (`build/signoff/nlc_run30`, 51 minutes): SIGNOFF FAIL on drc (a pending row with nothing left under it, removed since) and `record` (hold better than recorded); 24 checks pass, lvs, routing, macros and clocks among them; open: slack (setup -2.6 ps at SS on one input path; hold met in both modes), electrical (22 slew pins), ir (VSS 1.83 %) and levels |
-| Scan | every chain shifts in the simulation of the final netlists: the 8 chains of slice run 14 (`make checks-scan-slice CHECKS_STAGE=final`) and the 76 chains over the whole top of top run 26 with slice run 13 (`scripts/checks/scan_shift.py`, 21 minutes); not run on top run 30, whose ECO added hold buffers |
-| Static IR drop | slice 0.58 % in sign-off on slice run 14, against 0.7 %; top 1.83 % (VSS) in sign-off from the bumps on top run 30, against 1.8 %, an estimate, since the slices' power comes from their views; 2.4 % over both levels against 2.5 % |
-| `make ci` | passed in CI on 3230190 (797 s); not run again since, on flow changes that touch none of the stages it runs (the slice to global placement, the top's synthesis) |
-| `make eco-test` | passes at e074e17, d126d1e, 6776987 and d9eb6cd (66 s to 5 minutes); seen to fail on a copy of the loop that stops before its first round |
+| Top route | top runs 22 and 24 (the same figures): global route +8.2 ps with no overflow; detailed route with no violation after 7 passes (43 minutes on six threads in top run 24), on the early abstract that covers the whole die. Top run 30's ECO on slice run 14's views: `eco_clock` and `eco` each route the whole top again (0 violations, 51 and 43 minutes on five threads), 823 hold buffers with the resets' hold timed; its swaps (2,449 hold). Top run 31's patch on slice run 15's views: swaps only (1 setup, 44 slew), no wire changed |
+| Top GDS | top run 31 with slice run 15's GDS merged, the slice's own cells renamed (292a75a), from a final database read back from its DEF with the slice's final abstract (33ed788) and its core kept (1d8f772) |
+| Top sign-off | whole run on top run 31 (`build/signoff/nlc_run31`, 64 minutes, recorded): SIGNOFF OPEN, 27 checks pass, drc, lvs, routing, electrical, clocks and levels among them; open: slack (hold -0.4 ps at SS on 3 slice outputs) and ir (VSS 1.83 %). Top run 30: FAIL on a drc pending row with nothing under it and on `record`; setup -2.6 ps, 22 slew pins |
+| Scan | every chain shifts in the simulation of the final netlists: the 8 chains of slice run 15 (`make checks-scan-slice CHECKS_STAGE=final`) and the 76 chains over the whole top of top run 31 with slice run 15 (`make checks-scan-top CHECKS_STAGE=final`, 21 minutes) |
+| Static IR drop | slice 0.58 % in sign-off on slice run 15, against 0.7 %; top 1.83 % (VSS) in sign-off from the bumps on top run 31, against 1.8 %, an estimate, since the slices' power comes from their own runs; 2.4 % over both levels against 2.5 %; nine source points a strap under each bump in place of five read 1.826 % on top run 30 |
+| `make ci` | passed in CI on 50dd1c4 (653 s); not run again since, on flow changes that touch none of the stages it runs (the slice to global placement, the top's synthesis) |
+| `make eco-test` | passes at 663077d (about 4 minutes), the guided route included; seen to fail on a copy of the loop that stops before its first round, and the guided route seen to fail on a database with a net that has no guides (part of the test) |
 
 Known weaknesses: the scan shift simulation is zero-delay; the write-back
 check sends single updates; six mutant survivors listed in `runs/mutants.rst`
@@ -111,14 +112,19 @@ still routes only the nets that it changes with every other net held, which
 the router does not check for corner-spacing and end-of-line rules, so it
 ends with markers (5 in slice run 11) that only the `eco` stage's full route
 replaces; each full route takes as long as a first detailed route (1.7
-hours on the slice) and moves slack by up to 26 ps from what the repair saw,
-so closure by full routes converges slowly; the swap stage reads the kit's
+hours on the slice) and moves slack by up to 50 ps from what the repair saw,
+so closure by full routes converges slowly; the guided route of the patch
+keeps slack but takes as long (1 h 45 min on the slice), and the top has
+not used it; the swap stage reads the kit's
 RVT views, which disagree between corners on the arcs of XOR, XNOR and half
 adders (STA-1111), so it never swaps those; with several corners loaded the
 constraints' reference register for port delays is not the one that
-sign-off picks at FF (11.8 ps apart on slice run 13), so the flow reads
-port hold at FF better than sign-off; the ECO's port balance can move no
-late register behind a clock gate; the slice's
+sign-off picks at FF (11.8 ps apart on slice run 13) and at SS (9.1 ps at
+the top), so the flow reads port hold at FF and port setup at SS better than
+sign-off; the swap stages add the offset to their port margins only since
+663077d, and the repair stages before them did not (`eco_again` added no
+port hold buffer in slice run 14); the patch moves a late register behind a
+clock gate only to another leaf of the same gate within 60 um; the slice's
 first three routing passes meet over 10,000 markers on M3, likely from the
 via landings under the M5 straps (not shown); the top's register tree
 trails the slices through a chain of BUFx2, which scales from SS to FF
@@ -135,16 +141,27 @@ make runs the ECO again (it did once here, and was stopped); the slice's own
 drc ran on 58 of its 288 windows and found none of the 9,190 `M4.W.3`
 markers that the top's windows found on the slice's macro-grid vias, so the
 slice's drc pass does not cover its macro columns (the windows that it
-chose were not read); the swap stages do not check slew, and
-hold swaps to RVT on high-fanout buffers add to the slew misses (slice run
-14: `wire20994`); the second repair's clock-leaf splits delay their flops by
-up to 48 ps, which that repair cannot time before the route, and they caused
-slice run 14's last hold misses; the slice's stages `eco_clock`, `eco` and
+chose were not read; on slice run 15 the deck also passed on the windows of `--seed 2` and `--seed 3`, 58 each, so that up to 174 of the 288 windows are covered, overlaps not counted); the hold swaps do not
+check slew, and hold swaps to RVT on high-fanout buffers added to the slew
+misses (slice run 14: `wire20994`); the patch's swap stages now speed up the
+drivers of pins over 310 ps after the hold swaps, but the earlier swap
+stages do not; the second repair's clock-leaf splits delay their flops by up
+to 48 ps, which that repair cannot time before the route, and they caused
+slice run 14's last hold misses, which the patch's hold buffers mended; the
+top's patch makes swaps only, so a hold miss with no top cell on its data
+path, a slice output straight into a strip register, stays (top run 31);
+`pin_location` of `flow/common/eco.tcl` takes a block's center for its pins,
+which the patch replaces for its own slew buffers, while the older stages
+still use it; the slice's stages `eco_clock`, `eco` and
 `eco_swap` of slice runs 12 and 13 ran before `flow/common/extract.tcl`,
 `flow/common/eco_full.tcl` and `flow/common/eco_full_route.tcl` changed in
 8a4cbea, and `eco_again` before `flow/common/eco_swap.tcl` changed in
-63429c0 (procedures that it does not call), so a plain `make` runs the
-slice's ECO chain again from `eco_clock`; `eco_again`'s own log was lost
+63429c0 (procedures that it does not call), `eco_again_swap` of slice run 14
+and the top's `eco_swap` of top run 30 before `flow/common/eco_swap.tcl`
+changed in 663077d, so a plain `make` runs the slice's ECO chain again from
+`eco_clock` and the top's from `eco_swap`; top run 31's `eco_patch` and
+final stages ran on slice run 15's views, its `eco_swap` and ECO stages on
+slice run 14's, whose timing differs from run 15's by the patch; `eco_again`'s own log was lost
 when make restarted the stage, and its database was restored from the
 stage's `full_route.odb` (`runs/slice_run14.rst`); the cells over
 all levels exceed the plan's window (`signoff/pending`, `cells_all_levels`).
@@ -169,25 +186,26 @@ cells.
 ## Targets
 
 Targets hold at SS (0.63 V, 100 C) with 5 % OCV unless the row says otherwise.
-Macro figures rest on the macro's typical-only view and are estimates. None
-is signed off.
+Macro figures rest on the macro's typical-only view and are estimates. The
+slice's figures are signed off (slice run 15); the top's and those over all
+levels are not.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Symbol clock | 1.0 GHz, 30 ps setup uncertainty | met in sign-off at every corner on the slice (slice run 14); top -2.6 ps at SS in `func` on one input path (top run 30); +1.4 ps flat over the routed levels at SS | slice run 14, top run 30, `make checks-flat CHECKS_STAGE=final` |
-| Configuration clock | 400 MHz, 75 ps setup uncertainty | met in sign-off; +869.8 ps routed and extracted in the flow | top run 27 |
-| Hold at FF | met | slice -8.9 ps in sign-off (5 scan inputs); top met at every corner in both modes; flat -8.9 ps at FF in both modes, the slice's own misses | slice run 14, top run 30, `make checks-flat CHECKS_STAGE=final` |
-| Registers on port paths | within 5 % of the period of the mean arrival | slice 54.4 ps at SS in sign-off (1 of 518 over; 66.2 ps on 5 in slice run 13); top met in sign-off | slice run 14, top run 30 |
+| Symbol clock | 1.0 GHz, 30 ps setup uncertainty | met in sign-off at every corner on both levels: slice +5.0 ps, top +15.5 ps at SS; +5.0 ps flat over the routed levels at SS | slice run 15, top run 31, `make checks-flat CHECKS_STAGE=final` |
+| Configuration clock | 400 MHz, 75 ps setup uncertainty | met in sign-off; +865.1 ps routed and extracted in the flow | top run 31 |
+| Hold | met at every corner | slice +8.2 ps at FF in sign-off; top met at FF and TT, -0.4 ps at SS on 3 slice outputs into strip registers; flat -0.1 ps at FF in both modes on 1 such path | slice run 15, top run 31, `make checks-flat CHECKS_STAGE=final` |
+| Registers on port paths | within 5 % of the period of the mean arrival | slice 31.3 ps at SS in sign-off (54.4 ps on 1 register in slice run 14); top met in sign-off | slice run 15, top run 31 |
 | Throughput | 32 symbols a cycle | 32.0 | bench `test=workload` |
-| Scan | full scan, chains of at most 1,000 flops | slice 8 chains of at most 770, top 12 of at most 886; every chain of the final netlists shifts | slice run 13, top run 26, `scripts/checks/scan_shift.py` on the final databases |
+| Scan | full scan, chains of at most 1,000 flops | slice 8 chains of at most 770, top 12 of at most 886 (76 with the slices'); every chain of the final netlists shifts | slice run 15, top run 31, `scripts/checks/scan_shift.py` on the final databases |
 | Outline | 2:1, long side south | 745.2 x 372.6 um | top run 17 |
-| Slice utilization | 53 % | 52.9 % routed (window 45 to 54 % in `scripts/checks/targets.tcl`) | slice run 14 |
+| Slice utilization | 53 % | 52.9 % routed (window 45 to 54 % in `scripts/checks/targets.tcl`) | slice run 15 |
 | Channels between slices | at most 12 um | 10.152 um | top run 17 |
-| Layers | slice M1 to M6, top M1 to M7, supply M8 and M9 | both routed with no router violation; sign-off's routing passes on both, and drc finds no judged marker on either (the slice in its windows, the top in 570 of 2,850) | slice run 14, top run 30 |
-| SLVT share | at most 32 % | slice 0.7 %, top 0.0 %, all levels 0.7 % routed (`make checks-targets CHECKS_STAGE=final`) | slice run 14, top run 30 |
-| Static IR drop | at most 2.5 % a rail (1.8 % top, 0.7 % slice) | slice 0.58 % and top 1.83 % (VSS) in sign-off, 2.4 % over both levels; the top's figure is an estimate | slice run 14, top run 30 |
-| Write-back bound | 7 cycles | 7 cycles (16 of 16 updates on slice run 14's database); assertion on in every bench run | `scripts/checks/targets.tcl` |
-| Placed cells | about 222,000 and 128 macros | 575,552 placed (slice run 4, top run 9; the plan's size is corrected to 576,000); 643,570 routed, taps and fill aside, 1.6 % over the window of a tenth (`cells_all_levels` pending) | slice run 14, top run 30 |
+| Layers | slice M1 to M6, top M1 to M7, supply M8 and M9 | both routed with no router violation; sign-off's routing passes on both, and drc finds no judged marker on either (the slice in 58 of 288 windows with each of three seeds, the top in 570 of 2,850 windows) | slice run 15, top run 31 |
+| SLVT share | at most 32 % | slice 0.7 %, top 0.1 %, all levels 0.7 % routed (`make checks-targets CHECKS_STAGE=final`) | slice run 15, top run 31 |
+| Static IR drop | at most 2.5 % a rail (1.8 % top, 0.7 % slice) | slice 0.58 % and top 1.83 % (VSS) in sign-off, 2.4 % over both levels; the top's figure is an estimate | slice run 15, top run 31 |
+| Write-back bound | 7 cycles | 7 cycles (16 of 16 updates on slice run 15's database); assertion on in every bench run | `scripts/checks/targets.tcl` |
+| Placed cells | about 222,000 and 128 macros | 575,552 placed (slice run 4, top run 9; the plan's size is corrected to 576,000); 643,898 routed, taps and fill aside, 1.6 % over the window of a tenth (`cells_all_levels` pending) | slice run 15, top run 31 |
 
 ## Using the repository
 
