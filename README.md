@@ -215,10 +215,10 @@ levels are not.
 | `make bench` | the bench alone under `signoff` |
 | `make slice-place`, `make top-place` | each level through detailed placement |
 | `make slice-route`, `make top-route` | each level through its clock tree, global route and detailed route |
-| `make slice-final`, `make top-final` | each level after the routed ECO stage and fill, with its GDS (and for the slice its abstract and timing views) |
+| `make slice-final`, `make top-final` | each level after the routed ECO, swap and patch stages and fill, with its GDS (and for the slice its abstract and timing views) |
 | `make top-sources` | write `signoff/nlc.sources.toml`, the bump feed points for sign-off's IR run, from the top's grid |
 | `make top-ir` | the early static IR estimate of the top grid |
-| `make eco-test` | the routed ECO's repair loop on the kit's example design gcd (`tests/eco/run.sh`) |
+| `make eco-test` | the routed ECO's repair loop and its guided route on the kit's example design gcd (`tests/eco/run.sh`) |
 | `make checks-slice`, `make checks-top`, `make checks-bad` | the project's own checks (scan shift, flat timing, targets) and their bad-input tests |
 | `make signoff` | both levels from a clean checkout to GDS, then `signoff run` on each and the project's checks |
 | `make cases` | regenerate `tests/cases/` from the reference model |
