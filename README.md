@@ -98,7 +98,7 @@ count over all levels.
 | Top sign-off | whole run on top run 31 (`build/signoff/nlc_run31`, 64 minutes, recorded): SIGNOFF OPEN, 27 checks pass, drc, lvs, routing, electrical, clocks and levels among them; open: slack (hold -0.4 ps at SS on 3 slice outputs) and ir (VSS 1.83 %). Top run 30: FAIL on a drc pending row with nothing under it and on `record`; setup -2.6 ps, 22 slew pins |
 | Scan | every chain shifts in the simulation of the final netlists: the 8 chains of slice run 15 (`make checks-scan-slice CHECKS_STAGE=final`) and the 76 chains over the whole top of top run 31 with slice run 15 (`make checks-scan-top CHECKS_STAGE=final`, 21 minutes) |
 | Static IR drop | slice 0.58 % in sign-off on slice run 15, against 0.7 %; top 1.83 % (VSS) in sign-off from the bumps on top run 31, against 1.8 %, an estimate, since the slices' power comes from their own runs; 2.4 % over both levels against 2.5 %; nine source points a strap under each bump in place of five read 1.826 % on top run 30 |
-| `make ci` | passed in CI on 50dd1c4 (653 s); not run again since, on flow changes that touch none of the stages it runs (the slice to global placement, the top's synthesis) |
+| `make ci` | passed in CI on 50dd1c4 (653 s), and at ec1022d in a fresh clone with an empty build folder and an empty HOME on this machine (13.5 minutes) |
 | `make eco-test` | passes at 663077d (about 4 minutes), the guided route included; seen to fail on a copy of the loop that stops before its first round, and the guided route seen to fail on a database with a net that has no guides (part of the test) |
 
 Known weaknesses: the scan shift simulation is zero-delay; the write-back
