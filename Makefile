@@ -4,7 +4,7 @@ SHELL := /bin/bash
 export TMPDIR := /tmp
 THREADS ?= 6
 
-.PHONY: all ci ci-function ci-slice ci-top bench model-test four-state eco-test top-early signoff clean
+.PHONY: all ci ci-function ci-slice ci-top bench model-test four-state eco-test straps-test top-early signoff clean
 
 all: slice-place top-place
 
@@ -36,6 +36,10 @@ ci-function:
 # Test of the routed ECO's repair loop on the kit's example design gcd
 eco-test:
 	bash tests/eco/run.sh
+
+# Test of the slices' strap move on the routed top (needs build/nlc/eco_swap/eco_swap.odb)
+straps-test:
+	bash tests/eco/straps.sh
 
 # Four-state simulation: no control output unknown after reset
 four-state:

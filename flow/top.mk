@@ -15,7 +15,7 @@ TOP_INPUTS_eco_clock := flow/common/eco.tcl flow/common/eco_round.tcl flow/commo
     flow/common/eco_full.tcl flow/common/eco_full_route.tcl
 TOP_INPUTS_eco := $(TOP_INPUTS_eco_clock) flow/nlc/reset_hold.tcl
 TOP_INPUTS_eco_swap := flow/common/eco.tcl flow/common/eco_swap.tcl flow/nlc/reset_hold.tcl
-TOP_INPUTS_eco_patch := $(TOP_INPUTS_eco_swap) flow/common/eco_patch.tcl
+TOP_INPUTS_eco_patch := $(TOP_INPUTS_eco_swap) flow/common/eco_patch.tcl flow/common/eco_capture.tcl flow/nlc/slice_straps.tcl
 TOP_INPUTS_final := flow/nlc/final_db.tcl
 TOP_COMMON := flow/common/platform.tcl flow/common/stage.tcl flow/common/derates.tcl \
     flow/common/scan.tcl flow/nlc/settings.tcl flow/nlc/bumps.tcl constraints/nlc.sdc

@@ -1,0 +1,28 @@
+#!/bin/bash
+# Test of the slices' strap move (flow/nlc/slice_straps.tcl) on the routed top before its
+# patch (build/nlc/eco_swap/eco_swap.odb, which make builds): every slice must have 37 VDD
+# straps moved and 37 VSS straps moved with one removed, and both grids must stay connected;
+# on a grid with one strap's vias removed, the move must fail for that strap.
+# Usage: tests/eco/straps.sh [work folder], by default build/straps_test
+set -euo pipefail
+repo=$(cd "$(dirname "$0")/../.." && pwd)
+work=$(mkdir -p "${1:-$repo/build/straps_test}" && cd "${1:-$repo/build/straps_test}" && pwd)
+db=$repo/build/nlc/eco_swap/eco_swap.odb
+[ -s "$db" ] || { echo "FAIL: no routed top at $db (make it first)"; exit 1; }
+cd "$repo"
+status=0
+TOP_DB=$db openroad -no_init -exit -threads 2 tests/eco/straps.tcl > "$work/good.log" 2>&1 \
+    || { tail -20 "$work/good.log"; echo "FAIL: the move stopped on the routed top"; status=1; }
+grep -E '^test:' "$work/good.log" || true
+[ "$(grep -cE '^test: u_slice_[0-7] VDD 37 0$' "$work/good.log")" = 8 ] \
+    || { echo "FAIL: not 37 VDD straps moved on each of the eight slices"; status=1; }
+[ "$(grep -cE '^test: u_slice_[0-7] VSS 37 1$' "$work/good.log")" = 8 ] \
+    || { echo "FAIL: not 37 VSS straps moved and one removed on each of the eight slices"; status=1; }
+# Bad input: a strap without vias
+if BREAK=1 TOP_DB=$db openroad -no_init -exit -threads 2 tests/eco/straps.tcl > "$work/bad.log" 2>&1; then
+    echo "FAIL: the move passed on a grid with a strap that hangs free"; status=1
+elif ! grep -q 'PSM-0069' "$work/bad.log"; then
+    tail -5 "$work/bad.log"; echo "FAIL: the move failed on a broken grid, but not for the free strap"; status=1
+fi
+[ $status = 0 ] && echo "PASS: slice strap move"
+exit $status
