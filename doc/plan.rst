@@ -273,6 +273,13 @@ about twice the metal of a stock grid. Sign-off gets each bump as a 16 um pad
 of source points on M9, because one source point per bump overstates the drop
 about twofold on the thin M9.
 
+Over each slice the top's M7 straps stand every 2.16 um, VDD and VSS
+alternating, down to the slice's M6 supply pins. Sign-off feeds a slice at the
+middle of those pins, so the top's patch moves the straps 0.54 um west on the
+routed database, which puts a strap of each net 0.54 um from that line
+(``flow/nlc/slice_straps.tcl``); in the grid as built, a VDD strap stood on it
+and the VSS straps 1.08 um to either side.
+
 Kit update
 ----------
 

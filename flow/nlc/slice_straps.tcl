@@ -6,10 +6,57 @@
 # slice's share 1.08 um along M6 each way before it met a via: top run 31 read VSS at 1.83 %
 # against VDD's 1.51 %, both worst at a slice's middle. Moved by half the distance between
 # the nets' straps, each net has a strap 0.54 um from that line. No top signal crosses a slice
-# on M7 (the slices' grid takes the layer there), the straps keep their width, pitch and
-# length, and the V6 and V7 vias move with them; a strap that would leave the slice's pin
-# span is removed with its vias. Only supply shapes change, so the routed signal wires and
-# the extraction stand.
+# on M7 (the slices' grid takes the layer there), but the strip's signals climb on M7 to the
+# slices' pins just below their lower edge. The straps keep their width and pitch, and the
+# V6 and V7 vias move with them, but for those that would come within 0.1 um of a signal's
+# shape on M7; each strap then runs from its lowest via to its highest, and one that would
+# leave the slice's pin span is removed with its vias. The move fails if a
+# moved strap comes within 0.1 um of a signal's shape on M7, or if a grid is no longer
+# connected. Only supply shapes change, so the routed signal wires and the extraction stand.
+
+# Signal shapes on M7 (wires, and the whole outline of vias to or from M7) within GAP dbu
+# of any of BOXES, each {x1 y1 x2 y2}: a list of {net x1 y1 x2 y2}
+proc m7_signal_shapes_near {boxes gap} {
+    set block [ord::get_db_block]
+    set m7 [[ord::get_db_tech] findLayer M7]
+    set x_low 1e12; set x_high -1e12
+    foreach box $boxes {
+        set x_low [expr {min($x_low, [lindex $box 0] - $gap)}]
+        set x_high [expr {max($x_high, [lindex $box 2] + $gap)}]
+    }
+    set near {}
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        set iterator [odb::dbWirePathItr]
+        $iterator begin $wire
+        while {[$iterator getNextPath $path]} {
+            while {[$iterator getNextShape $path_shape]} {
+                set shape [odb::dbWirePathShape_shape_get $path_shape]
+                if {[$shape isVia]} {
+                    set via [$shape getTechVia]
+                    if {$via eq "NULL"} { set via [$shape getVia] }
+                    if {[$via getBottomLayer] ne $m7 && [$via getTopLayer] ne $m7} continue
+                } elseif {[$shape getTechLayer] ne $m7} {
+                    continue
+                }
+                set sx1 [$shape xMin]; set sy1 [$shape yMin]; set sx2 [$shape xMax]; set sy2 [$shape yMax]
+                if {$sx2 < $x_low || $sx1 > $x_high} continue
+                foreach box $boxes {
+                    lassign $box bx1 by1 bx2 by2
+                    if {$sx1 < $bx2 + $gap && $sx2 > $bx1 - $gap && $sy1 < $by2 + $gap && $sy2 > $by1 - $gap} {
+                        lappend near [list [$net getName] $sx1 $sy1 $sx2 $sy2]
+                        break
+                    }
+                }
+            }
+        }
+    }
+    return $near
+}
 
 # Returns a dict: slice -> number of straps moved and removed for each net
 proc shift_slice_straps {shift_um} {
@@ -20,6 +67,16 @@ proc shift_slice_straps {shift_um} {
     set m7 [$tech findLayer M7]
     set figures {}
     set slices 0
+    set moved_boxes {}
+    set dropped_vias 0
+    # The signals' M7 shapes within 2 um of a slice
+    set outlines {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "nlc_slice"} continue
+        set bbox [$inst getBBox]
+        lappend outlines [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]]
+    }
+    set signals [m7_signal_shapes_near $outlines 2000]
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] ne "nlc_slice"} continue
         incr slices
@@ -86,57 +143,102 @@ proc shift_slice_straps {shift_um} {
                     if {$bottom ni {M6 M7}} continue
                     lappend vias [list $box $via $cx $cy $bottom]
                 }
+                # The straps' new spans along x; the shapes are made once their vias are
                 set new_straps {}
                 foreach box $straps {
                     set a [expr {[$box xMin] + $shift}]
                     set c [expr {[$box xMax] + $shift}]
-                    set b [$box yMin]; set d [$box yMax]
                     set type [$box getWireShapeType]
                     odb::dbSBox_destroy $box
                     if {$a < $x1 + 200 || $c > $x2 - 200} {
                         incr removed
                         continue
                     }
-                    odb::dbSBox_create $swire $m7 $a $b $c $d $type
-                    lappend new_straps [list $a $c]
-                    incr moved
+                    lappend new_straps [list $a $c $type]
                 }
+                # Each strap's lowest and highest via edge
+                set reach {}
                 foreach entry $vias {
                     lassign $entry box via cx cy bottom
                     set type [$box getWireShapeType]
                     set width [expr {[$box xMax] - [$box xMin]}]
                     odb::dbSBox_destroy $box
                     set x [expr {$cx + $shift}]
+                    set index -1
                     set strap ""
                     foreach span $new_straps {
-                        if {[lindex $span 0] <= $x && $x <= [lindex $span 1]} { set strap $span }
+                        incr index
+                        if {[lindex $span 0] <= $x && $x <= [lindex $span 1]} { set strap $span; break }
                     }
                     if {$strap eq ""} continue
                     if {$bottom eq "M7"} {
-                        odb::dbSBox_create $swire $via $x $cy $type
-                        continue
-                    }
-                    # M6 to M7: the via of the strap's full width wherever a pin lies under the
-                    # whole strap. The straps at the slice's edges had narrower vias where they
-                    # overhung a pin's end; a strap that moves off a pin's end keeps none.
-                    lassign $strap a c
-                    set covered 0
-                    foreach pin $pins {
-                        lassign $pin px1 py1 px2 py2
-                        if {$py1 <= $cy && $cy <= $py2 && $px1 <= $a && $c <= $px2} { set covered 1 }
-                    }
-                    if {!$covered} continue
-                    if {$full_via eq ""} {
-                        set full_via [$block findVia via6_7_544_288_3_2_340_80]
-                        if {$full_via eq "NULL"} {
-                            error "slice straps: no via6_7_544_288_3_2_340_80 in the database"
+                        set made [odb::dbSBox_create $swire $via $x $cy $type]
+                    } else {
+                        # M6 to M7: the via of the strap's full width wherever a pin lies under
+                        # the whole strap. The straps at the slice's edges had narrower vias
+                        # where they overhung a pin's end; a strap that moves off a pin's end
+                        # keeps none.
+                        lassign $strap a c
+                        set covered 0
+                        foreach pin $pins {
+                            lassign $pin px1 py1 px2 py2
+                            if {$py1 <= $cy && $cy <= $py2 && $px1 <= $a && $c <= $px2} { set covered 1 }
+                        }
+                        if {!$covered} continue
+                        if {$full_via eq ""} {
+                            set full_via [$block findVia via6_7_544_288_3_2_340_80]
+                            if {$full_via eq "NULL"} {
+                                error "slice straps: no via6_7_544_288_3_2_340_80 in the database"
+                            }
+                        }
+                        if {$width == $c - $a} {
+                            set made [odb::dbSBox_create $swire $via [expr {($a + $c) / 2}] $cy $type]
+                        } else {
+                            set made [odb::dbSBox_create $swire $full_via [expr {($a + $c) / 2}] $cy $type]
                         }
                     }
-                    if {$width == [expr {$c - $a}]} {
-                        odb::dbSBox_create $swire $via [expr {($a + $c) / 2}] $cy $type
-                    } else {
-                        odb::dbSBox_create $swire $full_via [expr {($a + $c) / 2}] $cy $type
+                    # A via whose M7 part comes within 0.1 um of a signal's shape is left out
+                    # (a V7 via at the slice's lower edge, under which a strip signal climbs
+                    # to the slice's pin on M7)
+                    set clash 0
+                    foreach signal $signals {
+                        lassign $signal - sx1 sy1 sx2 sy2
+                        if {$sx1 < [$made xMax] + 100 && $sx2 > [$made xMin] - 100
+                                && $sy1 < [$made yMax] + 100 && $sy2 > [$made yMin] - 100} {
+                            set clash 1
+                            break
+                        }
                     }
+                    if {$clash} {
+                        odb::dbSBox_destroy $made
+                        incr dropped_vias
+                        continue
+                    }
+                    set low [$made yMin]
+                    set high [$made yMax]
+                    if {[dict exists $reach $index]} {
+                        lassign [dict get $reach $index] old_low old_high
+                        set low [expr {min($low, $old_low)}]
+                        set high [expr {max($high, $old_high)}]
+                    }
+                    dict set reach $index [list $low $high]
+                }
+                # The straps, from their lowest via to their highest. The grid's VSS straps
+                # reached 0.12 um below the slice, where the strip's signals climb on M7 to
+                # the slice's pins: moved west, two of them met such a wire (top run 32,
+                # request_in_wdata[64] and request_wdata[22], shorted to VSS in sign-off's lvs).
+                set index -1
+                foreach span $new_straps {
+                    incr index
+                    lassign $span a c type
+                    if {![dict exists $reach $index]} {
+                        incr removed
+                        continue
+                    }
+                    lassign [dict get $reach $index] low high
+                    odb::dbSBox_create $swire $m7 $a $low $c $high $type
+                    lappend moved_boxes [list $a $low $c $high]
+                    incr moved
                 }
             }
             if {$moved == 0} {
@@ -150,6 +252,13 @@ proc shift_slice_straps {shift_um} {
     if {$slices == 0} {
         error "slice straps: no slice in the design"
     }
+    # No moved strap may come within 0.1 um of a signal's shape on M7
+    set near [m7_signal_shapes_near $moved_boxes 100]
+    if {[llength $near] > 0} {
+        error "slice straps: [llength $near] signal shapes on M7 within 0.1 um of a moved strap, the first [lindex $near 0]"
+    }
+    puts "slice straps: no signal shape on M7 within 0.1 um of the [llength $moved_boxes] moved straps;\
+        $dropped_vias vias left out near signals"
     # Every strap must still reach the grid
     foreach net_name {VDD VSS} {
         if {![check_power_grid -net $net_name]} {
