@@ -58,6 +58,73 @@ proc m7_signal_shapes_near {boxes gap} {
     return $near
 }
 
+# Whether BOX (a dbSBox) is a strap of a slice's grid: an M7 wire inside the slice OUTLINE
+# {x1 y1 x2 y2} along x, and along y within 0.5 um of it
+proc is_slice_strap {box outline m7} {
+    lassign $outline x1 y1 x2 y2
+    set cx [expr {([$box xMin] + [$box xMax]) / 2}]
+    return [expr {![$box isVia] && [$box getTechLayer] eq $m7 && $cx > $x1 && $cx < $x2
+        && [$box yMin] >= $y1 - 500 && [$box yMax] <= $y2 + 500}]
+}
+
+# The supply shapes on M7 within GAP dbu of the OUTLINES that do not move: the strip's
+# straps, which end at a slice's lower edge, and their vias to M6 and M8 (the whole outline
+# of each via). A list of {net x1 y1 x2 y2}.
+proc m7_fixed_supply_shapes {outlines gap} {
+    set block [ord::get_db_block]
+    set m7 [[ord::get_db_tech] findLayer M7]
+    set fixed {}
+    foreach net_name {VDD VSS} {
+        set straps {}
+        set others {}
+        foreach swire [[$block findNet $net_name] getSWires] {
+            foreach box [$swire getWires] {
+                set near ""
+                foreach outline $outlines {
+                    lassign $outline x1 y1 x2 y2
+                    if {[$box xMin] < $x2 + $gap && [$box xMax] > $x1 - $gap
+                            && [$box yMin] < $y2 + $gap && [$box yMax] > $y1 - $gap} {
+                        set near $outline
+                        break
+                    }
+                }
+                if {$near eq ""} continue
+                set strap 0
+                foreach outline $outlines {
+                    if {[is_slice_strap $box $outline $m7]} { set strap 1; break }
+                }
+                if {$strap} {
+                    lappend straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                } elseif {[$box isVia]} {
+                    set via [$box getBlockVia]
+                    if {$via eq "NULL"} { set via [$box getTechVia] }
+                    if {[$via getBottomLayer] eq $m7 || [$via getTopLayer] eq $m7} {
+                        lappend others [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] via]
+                    }
+                } elseif {[$box getTechLayer] eq $m7} {
+                    lappend others [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] wire]
+                }
+            }
+        }
+        # A via on a slice's strap moves with it
+        foreach other $others {
+            lassign $other bx1 by1 bx2 by2 kind
+            if {$kind eq "via"} {
+                set cx [expr {($bx1 + $bx2) / 2}]
+                set cy [expr {($by1 + $by2) / 2}]
+                set on 0
+                foreach strap $straps {
+                    lassign $strap sx1 sy1 sx2 sy2
+                    if {$sx1 <= $cx && $cx <= $sx2 && $sy1 <= $cy && $cy <= $sy2} { set on 1; break }
+                }
+                if {$on} continue
+            }
+            lappend fixed [list $net_name $bx1 $by1 $bx2 $by2]
+        }
+    }
+    return $fixed
+}
+
 # Returns a dict: slice -> number of straps moved and removed for each net
 proc shift_slice_straps {shift_um} {
     set block [ord::get_db_block]
@@ -77,6 +144,12 @@ proc shift_slice_straps {shift_um} {
         lappend outlines [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]]
     }
     set signals [m7_signal_shapes_near $outlines 2000]
+    # and the supply shapes on M7 that stay: the strip's straps end 0.07 um below the
+    # slices' straps that stand over them, and where a moved strap came to overlap one, the
+    # two made a bent M7 shape, 0.88 um wide, with V7 cuts too close (top run 32's drc)
+    set fixed [m7_fixed_supply_shapes $outlines 2000]
+    puts "slice straps: [llength $signals] signal and [llength $fixed] fixed supply shapes on M7 near the slices"
+    set obstacles [concat $signals $fixed]
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] ne "nlc_slice"} continue
         incr slices
@@ -117,7 +190,7 @@ proc shift_slice_straps {shift_um} {
                     if {$cx <= $x1 || $cx >= $x2} continue
                     if {[$box isVia]} {
                         lappend candidates $box
-                    } elseif {[$box getTechLayer] eq $m7 && [$box yMin] >= $y1 - 500 && [$box yMax] <= $y2 + 500} {
+                    } elseif {[is_slice_strap $box [list $x1 $y1 $x2 $y2] $m7]} {
                         lappend straps $box
                     }
                 }
@@ -201,7 +274,7 @@ proc shift_slice_straps {shift_um} {
                     # (a V7 via at the slice's lower edge, under which a strip signal climbs
                     # to the slice's pin on M7)
                     set clash 0
-                    foreach signal $signals {
+                    foreach signal $obstacles {
                         lassign $signal - sx1 sy1 sx2 sy2
                         if {$sx1 < [$made xMax] + 100 && $sx2 > [$made xMin] - 100
                                 && $sy1 < [$made yMax] + 100 && $sy2 > [$made yMin] - 100} {
@@ -252,13 +325,24 @@ proc shift_slice_straps {shift_um} {
     if {$slices == 0} {
         error "slice straps: no slice in the design"
     }
-    # No moved strap may come within 0.1 um of a signal's shape on M7
+    # No moved strap may come within 0.1 um of a signal's shape on M7, or of a supply shape
+    # on M7 that stayed
     set near [m7_signal_shapes_near $moved_boxes 100]
-    if {[llength $near] > 0} {
-        error "slice straps: [llength $near] signal shapes on M7 within 0.1 um of a moved strap, the first [lindex $near 0]"
+    foreach shape $fixed {
+        lassign $shape - fx1 fy1 fx2 fy2
+        foreach box $moved_boxes {
+            lassign $box bx1 by1 bx2 by2
+            if {$fx1 < $bx2 + 100 && $fx2 > $bx1 - 100 && $fy1 < $by2 + 100 && $fy2 > $by1 - 100} {
+                lappend near $shape
+                break
+            }
+        }
     }
-    puts "slice straps: no signal shape on M7 within 0.1 um of the [llength $moved_boxes] moved straps;\
-        $dropped_vias vias left out near signals"
+    if {[llength $near] > 0} {
+        error "slice straps: [llength $near] shapes on M7 within 0.1 um of a moved strap, the first [lindex $near 0]"
+    }
+    puts "slice straps: no signal or fixed supply shape on M7 within 0.1 um of the [llength $moved_boxes]\
+        moved straps; $dropped_vias vias left out near them"
     # Every strap must still reach the grid
     foreach net_name {VDD VSS} {
         if {![check_power_grid -net $net_name]} {
