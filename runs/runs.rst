@@ -859,3 +859,33 @@ not make. The records beside this table give the causes and fixes.
      - -
      - 6,183.8
      - :doc:`slice_run15`
+   * - nlc
+     - 32
+     - eco_patch
+     - +26.1
+     - 0.0
+     - +1.3 (SS)
+     - -
+     - -
+     - 6,183.8
+     - :doc:`top_run34`
+   * - nlc
+     - 33
+     - eco_patch
+     - +26.1
+     - 0.0
+     - +1.3 (SS)
+     - -
+     - -
+     - 6,183.8
+     - :doc:`top_run34`
+   * - nlc
+     - 34
+     - eco_patch
+     - +26.1
+     - 0.0
+     - +1.3 (SS)
+     - -
+     - -
+     - 6,183.8
+     - :doc:`top_run34`

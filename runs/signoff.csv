@@ -5,7 +5,7 @@ nlc,core_area_um2,275252
 nlc,die_area_um2,277662
 nlc,excepted_endpoints,472
 nlc,exceptions,10
-nlc,hold_slack_ns,-0.000401
+nlc,hold_slack_ns,0.001272
 nlc,max_delays_ns,13.5
 nlc,period_ns,1
 nlc,power_mw,1198.87

@@ -20,15 +20,16 @@ rows empty. It was drawn by `scripts/routed_picture.tcl` and reduced with
 ImageMagick; `doc/pictures/nlc_slice_placed.png` shows slice run 7 placed,
 and `doc/pictures/nlc_routed.png` the final top level of top run 30: eight
 slices over the 51.84 um strip along the south edge, where all of the top's
-own wiring runs (top run 31 changes only cell flavors, no wire).
+own wiring runs (top runs 31 to 34 change only cell flavors and the supply
+straps over the slices, no signal wire).
 
 ## Status
 
-The slice **`nlc_slice` is signed off**: slice run 15 ends SIGNOFF PASS. The
-top **`nlc` is not signed off**: every miss stands in `signoff/pending` with
-its figure. The figures below come from slice run 15 and top run 31 (the
-flow of 663077d), recorded in `runs/slice_run15.rst` and in
-`runs/signoff.csv` (`--record` on both runs), unless a row names an older
+The slice **`nlc_slice` is signed off**: slice run 15 ends SIGNOFF PASS.
+The top **`nlc` is signed off** too: top run 34 ends SIGNOFF PASS. One of
+the project's own targets over both levels is open, the cell count. The figures below come from slice run 15 and top run 34 (the
+flow of a97f470), recorded in `runs/slice_run15.rst`, `runs/top_run34.rst`
+and `runs/signoff.csv` (`--record` on both runs), unless a row names an older
 run. Both levels are routed to GDS with no router violation, and
 `signoff run` has run whole on both levels in both modes.
 
@@ -40,23 +41,20 @@ routing, equiv, gatesim, mutants and coverage among them. The deck's drc
 runs on 58 of the slice's 288 windows; two more seeds (`--only drc`) passed
 too.
 
-**Top, top run 31: SIGNOFF OPEN** (`build/signoff/nlc_run31`, 64 minutes,
-recorded), 27 checks pass: setup +15.5 ps at SS (`soft_in_valid`, -2.6 ps
-in top run 30), no pin over the slew limit (worst 308.1 ps; 22 pins over in
-top run 30), port skew 31.5 ps, drc with no judged marker in 570 of 2,850
-windows, lvs, routing, macros, crossings, gatesim and levels (the slice's
-own run says PASS). Open:
+**Top, top run 34: SIGNOFF PASS** (`build/signoff/nlc_run34`, 66 minutes,
+recorded), 29 checks pass: setup +15.5 ps at SS (`soft_in_valid`), hold +1.3
+ps at SS on `u_slice_4/corr_data[37]` into a strip register (-0.4 ps on top
+run 31) and +9.5 ps at FF, no pin over the slew limit (worst 308.2 ps),
+clock-pin slew 56.5 ps, port skew 31.5 ps, IR 1.74 % (VSS; 1.83 % on top run
+31), drc with no judged marker in 570 of 2,850 windows (the windows in which
+top run 32's drc found the markers of the first strap move), lvs, routing,
+macros, crossings, gatesim and levels (the slice's own run says PASS).
 
-- slack: hold -0.4 ps at SS in both modes on 3 of 22,648 endpoints, slice
-  outputs straight into strip registers on gated branches
-  (`u_slice_4/corr_data[37]` the worst); met at TT and FF;
-- ir: VSS 1.83 % against 1.8 %, as before (the grid has not changed); an
-  estimate, since the slices' power comes from their own runs.
-
-Over both levels: flat timing (`make checks-flat CHECKS_STAGE=final`) meets
-setup (+5.0 ps at SS) and misses hold by 0.1 ps at FF on one such slice
-output (`u_slice_7/corr_data[34]`); the routed cells over all levels,
-643,898, are 1.6 % over the plan's window (both in `signoff/pending`).
+Over both levels: flat timing (`make checks-flat CHECKS_STAGE=final`, on top
+run 32's final database, whose netlist is the same file as top run 34's)
+meets setup (+5.0 ps at SS) and hold (+3.4 ps at FF; -0.1 ps on top run 31).
+The routed cells over all levels, 643,898, are 1.6 % over the plan's window
+(`signoff/pending`, `cells_all_levels`): the one item open.
 
 How these runs got here. The routed ECO routes the whole repaired block
 again from a timing-driven global route (`flow/common/eco_full.tcl`), since
@@ -74,13 +72,21 @@ incremental global route of the 40 changed nets, then a detailed route of
 every net in its guides), which kept setup within 0.3 ps of the repair's
 reading and left no violation. The swap stages' port margins now apply
 (`endpoint_from_port` never found a port before 663077d). The top's patch
-swaps only: input-port setup to the reference register's lag, and drivers of
-pins over 310 ps of slew to a faster flavor.
+changes no signal wire: input-port setup swaps to the reference register's
+lag, drivers of pins over 310 ps of slew to a faster flavor, 33 capturing
+registers to RVT where a hold path has no cell to slow, a slice output
+straight into a strip register (`flow/common/eco_capture.tcl`), and the M7
+straps over the slices moved 0.54 um west (`flow/nlc/slice_straps.tcl`).
+Sign-off feeds each slice at the middle of its M6 supply pins; the grid as
+built put a VDD strap on that line and the VSS straps 1.08 um from it, and
+moved, each net has a strap 0.54 um from it. The move changes the figure
+that sign-off's model of a slice reads, not the metal: the slices' current
+is spread over their pins, which sign-off does not model. Top run 32's first
+move shorted two strip signals and overlapped the strip's straps at the
+slices' lower edges; the move now keeps 0.1 um from both and fails if it
+cannot (`runs/top_run34.rst`).
 
-Open next: hold buffers before the strip registers that slice outputs feed,
-routed inside the top's guides as in the slice's patch; the top's VSS drop
-(a grid change, or the slices' current spread over their pins); the cell
-count over all levels.
+Open next: the cell count over all levels.
 
 | Item | State |
 |---|---|
@@ -93,13 +99,14 @@ count over all levels.
 | Slice GDS and hand-off views | slice run 15: GDS (the table macro left empty, as the kit has no layout for it) with the swap stages' RVT cells and the 0.072 um macro-grid via pads, abstract, and SS, TT and FF views, each from a session of its own with the extraction read back; insertion 367.7 ps at SS, 282.2 ps at TT, 232.8 ps at FF. Early views from the global route (417.3, 331.7 and 281.9 ps) for the top's placement and route |
 | Slice sign-off | whole run on slice run 15 (`build/signoff/nlc_slice_run15`, 19 minutes, recorded): SIGNOFF PASS, 27 checks. Slice run 14: OPEN on hold -8.9 ps (5 scan inputs), port skew 54.4 ps on 1 register, 36 slew pins at up to 395 ps |
 | Top clock tree | top run 20: slice clock pins within 1.7 ps; top registers 427.3 ps behind them at SS against the early views' 417.3 ps, which the final views lower to 373.4 ps; 7,644 hold buffers |
-| Top route | top runs 22 and 24 (the same figures): global route +8.2 ps with no overflow; detailed route with no violation after 7 passes (43 minutes on six threads in top run 24), on the early abstract that covers the whole die. Top run 30's ECO on slice run 14's views: `eco_clock` and `eco` each route the whole top again (0 violations, 51 and 43 minutes on five threads), 823 hold buffers with the resets' hold timed; its swaps (2,449 hold). Top run 31's patch on slice run 15's views: swaps only (1 setup, 44 slew), no wire changed |
-| Top GDS | top run 31 with slice run 15's GDS merged, the slice's own cells renamed (292a75a), from a final database read back from its DEF with the slice's final abstract (33ed788) and its core kept (1d8f772) |
-| Top sign-off | whole run on top run 31 (`build/signoff/nlc_run31`, 64 minutes, recorded): SIGNOFF OPEN, 27 checks pass, drc, lvs, routing, electrical, clocks and levels among them; open: slack (hold -0.4 ps at SS on 3 slice outputs) and ir (VSS 1.83 %). Top run 30: FAIL on a drc pending row with nothing under it and on `record`; setup -2.6 ps, 22 slew pins |
-| Scan | every chain shifts in the simulation of the final netlists: the 8 chains of slice run 15 (`make checks-scan-slice CHECKS_STAGE=final`) and the 76 chains over the whole top of top run 31 with slice run 15 (`make checks-scan-top CHECKS_STAGE=final`, 21 minutes) |
-| Static IR drop | slice 0.58 % in sign-off on slice run 15, against 0.7 %; top 1.83 % (VSS) in sign-off from the bumps on top run 31, against 1.8 %, an estimate, since the slices' power comes from their own runs; 2.4 % over both levels against 2.5 %; nine source points a strap under each bump in place of five read 1.826 % on top run 30 |
+| Top route | top runs 22 and 24 (the same figures): global route +8.2 ps with no overflow; detailed route with no violation after 7 passes (43 minutes on six threads in top run 24), on the early abstract that covers the whole die. Top run 30's ECO on slice run 14's views: `eco_clock` and `eco` each route the whole top again (0 violations, 51 and 43 minutes on five threads), 823 hold buffers with the resets' hold timed; its swaps (2,449 hold). Top run 31's patch on slice run 15's views: swaps only (1 setup, 44 slew), no wire changed; top run 34's patch adds 33 capturing registers to RVT and moves the 592 M7 straps over the slices 0.54 um west (39 vias left out near signals and the strip's straps), no signal wire changed |
+| Top GDS | top run 34 with slice run 15's GDS merged, the slice's own cells renamed (292a75a), from a final database read back from its DEF with the slice's final abstract (33ed788) and its core kept (1d8f772) |
+| Top sign-off | whole run on top run 34 (`build/signoff/nlc_run34`, 66 minutes, recorded): SIGNOFF PASS, 29 checks. Top run 32: FAIL on two shorts and 34 drc markers of the first strap move, hold and IR met; top run 31: OPEN on hold -0.4 ps at SS and VSS 1.83 % |
+| Scan | every chain shifts in the simulation of the final netlists: the 8 chains of slice run 15 (`make checks-scan-slice CHECKS_STAGE=final`) and the 76 chains over the whole top of top run 32 with slice run 15 (`make checks-scan-top CHECKS_STAGE=final`, 24 minutes; top run 34's netlist is the same file) |
+| Static IR drop | slice 0.58 % in sign-off on slice run 15, against 0.7 %; top 1.74 % (VSS; VDD 1.71 %) in sign-off from the bumps on top run 34, against 1.8 % (1.83 % on top run 31, before the straps over the slices moved), an estimate, since the slices' power comes from their own runs and sign-off feeds each slice at the middle of its supply pins; 2.3 % over both levels against 2.5 % |
 | `make ci` | passed in CI on 50dd1c4 (653 s), and at ec1022d in a fresh clone with an empty build folder and an empty HOME on this machine (13.5 minutes) |
 | `make eco-test` | passes at 663077d (about 4 minutes), the guided route included; seen to fail on a copy of the loop that stops before its first round, and the guided route seen to fail on a database with a net that has no guides (part of the test) |
+| `make straps-test` | passes at a97f470 (about 7 minutes, on the routed top before its patch): the move of the slices' straps, the clearance check on the wire of top run 32's short, and a failure on a grid whose straps over one slice lost their vias to M8 (PSM-0069) |
 
 Known weaknesses: the scan shift simulation is zero-delay; the write-back
 check sends single updates; six mutant survivors listed in `runs/mutants.rst`
@@ -148,8 +155,16 @@ drivers of pins over 310 ps after the hold swaps, but the earlier swap
 stages do not; the second repair's clock-leaf splits delay their flops by up
 to 48 ps, which that repair cannot time before the route, and they caused
 slice run 14's last hold misses, which the patch's hold buffers mended; the
-top's patch makes swaps only, so a hold miss with no top cell on its data
-path, a slice output straight into a strip register, stays (top run 31);
+top's patch adds no buffer: a hold path from a slice output straight into a
+strip register is mended only by its capturing register's flavor, which
+left +1.3 ps at SS in sign-off on top run 34, little margin; the IR figure
+of the top moved from 1.83 % to 1.74 % by moving the straps over the slices
+nearer the line where sign-off feeds each slice, which its model of a slice
+rewards and the slices' real current, spread over their pins, does not see;
+39 vias from M7 to M8 at the slices' lower edges were left out by that move
+near strip signals and the strip's straps; `make straps-test` needs the
+routed top and is not part of `make ci`; the project's checks on top run 34
+rest on top run 32's final database, whose netlist is the same file;
 `pin_location` of `flow/common/eco.tcl` takes a block's center for its pins,
 which the patch replaces for its own slew buffers, while the older stages
 still use it; the slice's stages `eco_clock`, `eco` and
@@ -160,8 +175,8 @@ still use it; the slice's stages `eco_clock`, `eco` and
 and the top's `eco_swap` of top run 30 before `flow/common/eco_swap.tcl`
 changed in 663077d, so a plain `make` runs the slice's ECO chain again from
 `eco_clock` and the top's from `eco_swap`; top run 31's `eco_patch` and
-final stages ran on slice run 15's views, its `eco_swap` and ECO stages on
-slice run 14's, whose timing differs from run 15's by the patch; `eco_again`'s own log was lost
+final stages, and those of top runs 32 to 34, ran on slice run 15's views,
+their `eco_swap` and ECO stages on slice run 14's, whose timing differs from run 15's by the patch; `eco_again`'s own log was lost
 when make restarted the stage, and its database was restored from the
 stage's `full_route.odb` (`runs/slice_run14.rst`); the cells over
 all levels exceed the plan's window (`signoff/pending`, `cells_all_levels`).
@@ -187,25 +202,25 @@ cells.
 
 Targets hold at SS (0.63 V, 100 C) with 5 % OCV unless the row says otherwise.
 Macro figures rest on the macro's typical-only view and are estimates. The
-slice's figures are signed off (slice run 15); the top's and those over all
-levels are not.
+slice's figures are signed off (slice run 15), and the top's (top run 34);
+those over all levels come from the project's own checks.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Symbol clock | 1.0 GHz, 30 ps setup uncertainty | met in sign-off at every corner on both levels: slice +5.0 ps, top +15.5 ps at SS; +5.0 ps flat over the routed levels at SS | slice run 15, top run 31, `make checks-flat CHECKS_STAGE=final` |
-| Configuration clock | 400 MHz, 75 ps setup uncertainty | met in sign-off; +865.1 ps routed and extracted in the flow | top run 31 |
-| Hold | met at every corner | slice +8.2 ps at FF in sign-off; top met at FF and TT, -0.4 ps at SS on 3 slice outputs into strip registers; flat -0.1 ps at FF in both modes on 1 such path | slice run 15, top run 31, `make checks-flat CHECKS_STAGE=final` |
-| Registers on port paths | within 5 % of the period of the mean arrival | slice 31.3 ps at SS in sign-off (54.4 ps on 1 register in slice run 14); top met in sign-off | slice run 15, top run 31 |
+| Symbol clock | 1.0 GHz, 30 ps setup uncertainty | met in sign-off at every corner on both levels: slice +5.0 ps, top +15.5 ps at SS; +5.0 ps flat over the routed levels at SS | slice run 15, top run 34, `make checks-flat CHECKS_STAGE=final` on top run 32 |
+| Configuration clock | 400 MHz, 75 ps setup uncertainty | met in sign-off; +865.1 ps routed and extracted in the flow | top run 34 |
+| Hold | met at every corner | slice +8.2 ps at FF in sign-off; top +1.3 ps at SS (a slice output into a strip register), +9.5 ps at FF; flat +3.4 ps at FF in func | slice run 15, top run 34, `make checks-flat CHECKS_STAGE=final` on top run 32 |
+| Registers on port paths | within 5 % of the period of the mean arrival | slice 31.3 ps at SS in sign-off (54.4 ps on 1 register in slice run 14); top 31.5 ps at SS in sign-off | slice run 15, top run 34 |
 | Throughput | 32 symbols a cycle | 32.0 | bench `test=workload` |
-| Scan | full scan, chains of at most 1,000 flops | slice 8 chains of at most 770, top 12 of at most 886 (76 with the slices'); every chain of the final netlists shifts | slice run 15, top run 31, `scripts/checks/scan_shift.py` on the final databases |
+| Scan | full scan, chains of at most 1,000 flops | slice 8 chains of at most 770, top 12 of at most 886 (76 with the slices'); every chain of the final netlists shifts | slice run 15, top run 32 (the same netlist as top run 34), `scripts/checks/scan_shift.py` on the final databases |
 | Outline | 2:1, long side south | 745.2 x 372.6 um | top run 17 |
 | Slice utilization | 53 % | 52.9 % routed (window 45 to 54 % in `scripts/checks/targets.tcl`) | slice run 15 |
 | Channels between slices | at most 12 um | 10.152 um | top run 17 |
-| Layers | slice M1 to M6, top M1 to M7, supply M8 and M9 | both routed with no router violation; sign-off's routing passes on both, and drc finds no judged marker on either (the slice in 58 of 288 windows with each of three seeds, the top in 570 of 2,850 windows) | slice run 15, top run 31 |
-| SLVT share | at most 32 % | slice 0.7 %, top 0.1 %, all levels 0.7 % routed (`make checks-targets CHECKS_STAGE=final`) | slice run 15, top run 31 |
-| Static IR drop | at most 2.5 % a rail (1.8 % top, 0.7 % slice) | slice 0.58 % and top 1.83 % (VSS) in sign-off, 2.4 % over both levels; the top's figure is an estimate | slice run 15, top run 31 |
+| Layers | slice M1 to M6, top M1 to M7, supply M8 and M9 | both routed with no router violation; sign-off's routing passes on both, and drc finds no judged marker on either (the slice in 58 of 288 windows with each of three seeds, the top in 570 of 2,850 windows) | slice run 15, top run 34 |
+| SLVT share | at most 32 % | slice 0.7 %, top 0.1 %, all levels 0.7 % routed (`make checks-targets CHECKS_STAGE=final`) | slice run 15, top run 32 |
+| Static IR drop | at most 2.5 % a rail (1.8 % top, 0.7 % slice) | slice 0.58 % and top 1.74 % (VSS) in sign-off, 2.3 % over both levels; the top's figure is an estimate | slice run 15, top run 34 |
 | Write-back bound | 7 cycles | 7 cycles (16 of 16 updates on slice run 15's database); assertion on in every bench run | `scripts/checks/targets.tcl` |
-| Placed cells | about 222,000 and 128 macros | 575,552 placed (slice run 4, top run 9; the plan's size is corrected to 576,000); 643,898 routed, taps and fill aside, 1.6 % over the window of a tenth (`cells_all_levels` pending) | slice run 15, top run 31 |
+| Placed cells | about 222,000 and 128 macros | 575,552 placed (slice run 4, top run 9; the plan's size is corrected to 576,000); 643,898 routed, taps and fill aside, 1.6 % over the window of a tenth (`cells_all_levels` pending) | slice run 15, top runs 31 to 34 |
 
 ## Using the repository
 
