@@ -94,6 +94,13 @@ checks pass:
 Pending rows ``nlc:slack``, ``nlc:ir`` and ``flat_timing`` were removed
 before this run; ``cells_all_levels`` stays.
 
+A drc run with ``--seed 2`` (``--only drc``) on top run 34 stopped after 13
+minutes when the build disk filled (``No space left on device`` while it
+wrote a window's GDS); it was not repeated, so the top's drc covers the
+default seed's 570 windows only. Those are the windows of top run 32's drc:
+the counts of markers of rules that the move cannot touch (V2.M3.AUX.2 and
+V4.M5.AUX.2, not judged) are the same in both runs.
+
 The final netlists of top runs 32 and 34 are the same file (``cmp``), so
 the project's checks on top run 32's final database stand for top run 34:
 flat timing (``make checks-flat CHECKS_STAGE=final``) setup +5.0 ps at SS

@@ -47,7 +47,8 @@ ps at SS on `u_slice_4/corr_data[37]` into a strip register (-0.4 ps on top
 run 31) and +9.5 ps at FF, no pin over the slew limit (worst 308.2 ps),
 clock-pin slew 56.5 ps, port skew 31.5 ps, IR 1.74 % (VSS; 1.83 % on top run
 31), drc with no judged marker in 570 of 2,850 windows (the windows in which
-top run 32's drc found the markers of the first strap move), lvs, routing,
+top run 32's drc found the markers of the first strap move; a second seed
+stopped on a full build disk and was not repeated), lvs, routing,
 macros, crossings, gatesim and levels (the slice's own run says PASS).
 
 Over both levels: flat timing (`make checks-flat CHECKS_STAGE=final`, on top
