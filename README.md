@@ -105,7 +105,7 @@ Open next: the cell count over all levels.
 | Top sign-off | whole run on top run 34 (`build/signoff/nlc_run34`, 66 minutes, recorded): SIGNOFF PASS, 29 checks. Top run 32: FAIL on two shorts and 34 drc markers of the first strap move, hold and IR met; top run 31: OPEN on hold -0.4 ps at SS and VSS 1.83 % |
 | Scan | every chain shifts in the simulation of the final netlists: the 8 chains of slice run 15 (`make checks-scan-slice CHECKS_STAGE=final`) and the 76 chains over the whole top of top run 32 with slice run 15 (`make checks-scan-top CHECKS_STAGE=final`, 24 minutes; top run 34's netlist is the same file) |
 | Static IR drop | slice 0.58 % in sign-off on slice run 15, against 0.7 %; top 1.74 % (VSS; VDD 1.71 %) in sign-off from the bumps on top run 34, against 1.8 % (1.83 % on top run 31, before the straps over the slices moved), an estimate, since the slices' power comes from their own runs and sign-off feeds each slice at the middle of its supply pins; 2.3 % over both levels against 2.5 % |
-| `make ci` | passed in CI on 50dd1c4 (653 s), and at ec1022d in a fresh clone with an empty build folder and an empty HOME on this machine (13.5 minutes) |
+| `make ci` | passed in CI on 50dd1c4 (653 s), and at 75a600e in a fresh clone with an empty build folder and an empty HOME on this machine (about 14 minutes) |
 | `make eco-test` | passes at 663077d (about 4 minutes), the guided route included; seen to fail on a copy of the loop that stops before its first round, and the guided route seen to fail on a database with a net that has no guides (part of the test) |
 | `make straps-test` | passes at a97f470 (about 7 minutes, on the routed top before its patch): the move of the slices' straps, the clearance check on the wire of top run 32's short, and a failure on a grid whose straps over one slice lost their vias to M8 (PSM-0069) |
 
