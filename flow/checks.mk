@@ -11,8 +11,8 @@ CHECKS_SLICE_DATABASE ?= build/nlc_slice/$(CHECKS_STAGE)/$(CHECKS_STAGE).odb
 CHECKS_TOP_DATABASE ?= build/nlc/$(CHECKS_STAGE)/$(CHECKS_STAGE).odb
 # Clocks propagate through the trees once the stage has them
 CHECKS_CLOCK_TREES := $(if $(filter floorplan pins gpl repair dpl,$(CHECKS_STAGE)),0,1)
-CHECKS_SLICE_CHAINS ?= build/nlc_slice/gpl/scan_chains.txt
-CHECKS_TOP_CHAINS ?= build/nlc/gpl/scan_chains_sym_clk.txt build/nlc/gpl/scan_chains_cfg_clk.txt
+CHECKS_SLICE_CHAINS ?= build/nlc_slice/cts/scan_chains.txt
+CHECKS_TOP_CHAINS ?= build/nlc/cts/scan_chains_sym_clk.txt build/nlc/cts/scan_chains_cfg_clk.txt
 
 # Parasitics of each level for flat timing: a folder with SS.spef and FF.spef. A placed
 # database gets a placement estimate; the final ones get the flow's extractions, the slice's
@@ -30,12 +30,13 @@ CHECKS_TOP_NETLIST := $(CHECKS_BUILD)/netlist/nlc.v
 checks-slice: checks-scan-slice
 checks-top: checks-scan-top checks-flat checks-targets
 
-# Chain lists are written by the stitching in global placement
-$(CHECKS_SLICE_CHAINS): build/nlc_slice/gpl/gpl.odb
-	@test -f $@ || { echo "FAIL: global placement wrote no $@"; exit 1; }
+# Chain lists are written by the stitching in global placement, and again by the clock
+# tree stage, which orders the chains by clock leaf
+$(CHECKS_SLICE_CHAINS): build/nlc_slice/cts/cts.odb
+	@test -f $@ || { echo "FAIL: the clock tree stage wrote no $@"; exit 1; }
 
-$(CHECKS_TOP_CHAINS): build/nlc/gpl/gpl.odb
-	@test -f $@ || { echo "FAIL: global placement wrote no $@"; exit 1; }
+$(CHECKS_TOP_CHAINS): build/nlc/cts/cts.odb
+	@test -f $@ || { echo "FAIL: the clock tree stage wrote no $@"; exit 1; }
 
 # Netlists without taps, fill or decap
 $(CHECKS_SLICE_NETLIST): $(CHECKS_SLICE_DATABASE)

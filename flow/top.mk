@@ -94,7 +94,7 @@ $(foreach stage,$(TOP_STAGES),$(eval $(call top_stage,$(stage),$(if $(filter flo
 $(eval $(call top_stage,report,$(TOP_BUILD)/dpl/dpl.odb,$(TOP_BUILD)/report/figures.txt))
 
 # Clock tree and the stages after it
-$(eval $(call top_stage,cts,$(TOP_BUILD)/dpl/dpl.odb flow/common/tree.tcl flow/nlc/tree_constraints.tcl,$(TOP_BUILD)/cts/cts.odb))
+$(eval $(call top_stage,cts,$(TOP_BUILD)/dpl/dpl.odb flow/common/tree.tcl flow/common/scan.tcl flow/nlc/tree_constraints.tcl,$(TOP_BUILD)/cts/cts.odb))
 top_previous := cts
 $(foreach stage,$(TOP_TREE_STAGES),$(eval $(call top_stage,$(stage),$(TOP_BUILD)/$(top_previous)/$(top_previous).odb $(TOP_INPUTS_$(stage)) flow/common/tree.tcl flow/nlc/tree_constraints.tcl,$(TOP_BUILD)/$(stage)/$(stage).odb))$(eval top_previous := $(stage)))
 

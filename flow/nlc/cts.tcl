@@ -2,6 +2,7 @@
 
 source flow/nlc/settings.tcl
 source flow/common/tree.tcl
+source flow/common/scan.tcl
 
 open_stage cts dpl
 set block [ord::get_db_block]
@@ -158,6 +159,14 @@ puts [format "register lead %.1f ps behind the slices with %d delay buffers" $le
 detailed_placement
 check_placement
 
+# Reorder the top's own scan chains by clock leaf, each clock's apart (flow/common/scan.tcl)
+estimate_parasitics -placement
+set scan_figures {}
+dict for {clock chains} [top_scan_groups] {
+    lassign [scan_order_by_leaf $clock $chains $build_dir/cts/scan_chains_$clock.txt] across late wire
+    lappend scan_figures scan_hops_late_$clock $late scan_wire_um_$clock $wire
+}
+
 # Time the tree as built, with the port budgets counted from it
 estimate_parasitics -placement
 set ::clock_tree_built 1
@@ -165,7 +174,7 @@ read_constraints $sdc_file
 source flow/nlc/tree_constraints.tcl
 set lead [register_lead]
 save_stage [dict merge [clock_figures] [dict create register_lead_ps [format %.1f $lead] delay_buffers $delay_cells \
-    slice_spread_ps [format %.1f $slice_spread]]]
+    slice_spread_ps [format %.1f $slice_spread] {*}$scan_figures]]
 
 # Report latency and skew with the slices' insertion delay counted
 report_clock_latency -include_internal_latency -digits 1 > $build_dir/cts/latency.rpt

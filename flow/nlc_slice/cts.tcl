@@ -2,6 +2,7 @@
 
 source flow/nlc_slice/settings.tcl
 source flow/common/tree.tcl
+source flow/common/scan.tcl
 open_stage cts dpl
 
 set block [ord::get_db_block]
@@ -297,8 +298,14 @@ global_connect
 detailed_placement
 check_placement
 
+# Reorder the scan chains by clock leaf (flow/common/scan.tcl)
+estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+lassign [scan_order_by_leaf $scan_clock $scan_chains $build_dir/cts/scan_chains.txt] scan_hops_across scan_hops_late scan_wire_um
+
 # Time the tree as built
 estimate_parasitics -placement
 set_propagated_clock [all_clocks]
 save_stage [dict merge [tree_figures] [dict create port_delay_buffers $port_delay_buffers \
-    port_register_offset_ps [format %.1f $port_worst]]]
+    port_register_offset_ps [format %.1f $port_worst] scan_hops_across $scan_hops_across \
+    scan_hops_late $scan_hops_late scan_wire_um $scan_wire_um]]

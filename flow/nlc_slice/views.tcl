@@ -39,6 +39,13 @@ if {$source eq "final"} {
     write_spef $final/nlc_slice_$corner.spef
     read_spef $final/nlc_slice_$corner.spef
 } else {
+    # Estimate the clock wires as the slice's own stages do (flow/common/tree.tcl). With
+    # the platform's clock-wire resistance (51 ohm/um against M5's 19) the early views'
+    # insertion delay came out 44 ps over the routed slice's at SS (slice run 9: 417.3
+    # against 373.4 ps), and the top's register tree, made to trail the slices by it, came
+    # that much late against the slices' registers. On slice run 9's global route rebuilt,
+    # this estimate gives 360.0 ps at SS.
+    set_wire_rc -clock -layer M5
     estimate_parasitics -placement
 }
 
