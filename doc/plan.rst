@@ -182,7 +182,12 @@ shift  1           1             both 10 ns
 Every flop except the synchronizers' first stages is a scan flop. Chains are
 stitched by location within one clock domain and hold at most 1,000 flops
 each: eight in each slice, eleven on ``sym_clk`` and one on ``cfg_clk`` at the
-top. ``test_mode`` bypasses the reset synchronizers so that resets are
+top. Once the clock tree is built, each chain is ordered again by clock leaf,
+keeping its flops and its first and last flop. A shift hop from one leaf to a
+later one needs hold buffers at the fast corner, so the chain moves from each
+leaf to a nearby leaf that is clocked no more than 2 ps later, wherever one
+exists. In the slice this cut the hold buffers after the tree from 5,926 to
+2,240 (slice run 16), for 9 mm more wire between scan flops. ``test_mode`` bypasses the reset synchronizers so that resets are
 controlled from the pins.
 
 Resets

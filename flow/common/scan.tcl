@@ -72,8 +72,9 @@ proc scan_swap {{keep *first_stage*}} {
 }
 
 # Return the port whose clock reaches a register pin, through clock gates and buffers
+# Behind the top's clock tree and its delay buffers, a register's clock passes over 20 cells.
 proc clock_port {iterm} {
-    for {set depth 0} {$depth < 20} {incr depth} {
+    for {set depth 0} {$depth < 64} {incr depth} {
         set net [$iterm getNet]
         if {$net eq "NULL"} {
             return ""
