@@ -32,6 +32,7 @@ ci: model-test
 ci-function:
 	signoff run signoff/nlc.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci
 	$(MAKE) --no-print-directory four-state
+	$(MAKE) --no-print-directory kit-test
 
 # Test of the routed ECO's repair loop on the kit's example design gcd
 eco-test:
@@ -70,3 +71,12 @@ signoff: slice-final top-final
 
 clean:
 	rm -rf build/*
+
+# Updated kit for the ECO: banned cells removed, wire capacitance raised
+.PHONY: kit kit-test
+
+kit:
+	python3 eco/kit/derive_kit.py build/kit
+
+kit-test:
+	bash eco/kit/test.sh
