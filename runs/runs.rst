@@ -889,3 +889,63 @@ not make. The records beside this table give the causes and fixes.
      - -
      - 6,183.8
      - :doc:`top_run34`
+   * - nlc_slice
+     - 16
+     - cts
+     - -369.2
+     - -76,809.2
+     - -408.1
+     - -
+     - -
+     - 9,107.0
+     - :doc:`slice_run16`
+   * - nlc_slice
+     - 16
+     - cts_repair
+     - -2.3
+     - -3.9
+     - 9.9 (FF)
+     - -
+     - -
+     - 9,335.2
+     - :doc:`slice_run16`
+   * - nlc_slice
+     - 16
+     - grt
+     - +1.0
+     - 0.0
+     - 5.0 (FF)
+     - 0
+     - -
+     - 9,417.8
+     - :doc:`slice_run16`
+   * - nlc
+     - 35
+     - cts
+     - -59.2
+     - -283.0
+     - -116.3
+     - -
+     - -
+     - 5,322.4
+     - :doc:`slice_run16`
+   * - nlc
+     - 35
+     - cts_repair
+     - +4.7
+     - 0.0
+     - 9.6 (FF)
+     - -
+     - -
+     - 5,777.6
+     - :doc:`slice_run16`
+   * - nlc
+     - 35
+     - grt
+     - +28.4
+     - 0.0
+     - 4.6 (FF)
+     - 0
+     - -
+     - 5,845.9
+     - :doc:`slice_run16`

@@ -4,7 +4,7 @@
 # Run from the repository's root through make checks-bad, which writes the inputs first
 slice_database=${CHECKS_SLICE_DATABASE:-build/nlc_slice/dpl/dpl.odb}
 top_database=${CHECKS_TOP_DATABASE:-build/nlc/dpl/dpl.odb}
-slice_chains=${CHECKS_SLICE_CHAINS:-build/nlc_slice/gpl/scan_chains.txt}
+slice_chains=${CHECKS_SLICE_CHAINS:-build/nlc_slice/cts/scan_chains.txt}
 slice_parasitics=${CHECKS_SLICE_PARASITICS:-build/checks/parasitics/nlc_slice}
 top_parasitics=${CHECKS_TOP_PARASITICS:-build/checks/parasitics/nlc}
 slice_netlist=build/checks/netlist/nlc_slice.v

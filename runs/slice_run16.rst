@@ -1,0 +1,99 @@
+Slice run 16 and top run 35: scan chains ordered by clock leaf
+===============================================================
+
+Both levels are rebuilt from an empty build folder on a new machine, from
+commit 2401b0a's flow (a172ea5 for the top, whose tree stage needed the
+deeper clock trace). The slice's stages through global route were first
+rebuilt unchanged from the flow of dd9e64c, and repeated slice run 9's figures
+to the last digit (tree: setup -316.9 ps, hold -408.1 ps, 9,107.3 um2; global
+route: +2.9 ps, +3.7 ps at FF, 9,623.8 um2, no overflow). Those databases
+were the baseline for the causes below and were then replaced.
+
+Causes
+------
+
+The cells over all levels were 1.6 % over the plan's window after slice run 15
+and top run 34, and most of the excess was hold buffers. On the rebuilt slice,
+the repair after the tree inserted 5,926 hold buffers. Traced to their loads,
+4,471 of them ended on scan inputs (SI), 440 on data inputs and the rest on
+port buffers and logic.
+
+The chains were stitched by location before the tree. A probe at FF on the
+tree's database, one corner loaded, read the hold slack of every scan hop:
+
+==================== ====== ============================ ============
+Hop                  Count  Under 10 ps of hold slack    Median slack
+==================== ====== ============================ ============
+Within one leaf net  1,891  0                            20.5 ps
+Between leaf nets    4,254  2,010                        11.0 ps
+==================== ====== ============================ ============
+
+A hop between leaves fails where the capturing leaf is clocked later than the
+launching one: 447 of the 483 hops clocked 5 to 15 ps later failed, and every
+hop from 15 ps on. The chains
+are now ordered again once the tree is built (``scan_order_by_leaf`` in
+``flow/common/scan.tcl``). Each chain keeps its flops and both end flops, the
+registers on its port paths, and moves from leaf to leaf, taking among the
+leaves within 10 um of the nearest one the latest that is clocked no more than
+2 ps after the current flop. On the same tree, with no reach the chains had
+342 late hops and 18.4 mm of wire from flop to flop, with 10 um 98 and 20.5
+mm, and with 25 um 56 and 24.8 mm (11.7 mm before).
+
+The top's register tree is made to trail the slices' clock pins by the slices'
+insertion delay from their early views. Those views estimated the clock wires
+with the platform's clock-wire resistance (51 ohm/um), where every stage of
+the flow uses M5's (19 ohm/um), and gave 417.3 ps at SS on slice run 9's
+global route against 373.4 ps in the routed slice's final views. With the
+stages' estimate (``flow/nlc_slice/views.tcl``), the same global route gives
+360.0 ps.
+
+Results
+-------
+
+Slice, slice run 9 rebuilt against slice run 16:
+
+=========================== ============ ============
+Figure                      Slice run 9  Slice run 16
+=========================== ============ ============
+Scan hops between leaves    4,254        1,029
+Scan wire, flop to flop     11.7 mm      20.8 mm
+Hold buffers after the tree 5,926        2,240
+Cells after the tree repair 74,497       71,274
+Cells after global route    75,124       72,196
+Cell area after global route 9,623.8 um2 9,417.8 um2
+Utilization                 52.7 %       51.9 %
+Global route overflow       0            0
+Setup, global route (SS)    +2.9 ps      +1.0 ps
+Hold, global route (FF)     +3.7 ps      +5.0 ps
+=========================== ============ ============
+
+Of the 2,240 hold buffers left, 596 end on scan inputs. By the first buffer's
+driver, 630 of the 1,284 buffer chains start at an input port or its buffer:
+the ports' minimum input delay of 0 ps at the registers' mean arrival leaves
+hold to the slice.
+
+Early views of slice run 16: insertion 360.0 ps at SS, 274.4 ps at TT and
+224.7 ps at FF.
+
+Top, top run 20 (the last run whose record gives these figures) against top run
+35:
+
+=========================== ============ ============
+Figure                      Top run 20   Top run 35
+=========================== ============ ============
+Slice insertion (early, SS) 417.3 ps     360.0 ps
+Register lead at the tree   427.3 ps     386.3 ps
+Tree delay buffers          15           13
+Scan late hops (sym_clk)    not counted  72
+Hold buffers after the tree 7,644        4,449
+Cells after global route    37,592       34,614
+Setup, global route (SS)    +1.8 ps      +28.4 ps
+Hold, global route (FF)     +5.0 ps      +4.6 ps
+=========================== ============ ============
+
+The register lead overshoots its target by one delay buffer (26.3 ps), as the
+tree stage adds BUFx2 cells until the lead reaches the slices' insertion
+delay. Of the 4,449 hold buffers, about 3,750 lie before the input ports'
+buffers (about three a port), 529 before flop data inputs and 146 before scan
+inputs; the ports' minimum input delay of 0 ps at the mean arrival sets the
+first group.
