@@ -73,10 +73,26 @@ clean:
 	rm -rf build/*
 
 # Updated kit for the ECO: banned cells removed, wire capacitance raised
-.PHONY: kit kit-test
+.PHONY: kit kit-test slice-kit
 
-kit:
+KIT := build/kit/banned_cells.txt
+
+kit: $(KIT)
+
+$(KIT): eco/kit/derive_kit.py
 	python3 eco/kit/derive_kit.py build/kit
 
 kit-test:
 	bash eco/kit/test.sh
+
+# Kit update of the signed-off slice: banned cells swapped to LVT, timing mended by swaps
+slice-kit: build/nlc_slice/kit/kit.odb
+
+build/nlc_slice/kit/kit.odb: build/nlc_slice/final/final.odb $(KIT) eco/kit/nlc_slice.tcl eco/kit/kit.tcl \
+    eco/kit/swap_banned.tcl eco/kit/extract.tcl
+	mkdir -p $(@D)
+	openroad -no_init -exit -threads $(SLICE_THREADS) eco/kit/nlc_slice.tcl > $(@D)/kit.log 2>&1 \
+	    || { tail -30 $(@D)/kit.log; exit 1; }
+	DATABASE=$@ BANNED=$(KIT) REPORT=$(@D)/banned.txt openroad -no_init -exit eco/kit/banned_instances.tcl \
+	    > $(@D)/banned.log 2>&1 || { tail -30 $(@D)/banned.log; exit 1; }
+	@cat $(@D)/figures.txt
