@@ -289,12 +289,18 @@ Kit update
 ----------
 
 After sign-off the foundry's kit update is taken as an ECO on the routed
-databases. A script derives the updated kit in the build folder from the
-installed one: it removes every SLVT sequential cell and the smallest drive of
-each SLVT inverter and buffer, and scales wire capacitance by 1.10 on M1 to M4
-and 1.06 on M5 to M7. The ECO swaps each banned instance for its LVT twin or
-the next drive, repairs timing at the new capacitance and routes
-incrementally. The slice's outline, pins and macro placement stay unchanged.
+databases. ``eco/kit/derive_kit.py`` derives the updated kit in the build
+folder from the installed one. It removes every SLVT sequential cell and the
+smallest drive of each SLVT inverter and buffer family (40 cells), and scales
+wire capacitance by 1.10 on M1 to M4 and 1.06 on M5 to M7, in the extraction
+rules and in the layer RC that the flow's estimates use.
+
+The ECO swaps each banned instance for its LVT twin, which has the same
+outline and pins, extracts the routed wires with the updated rules, and
+mends timing by threshold-voltage swaps with the banned cells barred, so that
+no wire moves. Only a miss that swaps cannot mend would need a buffer and an
+incremental route. The slice's outline, pins and macro placement stay
+unchanged, so one slice ECO serves all eight copies.
 
 Cell count
 ----------

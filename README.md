@@ -25,13 +25,22 @@ straps over the slices, no signal wire).
 
 ## Status
 
-The slice **`nlc_slice` is signed off**: slice run 15 ends SIGNOFF PASS.
-The top **`nlc` is signed off** too: top run 34 ends SIGNOFF PASS. One of
-the project's own targets over both levels is open, the cell count. The figures below come from slice run 15 and top run 34 (the
-flow of a97f470), recorded in `runs/slice_run15.rst`, `runs/top_run34.rst`
-and `runs/signoff.csv` (`--record` on both runs), unless a row names an older
-run. Both levels are routed to GDS with no router violation, and
-`signoff run` has run whole on both levels in both modes.
+The slice **`nlc_slice` was signed off** with slice run 15 (SIGNOFF PASS),
+and the top **`nlc`** with top run 34 (SIGNOFF PASS), both built by the flow
+of a97f470. The flow has changed since, and the design that `make` builds
+at this commit is **not signed off yet**: from 2401b0a the scan chains are
+ordered by clock leaf once the tree is built, which removes most of the
+hold buffers on scan hops, and the slice's early views estimate clock wires
+as the flow's stages do. Both levels are being rebuilt with it from an empty
+build folder on a new machine (slice run 16 and top run 35,
+`runs/slice_run16.rst`): the slice is routed with no violation and is in its
+routed ECO stages, and the top is in detailed routing. One of the project's
+own targets over both levels is open, the cell count, which the rebuild
+brings under the window at global route. The figures below come from slice
+run 15 and top run 34, recorded in `runs/slice_run15.rst`,
+`runs/top_run34.rst` and `runs/signoff.csv` (`--record` on both runs), unless
+a row names another run. The databases of those runs are not on this
+machine.
 
 **Slice, slice run 15: SIGNOFF PASS** (`build/signoff/nlc_slice_run15`, 19
 minutes), 27 checks pass: setup +5.0 ps at SS, hold +8.2 ps at FF, port skew
@@ -87,7 +96,17 @@ move shorted two strip signals and overlapped the strip's straps at the
 slices' lower edges; the move now keeps 0.1 um from both and fails if it
 cannot (`runs/top_run34.rst`).
 
-Open next: the cell count over all levels.
+Open next: the ECO stages, GDS, views and sign-off of slice run 16 and top
+run 35, the project's checks on them, and then the kit update on the
+signed-off databases. The kit update's first pieces are in `eco/kit/`: the
+updated kit derived from the installed one (40 SLVT cells banned, wire
+capacitance raised), a banned-instance report, and the slice's stage (`make
+slice-kit`: banned cells swapped to LVT, timing mended by threshold-voltage
+swaps at the updated capacitance). On slice run 16's detailed route, before
+its ECO, that stage swapped 44 banned buffers and took setup from -33.0 ps to
++5.1 ps and hold from -1.4 ps to +10.1 ps, with 43 pins left over 310 ps of
+slew. The top's stage, the updated views and the update's sign-off
+configuration are not written yet.
 
 | Item | State |
 |---|---|
@@ -106,10 +125,24 @@ Open next: the cell count over all levels.
 | Scan | every chain shifts in the simulation of the final netlists: the 8 chains of slice run 15 (`make checks-scan-slice CHECKS_STAGE=final`) and the 76 chains over the whole top of top run 32 with slice run 15 (`make checks-scan-top CHECKS_STAGE=final`, 24 minutes; top run 34's netlist is the same file) |
 | Static IR drop | slice 0.58 % in sign-off on slice run 15, against 0.7 %; top 1.74 % (VSS; VDD 1.71 %) in sign-off from the bumps on top run 34, against 1.8 % (1.83 % on top run 31, before the straps over the slices moved), an estimate, since the slices' power comes from their own runs and sign-off feeds each slice at the middle of its supply pins; 2.3 % over both levels against 2.5 % |
 | `make ci` | passed in CI on 50dd1c4 (653 s), and at 75a600e in a fresh clone with an empty build folder and an empty HOME on this machine (about 14 minutes) |
+| Rebuild (slice run 16, top run 35) | flow of 2401b0a and a172ea5 from an empty build folder: the slice's stages through global route first repeated slice run 9's figures to the last digit; with the chains ordered by clock leaf, 2,240 hold buffers after the slice's tree (5,926) and 4,449 after the top's (7,644 in top run 20); slice global route 72,196 cells, +1.0 ps, +5.0 ps at FF, no overflow; slice detailed route with no violation after 18 passes (1.68 hours on twelve threads); top global route 34,614 cells, +28.4 ps, +4.6 ps at FF, no overflow |
+| Kit update | `make kit-test` passes (about 85 s, in `make ci`): the derived kit, the banned-instance report, and each check's failure on a bad input; `make slice-kit` tried on slice run 16's detailed route only (above) |
 | `make eco-test` | passes at 663077d (about 4 minutes), the guided route included; seen to fail on a copy of the loop that stops before its first round, and the guided route seen to fail on a database with a net that has no guides (part of the test) |
 | `make straps-test` | passes at a97f470 (about 7 minutes, on the routed top before its patch): the move of the slices' straps, the clearance check on the wire of top run 32's short, and a failure on a grid whose straps over one slice lost their vias to M8 (PSM-0069) |
 
-Known weaknesses: the scan shift simulation is zero-delay; the write-back
+Known weaknesses: the rebuild at this commit is not signed off, and the
+signed-off figures rest on databases of the older flow that are not on this
+machine; ordering the chains by clock leaf adds wire between scan flops (20.8
+mm against 11.7 mm in the slice), and 145 hops of the slice and 72 of the
+top's `sym_clk` chains still go to a leaf clocked over 2 ps later; the top's
+tree stage adds delay buffers until the registers trail the slices by the
+slices' insertion delay, so it overshoots by up to one buffer (26.3 ps in
+top run 35); input ports take most of the remaining hold buffers (about
+3,750 of the top's 4,449, and 630 of the slice's 1,284 buffer chains),
+since their minimum input delay of 0 ps counts from the registers' mean
+arrival; the kit update's stage has been tried only on a database before the
+routed ECO, mends timing by swaps alone, and left 43 pins over 310 ps of slew
+there; the scan shift simulation is zero-delay; the write-back
 check sends single updates; six mutant survivors listed in `runs/mutants.rst`
 have no test that reaches them; after the clock tree the flow's own mode
 gives `scan_en` the 10 ns shift cycle (`flow/nlc/tree_constraints.tcl`), and
@@ -221,7 +254,7 @@ those over all levels come from the project's own checks.
 | SLVT share | at most 32 % | slice 0.7 %, top 0.1 %, all levels 0.7 % routed (`make checks-targets CHECKS_STAGE=final`) | slice run 15, top run 32 |
 | Static IR drop | at most 2.5 % a rail (1.8 % top, 0.7 % slice) | slice 0.58 % and top 1.74 % (VSS) in sign-off, 2.3 % over both levels; the top's figure is an estimate | slice run 15, top run 34 |
 | Write-back bound | 7 cycles | 7 cycles (16 of 16 updates on slice run 15's database); assertion on in every bench run | `scripts/checks/targets.tcl` |
-| Placed cells | about 222,000 and 128 macros | 575,552 placed (slice run 4, top run 9; the plan's size is corrected to 576,000); 643,898 routed, taps and fill aside, 1.6 % over the window of a tenth (`cells_all_levels` pending) | slice run 15, top runs 31 to 34 |
+| Placed cells | about 222,000 and 128 macros | 575,552 placed (slice run 4, top run 9; the plan's size is corrected to 576,000); 643,898 routed, taps and fill aside, 1.6 % over the window of a tenth (`cells_all_levels` pending); 612,182 at global route in the rebuild (8 x 72,196 + 34,614), before its ECO stages | slice run 15, top runs 31 to 34; slice run 16, top run 35 |
 
 ## Using the repository
 
@@ -235,6 +268,8 @@ those over all levels come from the project's own checks.
 | `make top-sources` | write `signoff/nlc.sources.toml`, the bump feed points for sign-off's IR run, from the top's grid |
 | `make top-ir` | the early static IR estimate of the top grid |
 | `make eco-test` | the routed ECO's repair loop and its guided route on the kit's example design gcd (`tests/eco/run.sh`) |
+| `make kit`, `make kit-test` | derive the updated kit into `build/kit`, and test the derivation and the banned-instance report |
+| `make slice-kit` | the kit update of the signed-off slice |
 | `make checks-slice`, `make checks-top`, `make checks-bad` | the project's own checks (scan shift, flat timing, targets) and their bad-input tests |
 | `make signoff` | both levels from a clean checkout to GDS, then `signoff run` on each and the project's checks |
 | `make cases` | regenerate `tests/cases/` from the reference model |
