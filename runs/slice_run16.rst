@@ -95,5 +95,12 @@ The register lead overshoots its target by one delay buffer (26.3 ps), as the
 tree stage adds BUFx2 cells until the lead reaches the slices' insertion
 delay. Of the 4,449 hold buffers, about 3,750 lie before the input ports'
 buffers (about three a port), 529 before flop data inputs and 146 before scan
-inputs; the ports' minimum input delay of 0 ps at the mean arrival sets the
-first group.
+inputs. A probe of the tree's database at FF, one corner loaded, shows why
+the input ports need them. The minimum input delay of 0 ps counts from the
+clock pin of a reference register (``at_mean_arrival``), and the 5 % derate
+applies to each side's whole clock path with no credit for the common part,
+so ``soft_in_data[100]`` is launched at 392.3 ps (the reference register
+``g_strip[0].u_strip/decision_t1[11]``, early) and captured at 452.9 ps
+(``g_strip[0].u_strip/soft_t0[100]``, late, behind another clock gate),
+60.6 ps apart before the 8 ps of uncertainty. The slice's input ports are
+timed the same way.

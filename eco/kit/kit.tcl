@@ -3,7 +3,7 @@
 set kit_dir build/kit
 
 # Read the updated kit's Liberty in place of the installed one
-proc read_kit_libs {corners} {
+proc read_updated_libs {corners} {
     global kit_dir macro_lib flavors flavor_names library_releases
     suppress_message STA 1212
     if {[llength $corners] > 1} {

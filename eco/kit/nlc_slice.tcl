@@ -23,7 +23,7 @@ puts "$banned_swaps banned instances swapped to LVT"
 # Open the swapped slice with the updated kit
 lappend flavors R
 set eco_corners {SS FF TT}
-read_kit_libs $eco_corners
+read_updated_libs $eco_corners
 read_db $build_dir/kit/swapped.odb
 set_platform_rules
 source $kit_dir/setRC.tcl
