@@ -85,8 +85,22 @@ $(KIT): eco/kit/derive_kit.py
 kit-test:
 	bash eco/kit/test.sh
 
-# Kit update of the signed-off slice: banned cells swapped to LVT, timing mended by swaps
-slice-kit: build/nlc_slice/kit/kit.odb
+# Kit update of the signed-off slice: banned cells swapped to LVT, timing mended by swaps,
+# then its GDS and its views at the updated kit, one corner a session
+SLICE_KIT_VIEWS := build/nlc_slice/kit/nlc_slice.lef \
+    $(foreach corner,SS FF TT,build/nlc_slice/kit/nlc_slice_$(corner).lib build/nlc_slice/kit/insertion_$(corner).txt)
+
+slice-kit: build/nlc_slice/kit/kit.odb build/nlc_slice/kit/nlc_slice.gds $(SLICE_KIT_VIEWS)
+
+build/nlc_slice/kit/nlc_slice.gds: build/nlc_slice/kit/kit.odb flow/nlc_slice/gds.sh
+	GDS_DIR=$(@D) GDS_DEF=$(@D)/kit.def flow/nlc_slice/gds.sh > $(@D)/gds.log 2>&1 || { tail -30 $(@D)/gds.log; exit 1; }
+
+$(SLICE_KIT_VIEWS) &: build/nlc_slice/kit/kit.odb eco/kit/slice_views.tcl
+	rm -f $(SLICE_KIT_VIEWS)
+	for corner in SS FF TT; do \
+	    CORNER=$$corner openroad -no_init -exit -threads $(SLICE_THREADS) eco/kit/slice_views.tcl \
+	        > build/nlc_slice/kit/views_$$corner.log 2>&1 || { tail -30 build/nlc_slice/kit/views_$$corner.log; exit 1; }; \
+	done
 
 build/nlc_slice/kit/kit.odb: build/nlc_slice/final/final.odb $(KIT) eco/kit/nlc_slice.tcl eco/kit/kit.tcl \
     eco/kit/swap_banned.tcl eco/kit/extract.tcl

@@ -949,3 +949,23 @@ not make. The records beside this table give the causes and fixes.
      - -
      - 5,845.9
      - :doc:`slice_run16`
+   * - nlc_slice
+     - 16
+     - drt
+     - +1.0
+     - 0.0
+     - 3.8 (FF)
+     - -
+     - 0
+     - 9,417.8
+     - :doc:`slice_run16`
+   * - nlc
+     - 35
+     - drt
+     - +28.3
+     - 0.0
+     - -15.8 (FF)
+     - -
+     - 0
+     - 5,845.9
+     - :doc:`slice_run16`

@@ -104,3 +104,18 @@ so ``soft_in_data[100]`` is launched at 392.3 ps (the reference register
 (``g_strip[0].u_strip/soft_t0[100]``, late, behind another clock gate),
 60.6 ps apart before the 8 ps of uncertainty. The slice's input ports are
 timed the same way.
+
+Detailed routing
+----------------
+
+Both levels route with no violation. The slice took 18 passes and 6,046 s on
+twelve threads (slice run 9: 17 passes, 1.59 hours on another machine), with
+620.7 mm of wire; the top 7 passes and 2,577 s on six threads, with 397.3 mm::
+
+    slice  37,885  11,972  11,338  1,246  347  177  101  57  47  47  47  5  5  1  1  1  1  0
+    top    11,056   1,170     686     18    3    3    0
+
+Timed on the global router's estimate of the routed databases, the slice has
++1.0 ps of setup and +3.8 ps of hold at FF, the top +28.3 ps and -15.8 ps;
+the routed ECO stages time the extracted wires.
+

@@ -52,3 +52,5 @@ if {$banned_after} {
 save_stage [dict merge [tree_figures] [dict create banned_swaps $banned_swaps banned_after $banned_after \
     setup_before_ps [format %.1f $setup_before] hold_before_ps [format %.1f $hold_before] \
     hold_swaps $hold_swaps setup_swaps $setup_swaps slew_swaps $slew_swaps slew_left $slew_left]]
+write_def $build_dir/kit/kit.def
+write_verilog $build_dir/kit/nlc_slice.v
