@@ -73,7 +73,7 @@ clean:
 	rm -rf build/*
 
 # Updated kit for the ECO: banned cells removed, wire capacitance raised
-.PHONY: kit kit-test slice-kit
+.PHONY: kit kit-test slice-kit top-kit
 
 KIT := build/kit/banned_cells.txt
 
@@ -110,3 +110,22 @@ build/nlc_slice/kit/kit.odb: build/nlc_slice/final/final.odb $(KIT) eco/kit/nlc_
 	DATABASE=$@ BANNED=$(KIT) REPORT=$(@D)/banned.txt openroad -no_init -exit eco/kit/banned_instances.tcl \
 	    > $(@D)/banned.log 2>&1 || { tail -30 $(@D)/banned.log; exit 1; }
 	@cat $(@D)/figures.txt
+
+# Kit update of the signed-off top on the slices' updated views, and its GDS with the
+# updated slice merged
+top-kit: build/nlc/kit/nlc.gds
+
+build/nlc/kit/kit.odb: build/nlc/final/final.odb $(SLICE_KIT_VIEWS) $(KIT) eco/kit/nlc.tcl eco/kit/kit.tcl \
+    eco/kit/swap_banned.tcl eco/kit/extract.tcl
+	mkdir -p $(@D)
+	openroad -no_init -exit -threads $(TOP_THREADS) eco/kit/nlc.tcl > $(@D)/kit.log 2>&1 \
+	    || { tail -30 $(@D)/kit.log; exit 1; }
+	DATABASE=$@ BANNED=$(KIT) REPORT=$(@D)/banned.txt openroad -no_init -exit eco/kit/banned_instances.tcl \
+	    > $(@D)/banned.log 2>&1 || { tail -30 $(@D)/banned.log; exit 1; }
+	@cat $(@D)/figures.txt
+
+build/nlc/kit/nlc.gds: build/nlc/kit/kit.odb build/nlc_slice/kit/nlc_slice.gds flow/nlc/gds.sh flow/nlc/slice_gds.py
+	GDS_DIR=$(@D) GDS_DEF=$(@D)/kit.def SLICE_GDS=build/nlc_slice/kit/nlc_slice.gds \
+	    SLICE_LEF=build/nlc_slice/kit/nlc_slice.lef flow/nlc/gds.sh > $(@D)/gds.log 2>&1 \
+	    || { tail -30 $(@D)/gds.log; exit 1; }
+

@@ -5,13 +5,15 @@
 # slice's abstract are copied there. The slice's own GDS is merged when it exists. Until
 # then its cell is left empty (GDS_ALLOW_EMPTY), and the log says so.
 set -e
-final=build/nlc/final
+final=${GDS_DIR:-build/nlc/final}
+def=${GDS_DEF:-$final/final.def}
 platform=$FLOW_HOME/platforms/asap7
-slice_gds=build/nlc_slice/final/nlc_slice.gds
+slice_gds=${SLICE_GDS:-build/nlc_slice/final/nlc_slice.gds}
+slice_lef=${SLICE_LEF:-build/nlc/slice/nlc_slice.lef}
 
 echo "writing $final/klayout.lyt"
 cp $platform/lef/asap7_tech_1x_201209.lef $final/klayout_tech.lef
-cp build/nlc/slice/nlc_slice.lef $final/nlc_slice.lef
+cp $slice_lef $final/nlc_slice.lef
 $PYTHON_EXE $FLOW_HOME/util/generate_klayout_tech.py --template $platform/KLayout/asap7.lyt \
     --output $final/klayout.lyt --reference-dir $final \
     --lef-files $final/klayout_tech.lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
@@ -30,7 +32,7 @@ else
 fi
 
 echo "writing $final/nlc.gds"
-GDS_ALLOW_EMPTY="$empty" klayout -zz -rd design_name=nlc -rd in_def=$final/final.def \
+GDS_ALLOW_EMPTY="$empty" klayout -zz -rd design_name=nlc -rd in_def=$def \
     -rd in_files="$cells" -rd seal_file="" -rd out_file=$final/nlc.gds -rd tech_file=$final/klayout.lyt \
     -rd layer_map="" -r $FLOW_HOME/util/def2stream.py
 test -s $final/nlc.gds
