@@ -969,3 +969,13 @@ not make. The records beside this table give the causes and fixes.
      - 0
      - 5,845.9
      - :doc:`slice_run16`
+   * - nlc_slice
+     - 16
+     - eco_clock
+     - -20.4
+     - -74.0
+     - -14.4 (worst corner)
+     - -
+     - 9 (79 with the check)
+     - 9,420.1
+     - :doc:`slice_run16`

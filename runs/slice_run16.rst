@@ -119,3 +119,52 @@ Timed on the global router's estimate of the routed databases, the slice has
 +1.0 ps of setup and +3.8 ps of hold at FF, the top +28.3 ps and -15.8 ps;
 the routed ECO stages time the extracted wires.
 
+Routed ECO
+----------
+
+The slice's ``eco_clock`` stage added 13 leaf buffers for slow clock pins and
+moved one port register, and its held routes of the changed nets ended, as
+in slice run 11, with markers that the ``eco`` stage's full route replaces
+(9 router violations and 70 check markers after four rounds, 5,340 s). It
+read setup -20.4 ps and hold -14.4 ps on the routed wires. The ``eco`` stage
+followed.
+
+Scan
+----
+
+``make checks-scan-slice CHECKS_STAGE=eco_clock``: all 8 chains of the
+slice's netlist after ``eco_clock`` shift with the chain list of the tree
+stage (769 and 770 flops, alternately inverting). The netlists before
+``eco_clock`` cannot be read by Icarus, whose nets and scan-out buffers share
+names.
+
+Kit update trials
+-----------------
+
+The kit update's stages were tried on the routed databases before their ECO,
+as the signed-off ones did not exist yet (``make slice-kit`` and ``make
+top-kit`` read the final databases):
+
+=============================== ==================== ====================
+Figure                          Slice (detailed route) Top (detailed route)
+=============================== ==================== ====================
+Banned instances swapped to LVT 44 (BUFx2, SLVT)     0
+Setup, updated kit              -33.0 ps             +64.7 ps
+Hold, updated kit               -1.4 ps              -44.8 ps
+Swaps (hold, setup, slew)       800, 82, 11          2,906, 0, 61
+Setup after the swaps           +5.1 ps              +64.7 ps
+Hold after the swaps            +10.1 ps             -42.0 ps
+Pins left over 310 ps of slew   43                   19
+Banned instances left           0                    0
+=============================== ==================== ====================
+
+The same database of the slice read setup -20.9 ps and hold +1.2 ps on the
+installed kit (``eco_clock``'s first timing), so the update cost it about 12
+ps of setup. The top's hold misses are those that its ECO's hold buffers
+mend; swaps alone do not. The slice's views at the updated kit gave
+insertion delays of 376.7, 288.8 and 238.0 ps at SS, TT and FF, both GDS
+files streamed, and ``signoff run signoff/nlc_slice_kit.toml --only timing``
+read the derived Liberty and rules as given: hold met, setup -1.5 ps on one
+output, with the port-skew, clock-slew and slew misses that the slice's ECO
+stages mend.
+

@@ -33,8 +33,9 @@ ordered by clock leaf once the tree is built, which removes most of the
 hold buffers on scan hops, and the slice's early views estimate clock wires
 as the flow's stages do. Both levels are being rebuilt with it from an empty
 build folder on a new machine (slice run 16 and top run 35,
-`runs/slice_run16.rst`): the slice is routed with no violation and is in its
-routed ECO stages, and the top is in detailed routing. One of the project's
+`runs/slice_run16.rst`): both levels are routed with no violation, every
+chain of the slice shifts after its first routed ECO stage, the slice is in
+its routed ECO stages, and the top's ECO waits for the slice's final views. One of the project's
 own targets over both levels is open, the cell count, which the rebuild
 brings under the window at global route. The figures below come from slice
 run 15 and top run 34, recorded in `runs/slice_run15.rst`,
@@ -98,15 +99,17 @@ cannot (`runs/top_run34.rst`).
 
 Open next: the ECO stages, GDS, views and sign-off of slice run 16 and top
 run 35, the project's checks on them, and then the kit update on the
-signed-off databases. The kit update's first pieces are in `eco/kit/`: the
-updated kit derived from the installed one (40 SLVT cells banned, wire
-capacitance raised), a banned-instance report, and the slice's stage (`make
-slice-kit`: banned cells swapped to LVT, timing mended by threshold-voltage
-swaps at the updated capacitance). On slice run 16's detailed route, before
-its ECO, that stage swapped 44 banned buffers and took setup from -33.0 ps to
-+5.1 ps and hold from -1.4 ps to +10.1 ps, with 43 pins left over 310 ps of
-slew. The top's stage, the updated views and the update's sign-off
-configuration are not written yet.
+signed-off databases. The kit update is written (`eco/kit/`, `make kit
+slice-kit top-kit`, `signoff/nlc_slice_kit.toml` and `signoff/nlc_kit.toml`):
+the updated kit derived from the installed one (40 SLVT cells banned, wire
+capacitance raised), banned cells swapped to LVT, timing mended by
+threshold-voltage swaps at the updated capacitance, the slice's updated views
+and both GDS files, and a banned-instance report. It has only been tried on
+the routed databases of slice run 16 and top run 35 before their ECO
+(`runs/slice_run16.rst`): on the slice, 44 banned buffers swapped, setup from
+-33.0 ps to +5.1 ps and hold from -1.4 ps to +10.1 ps, 43 pins left over 310
+ps of slew; the top had no banned cell and kept the hold misses that its ECO
+mends.
 
 | Item | State |
 |---|---|
@@ -126,7 +129,7 @@ configuration are not written yet.
 | Static IR drop | slice 0.58 % in sign-off on slice run 15, against 0.7 %; top 1.74 % (VSS; VDD 1.71 %) in sign-off from the bumps on top run 34, against 1.8 % (1.83 % on top run 31, before the straps over the slices moved), an estimate, since the slices' power comes from their own runs and sign-off feeds each slice at the middle of its supply pins; 2.3 % over both levels against 2.5 % |
 | `make ci` | passed in CI on 50dd1c4 (653 s), and at 75a600e in a fresh clone with an empty build folder and an empty HOME on this machine (about 14 minutes) |
 | Rebuild (slice run 16, top run 35) | flow of 2401b0a and a172ea5 from an empty build folder: the slice's stages through global route first repeated slice run 9's figures to the last digit; with the chains ordered by clock leaf, 2,240 hold buffers after the slice's tree (5,926) and 4,449 after the top's (7,644 in top run 20); slice global route 72,196 cells, +1.0 ps, +5.0 ps at FF, no overflow; slice detailed route with no violation after 18 passes (1.68 hours on twelve threads); top global route 34,614 cells, +28.4 ps, +4.6 ps at FF, no overflow |
-| Kit update | `make kit-test` passes (about 85 s, in `make ci`): the derived kit, the banned-instance report, and each check's failure on a bad input; `make slice-kit` tried on slice run 16's detailed route only (above) |
+| Kit update | `make kit-test` passes (about 85 s, in `make ci`): the derived kit, the banned-instance report, and each check's failure on a bad input; the slice's and the top's stages, views and GDS tried on the detailed routes of slice run 16 and top run 35 only; `signoff run signoff/nlc_slice_kit.toml --only timing` on the slice's trial reads the derived files as given |
 | `make eco-test` | passes at 663077d (about 4 minutes), the guided route included; seen to fail on a copy of the loop that stops before its first round, and the guided route seen to fail on a database with a net that has no guides (part of the test) |
 | `make straps-test` | passes at a97f470 (about 7 minutes, on the routed top before its patch): the move of the slices' straps, the clearance check on the wire of top run 32's short, and a failure on a grid whose straps over one slice lost their vias to M8 (PSM-0069) |
 
@@ -269,7 +272,7 @@ those over all levels come from the project's own checks.
 | `make top-ir` | the early static IR estimate of the top grid |
 | `make eco-test` | the routed ECO's repair loop and its guided route on the kit's example design gcd (`tests/eco/run.sh`) |
 | `make kit`, `make kit-test` | derive the updated kit into `build/kit`, and test the derivation and the banned-instance report |
-| `make slice-kit` | the kit update of the signed-off slice |
+| `make slice-kit`, `make top-kit` | the kit update of the signed-off slice (database, GDS and views) and of the signed-off top (database and GDS) |
 | `make checks-slice`, `make checks-top`, `make checks-bad` | the project's own checks (scan shift, flat timing, targets) and their bad-input tests |
 | `make signoff` | both levels from a clean checkout to GDS, then `signoff run` on each and the project's checks |
 | `make cases` | regenerate `tests/cases/` from the reference model |
