@@ -115,6 +115,11 @@ twelve threads (slice run 9: 17 passes, 1.59 hours on another machine), with
     slice  37,885  11,972  11,338  1,246  347  177  101  57  47  47  47  5  5  1  1  1  1  0
     top    11,056   1,170     686     18    3    3    0
 
+``doc/pictures/nlc_slice_run16_routed.png`` shows the slice's detailed route
+(``scripts/routed_picture.tcl`` at 0.1 um a pixel, reduced with ImageMagick),
+the supply grid left out. The placement resembles slice run 15's, with the
+filled band at the top where the placer left rows empty.
+
 Timed on the global router's estimate of the routed databases, the slice has
 +1.0 ps of setup and +3.8 ps of hold at FF, the top +28.3 ps and -15.8 ps;
 the routed ECO stages time the extracted wires.
