@@ -117,8 +117,8 @@ twelve threads (slice run 9: 17 passes, 1.59 hours on another machine), with
 
 ``doc/pictures/nlc_slice_run16_routed.png`` shows the slice's detailed route
 (``scripts/routed_picture.tcl`` at 0.1 um a pixel, reduced with ImageMagick),
-the supply grid left out. The placement resembles slice run 15's, with the
-filled band at the top where the placer left rows empty.
+the supply grid left out. As in slice run 15, the placer left the rows at the
+top partly empty.
 
 Timed on the global router's estimate of the routed databases, the slice has
 +1.0 ps of setup and +3.8 ps of hold at FF, the top +28.3 ps and -15.8 ps;
