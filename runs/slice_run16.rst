@@ -141,7 +141,12 @@ Scan
 slice's netlist after ``eco_clock`` shift with the chain list of the tree
 stage (769 and 770 flops, alternately inverting). The netlists before
 ``eco_clock`` cannot be read by Icarus, whose nets and scan-out buffers share
-names.
+names. For the top, a copy of top run 35's detailed route was written with
+those nets renamed (``rename_clashing_nets``, 12 nets) and given to
+``scripts/checks/scan_shift.py`` with the slice's netlist after
+``eco_clock``: all 76 chains shift (24 minutes; the longest of the top's own
+chains holds 886 flops). ``make checks-scan-top`` itself waits for the top's
+ECO stages.
 
 Kit update trials
 -----------------

@@ -34,7 +34,7 @@ hold buffers on scan hops, and the slice's early views estimate clock wires
 as the flow's stages do. Both levels are being rebuilt with it from an empty
 build folder on a new machine (slice run 16 and top run 35,
 `runs/slice_run16.rst`): both levels are routed with no violation, every
-chain of the slice shifts after its first routed ECO stage, the slice is in
+chain of both levels shifts in the simulation of the routed netlists, the slice is in
 its routed ECO stages, and the top's ECO waits for the slice's final views. One of the project's
 own targets over both levels is open, the cell count, which the rebuild
 brings under the window at global route. The figures below come from slice
@@ -127,7 +127,7 @@ mends.
 | Top sign-off | whole run on top run 34 (`build/signoff/nlc_run34`, 66 minutes, recorded): SIGNOFF PASS, 29 checks. Top run 32: FAIL on two shorts and 34 drc markers of the first strap move, hold and IR met; top run 31: OPEN on hold -0.4 ps at SS and VSS 1.83 % |
 | Scan | every chain shifts in the simulation of the final netlists: the 8 chains of slice run 15 (`make checks-scan-slice CHECKS_STAGE=final`) and the 76 chains over the whole top of top run 32 with slice run 15 (`make checks-scan-top CHECKS_STAGE=final`, 24 minutes; top run 34's netlist is the same file) |
 | Static IR drop | slice 0.58 % in sign-off on slice run 15, against 0.7 %; top 1.74 % (VSS; VDD 1.71 %) in sign-off from the bumps on top run 34, against 1.8 % (1.83 % on top run 31, before the straps over the slices moved), an estimate, since the slices' power comes from their own runs and sign-off feeds each slice at the middle of its supply pins; 2.3 % over both levels against 2.5 % |
-| `make ci` | passed in CI on 50dd1c4 (653 s), and at 75a600e in a fresh clone with an empty build folder and an empty HOME on this machine (about 14 minutes) |
+| `make ci` | passed in CI on 50dd1c4 (653 s), and through `.ci/run` at b2213fd in a fresh clone with an empty build folder and an empty HOME on this machine (816 s, with `make kit-test`) |
 | Rebuild (slice run 16, top run 35) | flow of 2401b0a and a172ea5 from an empty build folder: the slice's stages through global route first repeated slice run 9's figures to the last digit; with the chains ordered by clock leaf, 2,240 hold buffers after the slice's tree (5,926) and 4,449 after the top's (7,644 in top run 20); slice global route 72,196 cells, +1.0 ps, +5.0 ps at FF, no overflow; slice detailed route with no violation after 18 passes (1.68 hours on twelve threads); top global route 34,614 cells, +28.4 ps, +4.6 ps at FF, no overflow |
 | Kit update | `make kit-test` passes (about 85 s, in `make ci`): the derived kit, the banned-instance report, and each check's failure on a bad input; the slice's and the top's stages, views and GDS tried on the detailed routes of slice run 16 and top run 35 only; `signoff run signoff/nlc_slice_kit.toml --only timing` on the slice's trial reads the derived files as given |
 | `make eco-test` | passes at 663077d (about 4 minutes), the guided route included; seen to fail on a copy of the loop that stops before its first round, and the guided route seen to fail on a database with a net that has no guides (part of the test) |
@@ -263,7 +263,7 @@ those over all levels come from the project's own checks.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, the bench with mutants and coverage under `signoff`, the four-state simulation, the slice through global placement with its floorplan check, and early sign-off of both levels |
+| `make ci` | the test command: model tests, the bench with mutants and coverage under `signoff`, the four-state simulation, the kit-update test, the slice through global placement with its floorplan check, and early sign-off of both levels |
 | `make bench` | the bench alone under `signoff` |
 | `make slice-place`, `make top-place` | each level through detailed placement |
 | `make slice-route`, `make top-route` | each level through its clock tree, global route and detailed route |
