@@ -236,10 +236,10 @@ registers and the strip's registers are then clocked at about the same time.
 The top is placed, given its tree and routed on early views of the slice,
 written from the slice's global-route database with wires estimated from the
 placement, so that it need not wait for the slice's detailed route. Clock
-wires are estimated on M5, as in the slice's own stages, which puts the early
-insertion delay within 10 ps of the routed slice's (360.0 ps at SS in slice
-run 16, where the platform's clock-wire estimate gave 417.3 ps against 373.4
-ps routed in slice run 9). The delay buffers of the top's register tree add
+wires are estimated on M5, as in the slice's own stages. The early insertion
+delay at SS is then 360.0 ps in slice run 16, against 367.7 ps in the final
+views of slice run 15; the platform's clock-wire estimate gave 417.3 ps in
+slice run 9, whose routed views read 373.4 ps. The delay buffers of the top's register tree add
 up to one buffer's delay beyond that target (26.3 ps at SS in top run 35). Its
 routed ECO stage and its final stage read the routed slice's views: the ECO
 repairs what the difference in the slice's timing leaves, and sign-off
