@@ -132,7 +132,20 @@ moved one port register, and its held routes of the changed nets ended, as
 in slice run 11, with markers that the ``eco`` stage's full route replaces
 (9 router violations and 70 check markers after four rounds, 5,340 s). It
 read setup -20.4 ps and hold -14.4 ps on the routed wires. The ``eco`` stage
-followed.
+then repaired 7 slew nets (6 buffers, and a slew buffer on 14 routed loads),
+22 setup endpoints (25 resized cells, one buffer) and 85 hold endpoints at a
+10 ps margin with 94 hold buffers (506 in slice run 12), 165 nets changed,
+and began its full route of 73,163 signal nets on ten threads. When this
+record was written, after about 95 minutes, that route stood at 45
+violations after 13 passes::
+
+    37,839  12,123  11,622  1,684  518  183  99  58  53  52  46  45  45
+
+It was not finished, and the stages after it (``eco_swap``, ``eco_again``,
+``eco_again_swap``, ``eco_patch``, ``eco_patch_swap``, final, GDS, views),
+the top's ECO stages and both sign-off runs have not been run. With the build
+folder kept, ``make signoff`` resumes at ``eco``, since every earlier stage's
+inputs are unchanged.
 
 Scan
 ----
