@@ -59,13 +59,21 @@ ci-top:
 top-early: build/nlc/synth/nlc.v
 	signoff run signoff/nlc.toml --early build/nlc/synth/nlc.v --out build/signoff/top-early
 
-# Every level from a clean checkout to GDS, then sign-off and the project's own checks.
-# A level that fails sign-off does not stop the others; the target fails at the end.
+# Every level from a clean checkout to GDS, then sign-off and the project's own checks,
+# then the kit update of both levels (its banned-instance reports fail on any banned
+# instance) and its sign-off. A level that fails does not stop the others; the target
+# fails at the end.
 signoff: slice-final top-final
 	status=0; \
 	signoff run signoff/nlc_slice.toml --record --out build/signoff/nlc_slice || status=1; \
 	signoff run signoff/nlc.toml --record --out build/signoff/nlc || status=1; \
 	$(MAKE) --no-print-directory CHECKS_STAGE=final checks-slice checks-top four-state || status=1; \
+	if $(MAKE) --no-print-directory kit slice-kit top-kit; then \
+	    signoff run signoff/nlc_slice_kit.toml --record --out build/signoff/nlc_slice_kit || status=1; \
+	    signoff run signoff/nlc_kit.toml --record --out build/signoff/nlc_kit || status=1; \
+	else \
+	    status=1; \
+	fi; \
 	exit $$status
 
 
@@ -111,9 +119,18 @@ build/nlc_slice/kit/kit.odb: build/nlc_slice/final/final.odb $(KIT) eco/kit/nlc_
 	    > $(@D)/banned.log 2>&1 || { tail -30 $(@D)/banned.log; exit 1; }
 	@cat $(@D)/figures.txt
 
-# Kit update of the signed-off top on the slices' updated views, and its GDS with the
-# updated slice merged
-top-kit: build/nlc/kit/nlc.gds
+# Kit update of the signed-off top on the slices' updated views, its GDS with the updated
+# slice merged, and its views at the updated kit, one corner a session
+TOP_KIT_VIEWS := build/nlc/kit/nlc.lef $(foreach corner,SS FF TT,build/nlc/kit/nlc_$(corner).lib)
+
+top-kit: build/nlc/kit/nlc.gds $(TOP_KIT_VIEWS)
+
+$(TOP_KIT_VIEWS) &: build/nlc/kit/kit.odb eco/kit/top_views.tcl
+	rm -f $(TOP_KIT_VIEWS)
+	for corner in SS FF TT; do \
+	    CORNER=$$corner openroad -no_init -exit -threads $(TOP_THREADS) eco/kit/top_views.tcl \
+	        > build/nlc/kit/views_$$corner.log 2>&1 || { tail -30 build/nlc/kit/views_$$corner.log; exit 1; }; \
+	done
 
 build/nlc/kit/kit.odb: build/nlc/final/final.odb $(SLICE_KIT_VIEWS) $(KIT) eco/kit/nlc.tcl eco/kit/kit.tcl \
     eco/kit/swap_banned.tcl eco/kit/extract.tcl

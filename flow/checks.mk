@@ -84,7 +84,7 @@ checks-scan-top: $(CHECKS_TOP_NETLIST) $(CHECKS_SLICE_NETLIST) $(CHECKS_TOP_CHAI
 	    --slice-chains $(CHECKS_SLICE_CHAINS) --timeout 7200 --out $(CHECKS_BUILD)/scan_top \
 	    2>&1 | tee $(CHECKS_BUILD)/scan_top.log
 
-# Flat timing of the top with every slice copy, setup at SS and hold at FF, in both modes
+# Flat timing of the top with every slice copy, setup and hold at SS and FF, in both modes
 checks-flat: $(CHECKS_TOP_NETLIST) $(CHECKS_SLICE_NETLIST) \
     $(foreach corner,SS FF,$(CHECKS_SLICE_PARASITICS)/$(corner).spef $(CHECKS_TOP_PARASITICS)/$(corner).spef)
 	set -o pipefail; status=0; for run in func_SS func_FF shift_SS shift_FF; do \

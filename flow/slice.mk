@@ -22,7 +22,7 @@ SLICE_THREADS_cts := 7
 SLICE_THREADS_cts_repair := 7
 SLICE_THREADS_grt := 7
 SLICE_STAGES := floorplan macros pins taps pdn scan gpl repair dpl cts cts_repair grt drt eco_clock eco eco_swap eco_again eco_again_swap eco_patch eco_patch_swap final
-SLICE_COMMON := flow/common/platform.tcl flow/common/stage.tcl flow/common/derates.tcl \
+SLICE_COMMON := flow/common/platform.tcl flow/common/stage.tcl flow/common/kit_margin.tcl flow/common/derates.tcl \
     flow/nlc_slice/settings.tcl constraints/nlc_slice.sdc
 SLICE_INPUTS_pins := flow/nlc_slice/pin_order.tcl
 SLICE_INPUTS_scan := flow/common/scan.tcl

@@ -17,9 +17,10 @@ TOP_INPUTS_eco := $(TOP_INPUTS_eco_clock) flow/nlc/reset_hold.tcl
 TOP_INPUTS_eco_swap := flow/common/eco.tcl flow/common/eco_swap.tcl flow/nlc/reset_hold.tcl
 TOP_INPUTS_eco_patch := $(TOP_INPUTS_eco_swap) flow/common/eco_patch.tcl flow/common/eco_capture.tcl flow/nlc/slice_straps.tcl
 TOP_INPUTS_final := flow/nlc/final_db.tcl
-TOP_COMMON := flow/common/platform.tcl flow/common/stage.tcl flow/common/derates.tcl \
+TOP_COMMON := flow/common/platform.tcl flow/common/stage.tcl flow/common/kit_margin.tcl flow/common/derates.tcl \
     flow/common/scan.tcl flow/nlc/settings.tcl flow/nlc/bumps.tcl constraints/nlc.sdc
 TOP_RTL = $(sort $(wildcard rtl/*.sv))
+TOP_VIEWS := $(TOP_BUILD)/final/nlc.lef $(foreach corner,SS FF TT,$(TOP_BUILD)/final/nlc_$(corner).lib)
 TOP_OPENROAD := openroad -no_init -exit -threads $(TOP_THREADS)
 top_openroad = openroad -no_init -exit -threads $(or $(TOP_THREADS_$(1)),$(TOP_THREADS))
 # The stages work on copies of the slice's views: its abstract, its timing at each corner
@@ -45,7 +46,7 @@ top-place: $(TOP_BUILD)/report/figures.txt
 top-cts: $(TOP_BUILD)/cts/cts.odb
 top-route: $(TOP_BUILD)/drt/drt.odb
 top-eco: $(TOP_BUILD)/eco/eco.odb
-top-final: $(TOP_BUILD)/final/nlc.gds
+top-final: $(TOP_BUILD)/final/nlc.gds $(TOP_VIEWS)
 top-ir: $(TOP_BUILD)/dpl/dpl.odb
 	$(TOP_OPENROAD) scripts/ir_estimate.tcl
 top-picture: $(TOP_BUILD)/dpl/dpl.odb
@@ -101,6 +102,14 @@ $(foreach stage,$(TOP_TREE_STAGES),$(eval $(call top_stage,$(stage),$(TOP_BUILD)
 # GDS, with the slice's own GDS once it exists
 $(TOP_BUILD)/final/nlc.gds: $(TOP_BUILD)/final/final.odb flow/nlc/gds.sh flow/nlc/slice_gds.py $(wildcard build/nlc_slice/final/nlc_slice.gds)
 	flow/nlc/gds.sh > $(TOP_BUILD)/final/gds.log 2>&1 || { tail -30 $(TOP_BUILD)/final/gds.log; exit 1; }
+
+# Abstract and one timing view per corner, each corner in a session of its own
+$(TOP_VIEWS) &: $(TOP_BUILD)/final/final.odb flow/nlc/views.tcl
+	rm -f $(TOP_VIEWS)
+	for corner in SS FF TT; do \
+	    CORNER=$$corner $(TOP_OPENROAD) flow/nlc/views.tcl > $(TOP_BUILD)/final/views_$$corner.log 2>&1 \
+	        || { tail -30 $(TOP_BUILD)/final/views_$$corner.log; exit 1; }; \
+	done
 
 # Timing by class at each corner, each in a session of its own
 top-boundary-%: FORCE

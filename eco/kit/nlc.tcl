@@ -2,6 +2,8 @@
 
 # Read the slices' views at the updated kit
 set ::env(SLICE_VIEW_DIR) build/nlc_slice/kit
+# The kit update times the updated kit itself, without the repair stages' kit margin
+set kit_margin_repair 0
 source flow/nlc/settings.tcl
 source flow/common/tree.tcl
 source flow/common/eco.tcl

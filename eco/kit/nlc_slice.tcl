@@ -1,5 +1,7 @@
 # Slice kit update
 
+# The kit update times the updated kit itself, without the repair stages' kit margin
+set kit_margin_repair 0
 source flow/nlc_slice/settings.tcl
 source flow/common/tree.tcl
 source flow/common/eco.tcl

@@ -29,14 +29,21 @@ proc pin_net {inst pin} {
 # Swap every flop for its scan twin, with SE on scan_en, except those whose name matches
 # keep (a synchronizer's first stage). DFFHQN and DFFLQN have SDFH and SDFL twins of
 # equal drive and the same function, but more pins, so each flop is replaced in place.
+# The kit has no scan twin of a flop with an asynchronous set or reset (DFFASRHQN): such
+# flops stay out of the chains and are counted.
 proc scan_swap {{keep *first_stage*}} {
     set db [ord::get_db]
     set block [ord::get_db_block]
     set enable [port_net scan_en]
     set swapped 0
     set kept {}
+    set asynchronous {}
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
+        if {[string match DFFASRHQN* [$master getName]]} {
+            lappend asynchronous [$inst getName]
+            continue
+        }
         if {![regexp {^DFF([HL])QNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> edge drive flavor]} {
             if {[$master isSequential] && ![$master isBlock] && ![string match {[IS][CD][GF]*} [$master getName]]} {
                 error "[$inst getName] ([$master getName]) has no scan twin"
@@ -67,7 +74,7 @@ proc scan_swap {{keep *first_stage*}} {
         odb::dbInst_destroy $inst
         incr swapped
     }
-    puts "swapped $swapped flops for scan flops, kept [llength $kept] synchronizer first stages"
+    puts "swapped $swapped flops for scan flops, kept [llength $kept] synchronizer first stages and [llength $asynchronous] flops with an asynchronous set or reset"
     return $swapped
 }
 

@@ -1,6 +1,7 @@
 # Stage open, save and report
 
 source flow/common/platform.tcl
+source flow/common/kit_margin.tcl
 
 # Read the previous stage's database, or the netlist, with libraries and constraints
 proc open_stage {stage previous} {
@@ -36,6 +37,7 @@ proc read_constraints {sdc} {
     if {[llength $warnings]} {
         error "$sdc gives [llength $warnings] warnings, the first: [lindex $warnings 0]"
     }
+    apply_kit_margin $sdc
 }
 
 # Stop on an endpoint that no constraint reaches, or a clock that reaches nothing.

@@ -1,5 +1,7 @@
 # Top fill and final database
 
+# The final stage reads the constraints as sign-off does, without the kit margin
+set kit_margin_repair 0
 source flow/nlc/settings.tcl
 source flow/common/tree.tcl
 # The swap stage may have placed RVT cells (flow/common/eco_swap.tcl)

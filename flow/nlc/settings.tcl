@@ -5,6 +5,9 @@ set build_dir build/nlc
 set sdc_file constraints/nlc.sdc
 # The slice's views: the final ones unless a stage is given the early ones (flow/top.mk)
 set slice_views [expr {[info exists ::env(SLICE_VIEW_DIR)] ? $::env(SLICE_VIEW_DIR) : "$build_dir/slice"}]
+# Repair times the strips' registers, which capture the strip's long nets, with the kit
+# margin (flow/common/kit_margin.tcl)
+set kit_margin_patterns {*u_strip*}
 source flow/common/stage.tcl
 
 # Read the slice's abstract and timing view with the kit's. The port drivers of the

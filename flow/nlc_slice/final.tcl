@@ -1,5 +1,7 @@
 # Slice fill and final database
 
+# The final stage reads the constraints as sign-off does, without the kit margin
+set kit_margin_repair 0
 source flow/nlc_slice/settings.tcl
 source flow/common/tree.tcl
 # The swap stages may have placed RVT cells (flow/common/eco_swap.tcl)

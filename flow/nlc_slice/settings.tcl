@@ -3,6 +3,9 @@
 set design nlc_slice
 set build_dir build/nlc_slice
 set sdc_file constraints/nlc_slice.sdc
+# Repair times the update loop, its registers and the table macros, with the kit margin
+# (flow/common/kit_margin.tcl)
+set kit_margin_patterns {*u_update* *u_ram*}
 source flow/common/stage.tcl
 
 # Floorplan

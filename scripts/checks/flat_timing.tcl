@@ -13,8 +13,10 @@ proc setting {name} {
 }
 
 # Read the settings
-# CORNER SS times setup and FF hold, in MODE (func unless given). A parasitics folder holds
-# CORNER.spef for its level, and none leaves that level's wires out.
+# CORNER (SS or FF) times setup and hold, in MODE (func unless given). A parasitics folder
+# holds CORNER.spef for its level, and none leaves that level's wires out. At SS in func
+# the update loop and the strip's registers must keep KIT_MARGIN_PS (25 unless given) of
+# setup slack for the kit update.
 if {[catch {
     set corner [setting CORNER]
     set top_netlist [setting TOP_NETLIST]
@@ -27,8 +29,13 @@ if {[catch {
         set mode $::env(MODE)
     }
     set ::SIGNOFF_MODE $mode
-    set check [dict get {SS setup FF hold} $corner]
-    set side [dict get {setup max hold min} $check]
+    if {$corner ni {SS FF}} {
+        error "CORNER must be SS or FF, not $corner"
+    }
+    set kit_margin_ps 25.0
+    if {[info exists ::env(KIT_MARGIN_PS)]} {
+        set kit_margin_ps $::env(KIT_MARGIN_PS)
+    }
 } message]} {
     fail $message
 }
@@ -189,11 +196,19 @@ if {[catch {read_sdc constraints/nlc.sdc} message]} {
     fail "read_sdc: $message"
 }
 
+# Time through the symbol reset flag's set pins
+# Sign-off stops at asynchronous set pins, so the path from sym_rst_n through the flag to
+# the configuration port, which the constraints bound to 1 ns, is timed here whole.
+set sta_preset_clear_arcs_enabled 1
+
 # Check that every register is clocked and every endpoint constrained
 # An unconstrained endpoint in the top's own logic is the top's sign-off's to judge, so
 # only those inside a slice, which only the flat netlist shows, fail here.
 set setup_report $reports/check_setup_${mode}_$corner.rpt
-report_checks -path_delay $side -group_path_count 20 -sort_by_slack -fields {slew cap fanout} -digits 1 > $reports/paths_${mode}_$corner.rpt
+foreach {check side} {setup max hold min} {
+    report_checks -path_delay $side -group_path_count 20 -sort_by_slack -fields {slew cap fanout} -digits 1 \
+        > $reports/paths_${check}_${mode}_$corner.rpt
+}
 check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks > $setup_report
 set findings {}
 set top_only 0
@@ -218,25 +233,109 @@ if {[llength $unreadable]} {
     fail "check_setup: unparsed lines in $setup_report: [lrange $unreadable 0 2]"
 }
 
-# Judge the corner's check
-set worst [sta::worst_slack_cmd $side]
-set total [sta::total_negative_slack_cmd $side]
-set worst_ps [format %.1f [expr {$worst * 1e12}]]
-set total_ps [format %.1f [expr {$total * 1e12}]]
-puts "flat_timing: $check at $corner in $mode: worst slack $worst_ps ps, total negative $total_ps ps (paths in $reports/paths_${mode}_$corner.rpt)"
-puts "flat_timing: check_setup: [llength $findings] findings in slices or clocks, $top_only unconstrained endpoints in the top's own logic (in $setup_report)"
+# Judge setup and hold at the corner
 set failures {}
-if {$worst < 0} {
-    lappend failures "$check slack $worst_ps ps"
+foreach {check side} {setup max hold min} {
+    set worst [sta::worst_slack_cmd $side]
+    set total [sta::total_negative_slack_cmd $side]
+    set worst_ps [format %.1f [expr {$worst * 1e12}]]
+    set total_ps [format %.1f [expr {$total * 1e12}]]
+    puts "flat_timing: $check at $corner in $mode: worst slack $worst_ps ps, total negative $total_ps ps (paths in $reports/paths_${check}_${mode}_$corner.rpt)"
+    if {$worst < 0} {
+        lappend failures "$check slack $worst_ps ps"
+    }
+    if {$worst > 1e-6} {
+        lappend failures "no $check path was timed"
+    }
 }
+puts "flat_timing: check_setup: [llength $findings] findings in slices or clocks, $top_only unconstrained endpoints in the top's own logic (in $setup_report)"
 if {[llength $findings]} {
     lappend failures "[llength $findings] check_setup findings, first [lrange $findings 0 2]"
 }
-if {$worst > 1e-6} {
-    lappend failures "no $check path was timed"
+
+# Judge the symbol reset flag's path in the functional mode
+if {$mode eq "func"} {
+    set flag_outputs {}
+    foreach cell [all_registers -edge_triggered] {
+        if {[string match *sym_flag_stages* [get_full_name $cell]]} {
+            lappend flag_outputs {*}[get_pins -of_objects $cell -filter "direction == output"]
+        }
+    }
+    set flag_paths {}
+    if {[llength $flag_outputs]} {
+        set flag_paths [find_timing_paths -from [get_ports sym_rst_n] -through $flag_outputs -path_delay max \
+            -group_path_count 10 -endpoint_path_count 1]
+    }
+    if {![llength $flag_paths]} {
+        lappend failures "no path from sym_rst_n through the symbol reset flag ([llength $flag_outputs] flag outputs)"
+    } else {
+        set flag_slack ""
+        foreach path $flag_paths {
+            set slack [get_property $path slack]
+            if {$flag_slack eq "" || $slack < $flag_slack} {
+                set flag_slack $slack
+                set flag_end [get_full_name [get_property $path endpoint]]
+                set flag_arrival [get_property $path arrival]
+            }
+        }
+        puts [format "flat_timing: symbol reset flag: %d paths, the latest %.1f ps to %s, slack %.1f ps" \
+            [llength $flag_paths] $flag_arrival $flag_end $flag_slack]
+        if {$flag_slack < 0} {
+            lappend failures [format "symbol reset flag path %.1f ps to %s over its bound" $flag_arrival $flag_end]
+        }
+    }
+}
+
+# Judge the kit update's margin on the update loop (registers and table macros) and on
+# the strip's registers
+proc margin_registers {patterns} {
+    set cells {}
+    foreach cell [all_registers -edge_triggered] {
+        set name [get_full_name $cell]
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} {
+                lappend cells $cell
+                break
+            }
+        }
+    }
+    return $cells
+}
+proc worst_setup_into {cells} {
+    set worst ""
+    foreach path [find_timing_paths -to $cells -path_delay max -group_path_count 1] {
+        set slack [get_property $path slack]
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+if {$mode eq "func" && $corner eq "SS"} {
+    set overall_ps [expr {[sta::worst_slack_cmd max] * 1e12}]
+    foreach {group patterns} {
+        "update loop" {u_slice_*u_update* u_slice_*u_ram*}
+        "strip" {g_strip*u_strip*}
+    } {
+        set cells [margin_registers $patterns]
+        if {![llength $cells]} {
+            lappend failures "no register of the $group matches $patterns"
+            continue
+        }
+        set worst [worst_setup_into $cells]
+        if {$worst eq "" || $worst < $overall_ps - 0.05} {
+            lappend failures "no setup path into the $group was read ($worst against $overall_ps ps overall)"
+            continue
+        }
+        puts [format "flat_timing: kit margin: setup into the %s (%d registers) %.1f ps, at least %.1f ps needed" \
+            $group [llength $cells] $worst $kit_margin_ps]
+        if {$worst < $kit_margin_ps} {
+            lappend failures [format "kit margin of the %s %.1f ps, under %.1f ps" $group $worst $kit_margin_ps]
+        }
+    }
 }
 if {[llength $failures]} {
     fail [join $failures ", "]
 }
-puts "flat_timing: PASS: $check at $corner in $mode"
+puts "flat_timing: PASS: setup and hold at $corner in $mode"
 exit 0
