@@ -66,6 +66,7 @@
       "+test=network",
       "+test=cfg_reset",
       "+test=sym_reset",
+      "+test=sym_reset_port",
       "+test=long_window"
     ]
   },

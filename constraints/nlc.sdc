@@ -106,9 +106,14 @@ if {$mode ne "func"} {
 }
 # Otherwise each reset is asynchronous and enters its own domain only through the first
 # stage of its two-stage synchronizer, so its path is bounded to one period of that clock
-# and has no hold check.
+# and has no hold check. sym_rst_n also sets the configuration clock's symbol reset flag
+# (u_reset/sym_flag_stages) at its asynchronous set pins, under the same 1 ns bound. The
+# flag's release passes both of its stages, so its recovery and removal need no other
+# check. Sign-off does not time through the set pins to the port's ready register, so the
+# project's targets check that whole path against the 1 ns that the port's closing counts
+# on.
 if {$mode ne "shift"} {
-    # Bound: sym_rst_n reaches u_reset/u_sym_sync within one sym_clk period.
+    # Bound: sym_rst_n reaches u_reset/u_sym_sync and the flag's set pins within one sym_clk period.
     set_max_delay $sym_period -from [get_ports sym_rst_n]
     # Bound: cfg_rst_n reaches u_reset/u_cfg_sync within one cfg_clk period.
     set_max_delay $cfg_period -from [get_ports cfg_rst_n]
@@ -121,7 +126,7 @@ if {$mode ne "shift"} {
 # Clock crossings
 # Every path between the clocks is in the configuration bridge, a four-phase handshake
 # through nlc_sync. The request data are loaded a cfg_clk cycle before the request rises,
-# the result two sym_clk cycles before the acknowledge rises, and both are held until the
+# the result one sym_clk cycle before the acknowledge rises, and both are held until the
 # handshake falls. One cfg_clk period therefore keeps the data ahead of the synchronized
 # handshake in both directions, and no hold check applies.
 # Bound: configuration to symbol side, request and its data.

@@ -115,8 +115,9 @@ Timing at the ports
 Let group g+1 be taken at rising edge k of ``sym_clk``.
 
 * ``ovl_lo_out`` and ``ovl_hi_out`` are loaded at edge k+1 with the decisions
-  of group g+1 and hold them until the next group's edge. From a symbol reset
-  until the first group after it is loaded, they are zero.
+  of group g+1 and hold them until the next group's edge. They are zero from
+  edge b+4 of a symbol reset (see `Symbol domain reset`_) until the first group
+  after the reset is loaded.
 * The overlap inputs for group g+1 are sampled at edge k+2. The neighbouring
   instances take the same groups at the same edges, so a neighbour's
   ``ovl_*_out`` arrives in time.
@@ -124,9 +125,9 @@ Let group g+1 be taken at rising edge k of ``sym_clk``.
   in the cycle that follows edge k+13 (the output registers are loaded at edge
   k+13). ``corr_out_valid`` is low in every other cycle.
 
-``corr_out_data`` holds its value while ``corr_out_valid`` is low, once the
-first group after a reset has been output. The latency is therefore 13 cycles
-counted from the arrival of the next group.
+``corr_out_data`` holds its value while ``corr_out_valid`` is low, once a
+first group has been output. The latency is therefore 13 cycles counted from
+the arrival of the next group.
 A group that is followed by no other stays in the window stage and is not
 output. In a sustained workload with a group in every cycle, one corrected
 group leaves in every cycle, which is 32 symbols per cycle.
@@ -233,7 +234,7 @@ Bits    Field         Meaning
                       3 statistics read, 4 to 7 reserved
 23:20   slice         0 to 7 a slice, 15 the instance's own registers
 19:10   address       register, table entry or statistics address
-9:1     (zero)        sent as 0, ignored on input
+9:1     (zero)        sent as 0, ignored on input and forwarded unchanged
 0       error         responses only: the request was refused
 ======= ============= ====================================================
 
@@ -248,7 +249,8 @@ request, other opcodes              1
 response, opcode 0 or 4 to 7        1
 response, opcode 1                  2                 register value
 response, opcode 2 or 3             4                 a 64-bit value D: D[30:0], D[61:31],
-                                                      D[63:62] in bits 1:0 of the last
+                                                      D[63:62] in bits 1:0 of the last,
+                                                      bits 30:2 zero
 =================================== ================= ===================================
 
 ``cfg_out_data`` is zero while ``cfg_out_valid`` is low. Every instance takes
@@ -276,14 +278,17 @@ Requests for this instance are executed one at a time and in order.
 Execution
 ~~~~~~~~~
 
-A register write checks its value first. A write of an illegal value, a write
-to an address that is not listed below, a slice number from 8 to 14 or a
-reserved opcode changes nothing, sets the sticky error bit ``STATUS.error``
-and returns a response with the error bit set. A read of an unlisted register
-returns 0 with the error bit set. The response to a write is sent after the
-register holds the new value.
+A register write checks its value first. The following requests are refused:
+a write of an illegal value or to an address that is not listed below, a
+request with a slice number from 8 to 14 or a reserved opcode, a read of an
+unlisted register, a table word read with a table number of T or more or with
+address bit 9 set, a statistics read at an address above 1, and a table word
+or statistics read of slice 15. Every refused request, reads included, sets
+the sticky error bit ``STATUS.error``, changes nothing else and returns a
+response with the error bit set. A refused read returns zero data. The
+response to a write is sent after the register holds the new value.
 
-Registers of slice s (slice field s = 0 to 7):
+Registers of slice s (slice field s = 0 to 7), with t from 0 to T-1:
 
 ======= =============== ====== ======= ==========================================
 Address Name            Bits   Reset   Legal values and meaning
@@ -314,10 +319,10 @@ Address Name            Bits   Reset   Legal values and meaning
 
 Table word read (opcode 2): the address is ``{polarization, table, entry}``,
 with the polarization (0 X, 1 Y) in bit 8, the table in bits 7:6 and the entry
-in bits 5:0. A table number of T or more is refused. The read takes the read
-port of lane 0's replica of that table for one cycle, at a read edge R of the
-slice's choosing. The 64-bit word returned is the entry after every update
-started at read edge R-6 or earlier. In that cycle:
+in bits 5:0. The read takes the read port of lane 0's replica of that table
+for one cycle, at a read edge R of the slice's choosing. The 64-bit word
+returned is the entry after every update started at read edge R-6 or earlier.
+In that cycle:
 
 * lane 0 of that polarization leaves that table's estimate out of its sum;
 * lane 0 of that polarization adds no step to any table and is left out of the
@@ -327,15 +332,18 @@ started at read edge R-6 or earlier. In that cycle:
 
 If the read edge carries no group, no lane leads and nothing is dropped.
 
-Statistics read (opcode 3): address 0 is X and 1 is Y; others are refused. The
-64-bit value is the last result, with the squared sum in bits 39:0 and the
-count in bits 63:40.
+Statistics read (opcode 3): address 0 is X and 1 is Y. The 64-bit value holds
+the squared sum in bits 39:0 and the count in bits 63:40. It is the last
+result at one read edge of the slice's choosing between the request's arrival
+and its response, as for a register write below.
 
 A register write under traffic takes effect at one read edge of the slice's
-choosing between the request's arrival and its response: every lookup at that
-edge or later uses the new value, and none before it. Offsets and quantizer
-shifts apply from the lookup's address, the step size and adaptation enable
-from the lookup's read edge.
+choosing between the request's arrival and its response. The arrival is the
+``cfg_clk`` edge that takes the request's last word, and the response is the
+``cfg_clk`` edge at which its header is first offered on ``cfg_out``. Every
+lookup at the chosen edge or later uses the new value, and none before it.
+Offsets and quantizer shifts apply from the lookup's address, the step size and
+adaptation enable from the lookup's read edge.
 
 Resets
 ------
@@ -349,38 +357,60 @@ registers behind it take the synchronized reset synchronously. In
 Symbol domain reset
 ~~~~~~~~~~~~~~~~~~~
 
-Let edge a be the first rising edge of ``sym_clk`` that samples ``sym_rst_n``
-high after a reset. After the reset, every slice clears all its table entries
-to zero through the write ports, which takes 64 cycles. The symbol domain
-counts as in reset until the first group can be taken:
+Let edge b be the first rising edge of ``sym_clk`` that samples ``sym_rst_n``
+low, and edge a the first that samples it high after the reset. After the
+reset, every slice clears all its table entries to zero through the write
+ports, which takes 64 cycles. The symbol domain counts as in reset until the
+first group can be taken:
 
-* groups presented at edges before a+80 are ignored, and a group presented at
-  edge a+80 or later is taken;
-* ``corr_out_valid`` is low from the fourth edge after ``sym_rst_n`` is first
-  sampled low until the first group after the reset is output; groups in flight
-  when the reset arrives are lost;
-* all symbol-domain registers return to their reset values (the register map
+* Groups presented at edges b to b+2 are still taken as far as the overlap
+  outputs, which show their decisions until edge b+4 and are zero from it.
+  Groups presented from edge b+3 to edge a+79 are ignored, and a group
+  presented at edge a+80 or later is taken.
+* ``corr_out_valid`` is low from edge b+4 until the first group after the
+  reset is output. A group whose output register is loaded before edge b+4
+  still leaves with ``corr_out_valid``, and every later group in flight is
+  lost. ``corr_out_data`` holds its value through the reset.
+* All symbol-domain registers return to their reset values (the register map
   above, ``STATUS`` included), the window delay lines to zero, the leading lane
-  to 0 and the statistics to zero;
-* no configuration request is executed while the domain is in reset. A request
-  that was waiting for the symbol domain or being executed when the reset
-  arrived is discarded without a response.
+  to 0 and the statistics to zero.
+* No configuration request is executed while the domain is in reset.
 
-A symbol reset leaves the configuration domain running. Forwarded packets keep
-moving, but ``cfg_in_ready`` is low while the symbol domain is in reset, and a
-request is taken again only after the reset has ended.
+A symbol reset leaves the configuration domain running, and forwarded packets
+keep moving. The configuration port closes as soon as ``sym_rst_n`` falls,
+before the symbol registers take the reset. A flag in the ``cfg_clk`` domain is
+set within 1 ns of ``sym_rst_n`` falling, and the port's ready register takes it
+at the first ``cfg_clk`` edge after that, so ``cfg_in_ready`` is low at every
+``cfg_clk`` edge that comes 3.5 ns or more after ``sym_rst_n`` falls. It stays
+low until the symbol domain has left its reset, and a request is taken again
+only after that. A word may therefore still be taken at the ``cfg_clk`` edges
+of the first 3.5 ns after ``sym_rst_n`` falls, two edges at most:
+
+* a request whose last word is taken at one of those edges is discarded without
+  a response;
+* a request that was waiting for the symbol domain or being executed when
+  ``sym_rst_n`` fell may still be answered if its result reaches the port
+  within those 3.5 ns, and is otherwise discarded without a response;
+* a packet that is still incomplete when the port closes keeps its words, takes
+  the rest once the port opens again after the reset, and is then handled
+  normally.
+
+Every request whose last word is taken after the reset is executed and
+answered as usual.
 
 Configuration domain reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A configuration reset empties the packet buffers and discards every packet in
-them, including a request being executed, whose result is then dropped without
-a response. Registers in the symbol domain keep their values, and the symbol
-path runs on unchanged. ``cfg_in_ready`` and ``cfg_out_valid`` are low during
-the reset and ``cfg_in_ready`` stays low until the instance can take a packet
-again, which is at most 40 ``cfg_clk`` cycles after the reset ends while the
-symbol domain is out of reset. The first word accepted after that is handled
-normally.
+``cfg_in_ready`` and ``cfg_out_valid`` fall at the third ``cfg_clk`` edge that
+samples ``cfg_rst_n`` low. At that edge the reset empties the packet buffers
+and discards every packet in them, a packet whose word is taken at that edge
+included. A request being executed is discarded as well, and its result is
+dropped without a response. A write being executed may still take effect, and
+the registers in the symbol domain otherwise keep their values. The symbol path
+runs on unchanged. Both signals stay low for the rest of the reset, and
+``cfg_in_ready`` stays low until the instance can take a packet again, which is
+at most 40 ``cfg_clk`` cycles after the reset ends while the symbol domain is
+out of reset. The first word accepted after that is handled normally.
 
 Partition ``nlc_slice``
 -----------------------

@@ -167,10 +167,13 @@ Clock        Period   Domain
 ``cfg_clk``  2.5 ns   the configuration packet network (top only)
 ============ ======== ===============================================
 
-The clocks are asynchronous. Every crossing is in the top level's
-configuration bridge, a four-phase request and acknowledge through two-stage
-synchronizers in the wrapper ``nlc_sync``, with the request data held stable
-while the request is up and the response data while the acknowledge is up.
+The clocks are asynchronous. Every crossing between them is in the top
+level's configuration bridge, a four-phase request and acknowledge through
+two-stage synchronizers in the wrapper ``nlc_sync``, with the request data held
+stable while the request is up and the response data while the acknowledge is
+up. The resets enter their domains through the reset synchronizers, and
+``sym_rst_n`` also enters the ``cfg_clk`` domain through the symbol reset flag
+(see `Resets`_).
 
 ====== =========== ============= ========================================
 Mode   ``scan_en`` ``test_mode`` Clocks
@@ -179,7 +182,8 @@ func   0           0             ``sym_clk`` 1.0 ns, ``cfg_clk`` 2.5 ns
 shift  1           1             both 10 ns
 ====== =========== ============= ========================================
 
-Every flop except the synchronizers' first stages is a scan flop. Chains are
+Every flop except the synchronizers' first stages and the two flops of the
+symbol reset flag (below) is a scan flop. Chains are
 stitched by location within one clock domain and hold at most 1,000 flops
 each: eight in each slice, eleven on ``sym_clk`` and one on ``cfg_clk`` at the
 top. Once the clock tree is built, each chain is ordered again by clock leaf,
@@ -198,6 +202,17 @@ again inside the slice, so that it reaches the slices' flops through a
 pipelined tree that is timed in the ``func`` mode at 1.0 ns. Only ``scan_en``
 and ``test_mode`` are left to the ``shift`` mode. Data-path registers take no
 reset, which keeps the reset tree to the control registers.
+
+The configuration port must close before the symbol registers take the reset,
+four ``sym_clk`` edges after the synchronizer first samples ``sym_rst_n`` low,
+and a path through two ``cfg_clk`` stages takes longer than that. A flag of two
+flops in the ``cfg_clk`` domain (``DFFASRHQNx1``, which has no scan twin) is
+therefore set at once by ``sym_rst_n`` at its asynchronous set pins and released
+through both stages. The port's ready register and the bridge each sample it,
+and the bridge holds the symbol side busy until the synchronized status has
+shown it in reset. The constraints bound the path from ``sym_rst_n`` to the set
+pins to 1 ns, and the flat timing check times it through the set pins to the
+ready register, which sign-off does not. ``test_mode`` holds the set off.
 
 Clock tree
 ~~~~~~~~~~
@@ -268,7 +283,9 @@ Flops and the clock tree are LVT, other cells RVT where slack allows and SLVT
 only in timing repair. SLVT stays at most 32 % of cells before and after the
 kit update. Sign-off keeps at least 25 ps of setup slack in the update loop
 and on the strip's long nets, because the kit update raises their wire
-capacitance.
+capacitance. The repair and swap stages therefore time the registers of the
+update loop, the table macros and the strips' registers with 25 ps more setup
+uncertainty, and the flat timing check holds the margin at SS.
 
 Power
 -----

@@ -99,6 +99,7 @@ module nlc
   logic link_up;
   logic link_idle;
   logic sym_busy;
+  logic sym_rst_flag;
   logic finish;
   logic abort;
   logic result_error;
@@ -113,7 +114,8 @@ module nlc
     .sym_rst_pipe_n(sym_rst_pipe_n),
     .sym_rst_core_n(sym_rst_core_n),
     .sym_ready(sym_ready),
-    .cfg_rst_sync_n(cfg_rst_sync_n)
+    .cfg_rst_sync_n(cfg_rst_sync_n),
+    .sym_rst_flag(sym_rst_flag)
   );
 
   // Decisions of positions -8 to 39, position p at bits 8(p+8)+7:8(p+8)
@@ -420,6 +422,7 @@ module nlc
     .scan_en(scan_en),
     .cfg_clk(cfg_clk),
     .cfg_rst_n(cfg_rst_sync_n),
+    .sym_rst_flag(sym_rst_flag),
     .start(start),
     .start_opcode(start_opcode),
     .start_slice(start_slice),
@@ -463,6 +466,7 @@ module nlc
     .link_up(link_up),
     .link_idle(link_idle),
     .sym_busy(sym_busy),
+    .sym_rst_flag(sym_rst_flag),
     .finish(finish),
     .abort(abort),
     .result_error(result_error),

@@ -6,6 +6,7 @@ module nlc_cfg_bridge (
   // Configuration side
   input  logic cfg_clk,
   input  logic cfg_rst_n,
+  input  logic sym_rst_flag,
   input  logic start,
   input  logic [2:0] start_opcode,
   input  logic [3:0] start_slice,
@@ -49,6 +50,8 @@ module nlc_cfg_bridge (
   logic acknowledge_seen;
   logic request_seen;
   logic status_busy;
+  logic busy_seen;
+  logic closing;
   logic [$clog2(QUIET_CYCLES + 1)-1:0] quiet_count;
   logic quiet;
   logic request_clock;
@@ -80,8 +83,19 @@ module nlc_cfg_bridge (
   nlc_sync u_busy_sync (
     .clk(cfg_clk),
     .d(status_busy),
-    .q(sym_busy)
+    .q(busy_seen)
   );
+
+  // The symbol side counts as busy from the configuration clock edge after the reset flag
+  // rises until the synchronized status has shown it busy and then ready again, so that a
+  // request waiting or in flight when sym_rst_n falls is discarded at once and none is
+  // launched into a symbol side that is entering its reset. The flag is sampled here and by
+  // the port's ready register alone; every other register reads sym_busy.
+  always_ff @(posedge cfg_clk) begin
+    closing <= sym_rst_flag | closing & !busy_seen;
+  end
+
+  assign sym_busy = busy_seen | closing;
 
   // Configuration side handshake
   assign quiet = quiet_count == QUIET_CYCLES[$bits(quiet_count)-1:0];

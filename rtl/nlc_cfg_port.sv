@@ -22,6 +22,7 @@ module nlc_cfg_port (
   input  logic link_up,
   input  logic link_idle,
   input  logic sym_busy,
+  input  logic sym_rst_flag,
   input  logic finish,
   input  logic abort,
   input  logic result_error,
@@ -192,7 +193,8 @@ module nlc_cfg_port (
       end else if (send) begin
         send_index <= send_index + 2'd1;
       end
-      cfg_in_ready <= state_next == PORT_COLLECT && link_up && !sym_busy;
+      // Closed at the first edge after the symbol reset flag rises, ahead of sym_busy
+      cfg_in_ready <= state_next == PORT_COLLECT && link_up && !sym_busy && !sym_rst_flag;
     end
   end
 

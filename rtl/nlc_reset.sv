@@ -9,7 +9,8 @@ module nlc_reset (
   output logic sym_rst_pipe_n,
   output logic sym_rst_core_n,
   output logic sym_ready,
-  output logic cfg_rst_sync_n
+  output logic cfg_rst_sync_n,
+  output logic sym_rst_flag
 );
 
   // A group at edge a+80 is the first one taken, a being the first edge that samples
@@ -36,6 +37,25 @@ module nlc_reset (
 
   // Bypass the synchronizers in test mode
   assign cfg_rst_sync_n = test_mode ? cfg_rst_n : cfg_rst_synced_n;
+
+  // Symbol reset flag in the configuration clock. A low sym_rst_n sets both stages at once,
+  // so that the configuration port closes before the symbol registers take the reset (at
+  // the fourth sym_clk edge after the first that samples it low), and the flag's release
+  // passes both stages. Test mode holds the set off.
+  logic sym_flag_set_n;
+  logic [1:0] sym_flag_stages;
+
+  assign sym_flag_set_n = sym_rst_n | test_mode;
+
+  always_ff @(posedge cfg_clk or negedge sym_flag_set_n) begin
+    if (!sym_flag_set_n) begin
+      sym_flag_stages <= 2'b11;
+    end else begin
+      sym_flag_stages <= {sym_flag_stages[0], 1'b0};
+    end
+  end
+
+  assign sym_rst_flag = sym_flag_stages[1];
 
   // Register the symbol reset for the strips and the center logic
   always_ff @(posedge sym_clk) begin

@@ -37,13 +37,19 @@ load_ff = 5.0
 scheme = "reset"
 from = ["sym_rst_n"]
 to = ["u_reset.u_sym_sync.first_stage"]
-reason = "asserted asynchronously and released through the symbol clock's reset synchronizer"
+reason = "both edges pass the symbol clock's two-stage synchronizer, whose output the symbol registers take synchronously"
 
 [[crossing]]
 scheme = "reset"
 from = ["cfg_rst_n"]
 to = ["u_reset.u_cfg_sync.first_stage"]
-reason = "asserted asynchronously and released through the configuration clock's reset synchronizer"
+reason = "both edges pass the configuration clock's two-stage synchronizer, whose output the configuration registers take synchronously"
+
+[[crossing]]
+scheme = "reset"
+from = ["sym_rst_n"]
+to = ["u_reset.sym_flag_stages"]
+reason = "the symbol reset flag of the configuration clock: sym_rst_n sets both stages asynchronously so that the configuration port closes before the symbol registers take the reset, and the release passes both stages"
 
 [[crossing]]
 scheme = "synchroniser"

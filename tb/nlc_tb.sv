@@ -36,6 +36,18 @@ module nlc_tb;
   localparam int FORWARDS = 1 << 12;
   localparam int EPOCH_INFO = 1 << 11;
 
+  // Requests of the configuration port run
+  localparam logic [31:0] WRITE_OVL_DELAY = 32'h80F00000;
+  localparam logic [31:0] READ_OVL_DELAY = 32'h81F00000;
+  localparam logic [31:0] READ_STATUS = 32'h81F00400;
+  localparam logic [31:0] RESPONSE_BIT = 32'h40000000;
+  localparam logic [31:0] OVL_DELAY_WRITTEN = 32'h0000000A;
+  localparam logic [31:0] OVL_DELAY_RESET = 32'h00000005;
+  localparam int PORT_PHASES = 10;
+  localparam int PORT_OFFSETS = 6;
+  localparam int PORT_HOLD = 6;
+  localparam int PORT_TIMEOUT = 400;
+
   localparam int CHAINS = 76;
   localparam int FIRST_STEP = 10;
   localparam int CLEAR_CYCLES = 80;
@@ -176,6 +188,17 @@ module nlc_tb;
   int optional_limit = 0;
   int fwd_due = 0;
   int fwd_ptr = 0;
+
+  // Configuration port run state
+  bit port_run_selected = 1'b0;
+  real port_close = 3.5;
+  real port_fall = -1.0e9;
+  real port_open = -1.0e9;
+  logic [31:0] port_rx_q [$];
+  int port_requests = 0;
+  int port_early = 0;
+  int port_discarded = 0;
+  int port_answered = 0;
 
   // Common tasks
 
@@ -781,37 +804,211 @@ module nlc_tb;
     end
   endtask
 
+  // Configuration port across a symbol reset
+
+  function automatic real port_fall_time(input real earliest, input int phase);
+    real target = (0.223 + 0.25 * phase) * sym_period;
+    real first_cfg = cfg_offset + cfg_period / 2.0;
+    real fall;
+    real after_cfg;
+    int first = int'($ceil(earliest / sym_period));
+    // A fall 0.024 or 0.274 cycles after a sym_clk edge gives ten phases 0.25 ns apart against cfg_clk
+    for (int sym_index = first; sym_index < first + 10; sym_index++) begin
+      for (int half = 0; half < 2; half++) begin
+        fall = (sym_index + 0.5 + (half == 0 ? 0.024 : 0.274)) * sym_period;
+        after_cfg = fall - first_cfg - cfg_period * $floor((fall - first_cfg) / cfg_period);
+        if (after_cfg > target - 0.0005 && after_cfg < target + 0.0005) return fall;
+      end
+    end
+    return -1.0;
+  endfunction
+
+  task automatic port_monitor();
+    real since;
+    forever begin
+      @(posedge cfg_clk);
+      since = $realtime - port_fall;
+      if (since >= port_close && $realtime < port_open && cfg_in_ready !== 1'b0) begin
+        if (cfg_in_valid)
+          fail($sformatf("word %h taken %0.3f ns after sym_rst_n fell, while the symbol domain is in reset",
+                         cfg_in_data, since));
+        fail($sformatf("cfg_in_ready is %b %0.3f ns after sym_rst_n fell, while the symbol domain is in reset",
+                       cfg_in_ready, since));
+      end
+      if (cfg_out_valid === 1'b1 && cfg_out_ready) port_rx_q.push_back(cfg_out_data);
+    end
+  endtask
+
+  task automatic port_send(input logic [31:0] word, output real taken);
+    int start = cfg_edge;
+    cfg_in_valid = 1'b1;
+    cfg_in_data = word;
+    forever begin
+      @(posedge cfg_clk);
+      if (cfg_in_ready === 1'b1) break;
+      if (cfg_edge - start > PORT_TIMEOUT)
+        fail($sformatf("word %h not taken within %0d cfg cycles", word, PORT_TIMEOUT));
+    end
+    taken = $realtime;
+    @(negedge cfg_clk);
+    junk_state = xorshift(junk_state);
+    cfg_in_valid = 1'b0;
+    cfg_in_data = junk_state;
+  endtask
+
+  task automatic port_word(output logic [31:0] word, input int start, input string request_name);
+    while (port_rx_q.size() == 0) begin
+      @(negedge cfg_clk);
+      if (cfg_edge - start > PORT_TIMEOUT)
+        fail($sformatf("no response to the %s within %0d cfg cycles", request_name, PORT_TIMEOUT));
+    end
+    word = port_rx_q.pop_front();
+  endtask
+
+  task automatic port_response(output logic [31:0] header, output logic [31:0] data, input string request_name);
+    int start = cfg_edge;
+    port_word(header, start, request_name);
+    if (!header[31]) fail($sformatf("data word %h on cfg_out outside a packet", header));
+    data = '0;
+    if (packet_length(header) == 2) port_word(data, start, request_name);
+    else if (packet_length(header) != 1) fail($sformatf("response header %h, expected a one- or two-word packet", header));
+  endtask
+
+  task automatic port_trial(input int phase, input int offset);
+    logic [31:0] header;
+    logic [31:0] data;
+    real fall;
+    real taken;
+    real status_taken;
+    real since;
+    bit early;
+    string outcome;
+
+    // Give OVL_DELAY a value that the reset must clear
+    port_send(WRITE_OVL_DELAY, taken);
+    port_send(OVL_DELAY_WRITTEN, taken);
+    port_response(header, data, "OVL_DELAY write");
+    if (header !== (WRITE_OVL_DELAY | RESPONSE_BIT))
+      fail($sformatf("response header %h, expected %h", header, WRITE_OVL_DELAY | RESPONSE_BIT));
+    repeat (2) @(negedge cfg_clk);
+
+    // Reset at the phase and offer the read to the cfg_clk edge numbered offset after the fall
+    fall = port_fall_time($realtime + cfg_period, phase);
+    if (fall < 0.0) fail("no sym_rst_n fall time for the phase");
+    #(fall - $realtime);
+    port_fall = fall;
+    port_open = 1.0e12;
+    sym_rst_n = 1'b0;
+    fork
+      begin
+        #(PORT_HOLD * sym_period);
+        sym_rst_n = 1'b1;
+        @(posedge sym_clk);
+        port_open = $realtime + CLEAR_CYCLES * sym_period;
+      end
+      begin
+        if (offset > 1) begin
+          repeat (offset - 1) @(posedge cfg_clk);
+          @(negedge cfg_clk);
+        end
+        port_send(READ_OVL_DELAY, taken);
+        port_send(READ_STATUS, status_taken);
+      end
+    join
+    since = taken - fall;
+    early = since < port_close;
+    port_requests++;
+    if (early) port_early++;
+
+    // Responses in request order
+    port_response(header, data, "OVL_DELAY read");
+    if (header === (READ_OVL_DELAY | RESPONSE_BIT)) begin
+      if (early)
+        fail($sformatf("OVL_DELAY read taken %0.3f ns after sym_rst_n fell is answered, but must be discarded",
+                       since));
+      if (data !== OVL_DELAY_RESET)
+        fail($sformatf("OVL_DELAY read taken %0.3f ns after sym_rst_n fell returns %h, expected %h", since, data,
+                       OVL_DELAY_RESET));
+      port_answered++;
+      outcome = $sformatf("answered with %h", data);
+      port_response(header, data, "STATUS read");
+    end else if (early) begin
+      port_discarded++;
+      outcome = "discarded";
+    end else begin
+      fail($sformatf("OVL_DELAY read taken %0.3f ns after sym_rst_n fell got no response, next header %h", since,
+                     header));
+    end
+    if (header !== (READ_STATUS | RESPONSE_BIT) || data !== '0)
+      fail($sformatf("STATUS read response %h %h, expected %h 00000000", header, data, READ_STATUS | RESPONSE_BIT));
+    $display("[%0t] %s: fall %0.3f ns after cfg_clk, first edge %0d: taken at +%0.3f ns, edge a+80 at +%0.3f ns, %s",
+             $realtime, test_name, (0.223 + 0.25 * phase) * sym_period, offset, since, port_open - fall,
+             outcome);
+
+    // Check that nothing else arrives
+    repeat (4) @(negedge cfg_clk);
+    if (port_rx_q.size() != 0) fail($sformatf("word %h on cfg_out that no request asked for", port_rx_q[0]));
+  endtask
+
+  task automatic port_run();
+    $display("[%0t] %s: %0d phases of the sym_rst_n fall, request offered in each of the %0d cfg cycles after it",
+             $realtime, test_name, PORT_PHASES, PORT_OFFSETS);
+    cfg_out_ready = 1'b1;
+    repeat (8) @(negedge cfg_clk);
+    cfg_rst_n = 1'b1;
+    sym_rst_n = 1'b1;
+    for (int phase = 0; phase < PORT_PHASES; phase++)
+      for (int offset = 1; offset <= PORT_OFFSETS; offset++)
+        port_trial(phase, offset);
+    if (port_answered + port_discarded != port_requests)
+      fail($sformatf("%0d requests taken, %0d answered, %0d discarded", port_requests, port_answered,
+                     port_discarded));
+    $display("%0d requests after a symbol reset, %0d taken in the first %0.1f ns and %0d of those discarded, %0d answered",
+             port_requests, port_early, port_close, port_discarded, port_answered);
+    $display("BENCH PASS");
+    stop();
+  endtask
+
   // Start
 
   initial begin
     logic [63:0] header [8];
     if (!$value$plusargs("test=%s", test_name)) fail("no +test=NAME");
     if (!$value$plusargs("period_ns=%f", sym_period)) sym_period = 1.0;
-    $readmemh({"tests/cases/", test_name, ".cmd"}, commands);
-    $readmemh({"tests/cases/", test_name, ".grp"}, group_crc);
-    $readmemh({"tests/cases/", test_name, ".corr"}, corrected_crc);
-    $readmemh({"tests/cases/", test_name, ".rsp"}, expected);
-    $readmemh({"tests/cases/", test_name, ".fwd"}, forwarded);
-    $readmemh({"tests/cases/", test_name, ".var"}, epoch_info);
-    for (int index = 0; index < 8; index++) header[index] = commands[index];
-    if (header[0][63:32] !== 32'h4E4C4331) fail({"no case file tests/cases/", test_name, ".cmd"});
-    variants = int'(header[1][63:48]);
-    epochs = int'(header[1][47:32]);
-    group_count = int'(header[1][31:0]);
-    response_count = int'(header[2][63:32]);
-    forward_count = int'(header[2][31:0]);
-    cfg_offset = real'(header[3][63:32]) / 1000.0 * sym_period;
-    watchdog_steps = int'(header[3][31:0]);
-    data_state = header[4][63:32];
-    valid_state = header[4][31:0];
-    workload = header[5][0];
     cfg_period = 2.5 * sym_period;
-    if (variants < 1 || variants > 64 || group_count * variants > CORRECTED || response_count * variants > RESPONSES
-        || forward_count > FORWARDS || epochs * variants > EPOCH_INFO || group_count > GROUPS)
-      fail("case files exceed the bench's arrays");
-    srst_ready_time = (FIRST_STEP + CLEAR_CYCLES + 0.5) * sym_period;
-    $display("[%0t] %s: %0d groups, %0d response words, %0d forwarded words, %0d variants", $realtime, test_name,
-             group_count, response_count, forward_count, variants);
+    port_run_selected = test_name == "sym_reset_port";
+    if (port_run_selected) begin
+      // cfg_clk edges 0.301 and 0.801 ns after sym_clk edges
+      cfg_offset = 0.551 * sym_period;
+      // The flag takes up to 1 ns, and the ready register one cfg_clk cycle more
+      port_close = 1.0 + cfg_period;
+      watchdog_steps = PORT_PHASES * PORT_OFFSETS * 1000;
+    end else begin
+      $readmemh({"tests/cases/", test_name, ".cmd"}, commands);
+      $readmemh({"tests/cases/", test_name, ".grp"}, group_crc);
+      $readmemh({"tests/cases/", test_name, ".corr"}, corrected_crc);
+      $readmemh({"tests/cases/", test_name, ".rsp"}, expected);
+      $readmemh({"tests/cases/", test_name, ".fwd"}, forwarded);
+      $readmemh({"tests/cases/", test_name, ".var"}, epoch_info);
+      for (int index = 0; index < 8; index++) header[index] = commands[index];
+      if (header[0][63:32] !== 32'h4E4C4331) fail({"no case file tests/cases/", test_name, ".cmd"});
+      variants = int'(header[1][63:48]);
+      epochs = int'(header[1][47:32]);
+      group_count = int'(header[1][31:0]);
+      response_count = int'(header[2][63:32]);
+      forward_count = int'(header[2][31:0]);
+      cfg_offset = real'(header[3][63:32]) / 1000.0 * sym_period;
+      watchdog_steps = int'(header[3][31:0]);
+      data_state = header[4][63:32];
+      valid_state = header[4][31:0];
+      workload = header[5][0];
+      if (variants < 1 || variants > 64 || group_count * variants > CORRECTED || response_count * variants > RESPONSES
+          || forward_count > FORWARDS || epochs * variants > EPOCH_INFO || group_count > GROUPS)
+        fail("case files exceed the bench's arrays");
+      srst_ready_time = (FIRST_STEP + CLEAR_CYCLES + 0.5) * sym_period;
+      $display("[%0t] %s: %0d groups, %0d response words, %0d forwarded words, %0d variants", $realtime, test_name,
+               group_count, response_count, forward_count, variants);
+    end
 
     // edges are counted where they are made, so a negedge always sees the count of the last posedge
     fork
@@ -828,14 +1025,16 @@ module nlc_tb;
           if (cfg_clk) cfg_edge++;
         end
       end
-      symbol_monitor();
-      cfg_side();
+      if (!port_run_selected) symbol_monitor();
+      if (!port_run_selected) cfg_side();
+      if (port_run_selected) port_monitor();
       begin
         #(watchdog_steps * sym_period);
         fail($sformatf("watchdog after %0d symbol cycles", watchdog_steps));
       end
     join_none
 
+    if (port_run_selected) port_run();
     repeat (FIRST_STEP) @(negedge sym_clk);
     run_commands();
   end

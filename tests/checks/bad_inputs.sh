@@ -122,6 +122,19 @@ else
     expect_failure flat_cut_path "FAIL: .*check_setup findings.*u_slice_2/" flat TOP_NETLIST="$folder/cut_path.v"
 fi
 
+# Flat timing: a kit margin that no path can keep, and the symbol reset flag's set pins
+# cut from sym_rst_n
+expect_failure flat_kit_margin "FAIL: .*kit margin of the update loop" \
+    flat TOP_PARASITICS="$top_parasitics" SLICE_PARASITICS="$slice_parasitics" KIT_MARGIN_PS=2000
+sed '/DFFASRHQN/,/;/ s/\.SETN([^)]*)/.SETN(1'"'"'b1)/' "$top_netlist" > "$folder/cut_flag.v"
+if cmp -s "$top_netlist" "$folder/cut_flag.v"; then
+    echo "FAIL: cut_flag: no set pin of the symbol reset flag found"
+    failed=$((failed + 1))
+else
+    expect_failure flat_cut_flag "FAIL: .*no path from sym_rst_n through the symbol reset flag" \
+        flat TOP_NETLIST="$folder/cut_flag.v"
+fi
+
 # Targets: one bad database for each item, a slowed update loop, and a missing database
 targets() {
     env SLICE_DATABASE="$slice_database" TOP_DATABASE="$top_database" REPORTS="$folder/targets" "$@" \

@@ -221,7 +221,15 @@ all levels exceed the plan's window (`signoff/pending`, `cells_all_levels`).
 ## RTL freeze
 
 The RTL is frozen at commit 9cade25. Later changes need a reason from a
-report, a review or a failing test. One has been made since: ad20c43 arms the
+report, a review or a failing test. Two have been made since. The symbol reset
+now closes the configuration port before the symbol registers take it: a flag
+in the `cfg_clk` domain, set by `sym_rst_n` at its asynchronous set pins, drops
+`cfg_in_ready` at the first `cfg_clk` edge after it rises and marks the symbol
+side busy until the synchronized status takes over (`rtl/nlc_reset.sv`,
+`rtl/nlc_cfg_bridge.sv`, `rtl/nlc_cfg_port.sv`). Before it the port took
+words for up to 13 ns after `sym_rst_n` fell, while the symbol side was already
+in reset, and dropped them without a response; the bench's run
+`sym_reset_port` fails on the earlier RTL and passes on this one. Earlier, ad20c43 arms the
 write-back assertion in `rtl/nlc_update.sv` at the first reset (a register
 that only the assertion reads) and flushes the bench's `cfg_out` monitor at
 power-up, because the top's gate-level simulation failed 20 of 20 runs on
