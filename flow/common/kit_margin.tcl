@@ -16,8 +16,16 @@ if {![info exists kit_margin_repair]} {
     set kit_margin_repair 1
 }
 
-# Clock pins of the registers and macros whose instance names match one of the patterns
+# Clock pins of the registers and macros whose instance names match one of the patterns.
+# The SDC's port budgets count from a reference register's clock pin (at_mean_arrival),
+# whose uncertainty every port path then takes, so the reference pins are left out.
 proc kit_margin_clock_pins {patterns} {
+    set references {}
+    if {[array exists ::clock_arrival::chosen]} {
+        foreach key [array names ::clock_arrival::chosen] {
+            lappend references [lindex [split $key ,] 1]
+        }
+    }
     set pins {}
     foreach cell [all_registers -edge_triggered] {
         set name [get_full_name $cell]
@@ -25,7 +33,11 @@ proc kit_margin_clock_pins {patterns} {
         if {[string match ICG* $master]} continue
         foreach pattern $patterns {
             if {[string match $pattern $name]} {
-                lappend pins {*}[get_pins -of_objects $cell -filter "is_clock == 1"]
+                foreach pin [get_pins -of_objects $cell -filter "is_clock == 1"] {
+                    if {[get_full_name $pin] ni $references} {
+                        lappend pins $pin
+                    }
+                }
                 break
             }
         }
