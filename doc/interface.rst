@@ -389,8 +389,10 @@ of the first 3.5 ns after ``sym_rst_n`` falls, two edges at most:
 * a request whose last word is taken at one of those edges is discarded without
   a response;
 * a request that was waiting for the symbol domain or being executed when
-  ``sym_rst_n`` fell may still be answered if its result reaches the port
-  within those 3.5 ns, and is otherwise discarded without a response;
+  ``sym_rst_n`` fell is answered only if its result reaches the port within
+  those 3.5 ns, and is otherwise discarded without a response. With
+  ``cfg_out_ready`` high, such a response is offered on ``cfg_out`` from a
+  ``cfg_clk`` edge within 6 ns of the fall;
 * a packet that is still incomplete when the port closes keeps its words, takes
   the rest once the port opens again after the reset, and is then handled
   normally.

@@ -40,13 +40,20 @@ module nlc_tb;
   localparam logic [31:0] WRITE_OVL_DELAY = 32'h80F00000;
   localparam logic [31:0] READ_OVL_DELAY = 32'h81F00000;
   localparam logic [31:0] READ_STATUS = 32'h81F00400;
+  localparam logic [31:0] WRITE_STEP_7 = 32'h80700000;
+  localparam logic [31:0] READ_STEP_7 = 32'h81700000;
   localparam logic [31:0] RESPONSE_BIT = 32'h40000000;
   localparam logic [31:0] OVL_DELAY_WRITTEN = 32'h0000000A;
   localparam logic [31:0] OVL_DELAY_RESET = 32'h00000005;
+  localparam logic [31:0] STEP_WRITTEN = 32'h00000003;
+  localparam logic [31:0] STEP_RESET = 32'h00000008;
   localparam int PORT_PHASES = 10;
   localparam int PORT_OFFSETS = 6;
   localparam int PORT_HOLD = 6;
   localparam int PORT_TIMEOUT = 400;
+  localparam int FLIGHT_PHASES = 4;
+  localparam int FLIGHT_EDGES_OWN = 10;
+  localparam int FLIGHT_EDGES_SLICE = 16;
 
   localparam int CHAINS = 76;
   localparam int FIRST_STEP = 10;
@@ -194,11 +201,18 @@ module nlc_tb;
   real port_close = 3.5;
   real port_fall = -1.0e9;
   real port_open = -1.0e9;
+  real port_answer = 6.0;
+  real port_offered = 0.0;
   logic [31:0] port_rx_q [$];
+  real port_rx_time_q [$];
   int port_requests = 0;
   int port_early = 0;
   int port_discarded = 0;
   int port_answered = 0;
+  int flight_requests = 0;
+  int flight_before = 0;
+  int flight_after = 0;
+  int flight_discarded = 0;
 
   // Common tasks
 
@@ -835,11 +849,17 @@ module nlc_tb;
         fail($sformatf("cfg_in_ready is %b %0.3f ns after sym_rst_n fell, while the symbol domain is in reset",
                        cfg_in_ready, since));
       end
-      if (cfg_out_valid === 1'b1 && cfg_out_ready) port_rx_q.push_back(cfg_out_data);
+      // A word taken here was first offered from the previous cfg_clk edge, since cfg_out_ready is held high.
+      // That earlier edge is the one timed against the fall of sym_rst_n.
+      if (cfg_out_valid === 1'b1 && cfg_out_ready) begin
+        port_rx_q.push_back(cfg_out_data);
+        port_rx_time_q.push_back($realtime - cfg_period);
+      end
     end
   endtask
 
-  task automatic port_send(input logic [31:0] word, output real taken);
+  // Return at the cfg_clk edge that takes the word, with cfg_in_valid still high
+  task automatic port_offer(input logic [31:0] word, output real taken);
     int start = cfg_edge;
     cfg_in_valid = 1'b1;
     cfg_in_data = word;
@@ -850,27 +870,38 @@ module nlc_tb;
         fail($sformatf("word %h not taken within %0d cfg cycles", word, PORT_TIMEOUT));
     end
     taken = $realtime;
+  endtask
+
+  task automatic port_withdraw();
     @(negedge cfg_clk);
     junk_state = xorshift(junk_state);
     cfg_in_valid = 1'b0;
     cfg_in_data = junk_state;
   endtask
 
-  task automatic port_word(output logic [31:0] word, input int start, input string request_name);
+  task automatic port_send(input logic [31:0] word, output real taken);
+    port_offer(word, taken);
+    port_withdraw();
+  endtask
+
+  task automatic port_word(output logic [31:0] word, output real offered, input int start, input string request_name);
     while (port_rx_q.size() == 0) begin
       @(negedge cfg_clk);
       if (cfg_edge - start > PORT_TIMEOUT)
         fail($sformatf("no response to the %s within %0d cfg cycles", request_name, PORT_TIMEOUT));
     end
     word = port_rx_q.pop_front();
+    offered = port_rx_time_q.pop_front();
   endtask
 
+  // Leaves in port_offered the cfg_clk edge from which the header was offered
   task automatic port_response(output logic [31:0] header, output logic [31:0] data, input string request_name);
     int start = cfg_edge;
-    port_word(header, start, request_name);
+    real offered;
+    port_word(header, port_offered, start, request_name);
     if (!header[31]) fail($sformatf("data word %h on cfg_out outside a packet", header));
     data = '0;
-    if (packet_length(header) == 2) port_word(data, start, request_name);
+    if (packet_length(header) == 2) port_word(data, offered, start, request_name);
     else if (packet_length(header) != 1) fail($sformatf("response header %h, expected a one- or two-word packet", header));
   endtask
 
@@ -950,6 +981,94 @@ module nlc_tb;
     if (port_rx_q.size() != 0) fail($sformatf("word %h on cfg_out that no request asked for", port_rx_q[0]));
   endtask
 
+  task automatic flight_trial(input bit slice_read, input int phase, input int edges);
+    logic [31:0] write_header;
+    logic [31:0] read_header;
+    logic [31:0] written;
+    logic [31:0] reset_value;
+    logic [31:0] header;
+    logic [31:0] data;
+    string request_name;
+    real fall;
+    real taken;
+    real read_taken;
+    real reread_taken;
+    real since;
+    string outcome;
+
+    // Select the register
+    if (slice_read) begin
+      request_name = "slice 7 STEP read";
+      write_header = WRITE_STEP_7;
+      read_header = READ_STEP_7;
+      written = STEP_WRITTEN;
+      reset_value = STEP_RESET;
+    end else begin
+      request_name = "OVL_DELAY read";
+      write_header = WRITE_OVL_DELAY;
+      read_header = READ_OVL_DELAY;
+      written = OVL_DELAY_WRITTEN;
+      reset_value = OVL_DELAY_RESET;
+    end
+
+    // Give the register a value that the reset must clear
+    port_send(write_header, taken);
+    port_send(written, taken);
+    port_response(header, data, "write");
+    if (header !== (write_header | RESPONSE_BIT))
+      fail($sformatf("response header %h, expected %h", header, write_header | RESPONSE_BIT));
+    repeat (2) @(negedge cfg_clk);
+
+    // Take the read, then drop sym_rst_n the given number of cfg cycles and the phase later
+    port_offer(read_header, read_taken);
+    fall = read_taken + edges * cfg_period + (0.223 + 0.25 * phase) * sym_period;
+    fork
+      port_withdraw();
+      begin
+        #(fall - $realtime);
+        port_fall = fall;
+        port_open = 1.0e12;
+        sym_rst_n = 1'b0;
+        #(PORT_HOLD * sym_period);
+        sym_rst_n = 1'b1;
+        @(posedge sym_clk);
+        port_open = $realtime + CLEAR_CYCLES * sym_period;
+      end
+    join
+    flight_requests++;
+
+    // Read again, which the port takes once the symbol domain has left its reset
+    port_send(read_header, reread_taken);
+
+    // A response offered before the second read was taken belongs to the first
+    port_response(header, data, request_name);
+    since = port_offered - fall;
+    if (port_offered < reread_taken) begin
+      if (header !== (read_header | RESPONSE_BIT) || data !== written)
+        fail($sformatf("%s taken %0.3f ns before sym_rst_n fell answered %h %h, expected %h %h", request_name,
+                       fall - read_taken, header, data, read_header | RESPONSE_BIT, written));
+      if (since > port_answer)
+        fail($sformatf("%s taken %0.3f ns before sym_rst_n fell answered from the cfg_clk edge %0.3f ns after the fall",
+                       request_name, fall - read_taken, since));
+      if (since < 0.0) flight_before++;
+      else flight_after++;
+      outcome = $sformatf("answered from the edge %0.3f ns after the fall", since);
+      port_response(header, data, {request_name, " after the reset"});
+    end else begin
+      flight_discarded++;
+      outcome = "discarded";
+    end
+    if (header !== (read_header | RESPONSE_BIT) || data !== reset_value)
+      fail($sformatf("%s after the reset answered %h %h, expected %h %h", request_name, header, data,
+                     read_header | RESPONSE_BIT, reset_value));
+    $display("[%0t] %s: %s taken %0.3f ns before sym_rst_n fell, %0.3f ns after cfg_clk: %s", $realtime, test_name,
+             request_name, fall - read_taken, (0.223 + 0.25 * phase) * sym_period, outcome);
+
+    // Check that nothing else arrives
+    repeat (4) @(negedge cfg_clk);
+    if (port_rx_q.size() != 0) fail($sformatf("word %h on cfg_out that no request asked for", port_rx_q[0]));
+  endtask
+
   task automatic port_run();
     $display("[%0t] %s: %0d phases of the sym_rst_n fall, request offered in each of the %0d cfg cycles after it",
              $realtime, test_name, PORT_PHASES, PORT_OFFSETS);
@@ -965,6 +1084,23 @@ module nlc_tb;
                      port_discarded));
     $display("%0d requests after a symbol reset, %0d taken in the first %0.1f ns and %0d of those discarded, %0d answered",
              port_requests, port_early, port_close, port_discarded, port_answered);
+
+    // Take a read in each of the cfg cycles before the fall
+    // The slice read comes back later than OVL_DELAY, so its sweep starts further before the fall
+    $display("[%0t] %s: %0d phases of the sym_rst_n fall, read taken in each of the %0d (OVL_DELAY) or %0d (slice 7 STEP) cfg cycles before it",
+             $realtime, test_name, FLIGHT_PHASES, FLIGHT_EDGES_OWN, FLIGHT_EDGES_SLICE);
+    for (int phase = 0; phase < FLIGHT_PHASES; phase++)
+      for (int edges = 0; edges < FLIGHT_EDGES_OWN; edges++)
+        flight_trial(1'b0, 3 * phase, edges);
+    for (int phase = 0; phase < FLIGHT_PHASES; phase++)
+      for (int edges = 0; edges < FLIGHT_EDGES_SLICE; edges++)
+        flight_trial(1'b1, 3 * phase, edges);
+    if (flight_before + flight_after + flight_discarded != flight_requests)
+      fail($sformatf("%0d reads taken before a symbol reset, %0d answered, %0d discarded", flight_requests,
+                     flight_before + flight_after, flight_discarded));
+    if (flight_after + flight_discarded == 0) fail("no read was still waiting or executing when sym_rst_n fell");
+    $display("%0d reads taken before a symbol reset, %0d answered before the fall, %0d after it within %0.1f ns, %0d discarded",
+             flight_requests, flight_before, flight_after, port_answer, flight_discarded);
     $display("BENCH PASS");
     stop();
   endtask
@@ -982,7 +1118,9 @@ module nlc_tb;
       cfg_offset = 0.551 * sym_period;
       // The flag takes up to 1 ns, and the ready register one cfg_clk cycle more
       port_close = 1.0 + cfg_period;
-      watchdog_steps = PORT_PHASES * PORT_OFFSETS * 1000;
+      // A result at the port within that time is offered from the next cfg_clk edge
+      port_answer = port_close + cfg_period;
+      watchdog_steps = (PORT_PHASES * PORT_OFFSETS + FLIGHT_PHASES * (FLIGHT_EDGES_OWN + FLIGHT_EDGES_SLICE)) * 1000;
     end else begin
       $readmemh({"tests/cases/", test_name, ".cmd"}, commands);
       $readmemh({"tests/cases/", test_name, ".grp"}, group_crc);
