@@ -12,6 +12,8 @@ verif-mut4 (a952232)      29 of 30  15 of 20   99.8 %     98.0 %    15.4 min
 ci1 (82ac187)             28 of 30  15 of 20   99.7 %     98.0 %    25 min
 ci3 (f711860)             28 of 30  15 of 20   99.7 %     98.0 %    16.5 min
 bench-3 (b1ea7a7 + bench) 29 of 30  15 of 20   100 %      98.4 %    39 min
+port-1 (182445a)          29 of 30  14 of 20   100 %      98.4 %    about 19 min
+port-2 (6985873)          29 of 30  15 of 20   100 %      98.4 %    20 min
 ========================= ========= ========== ========== ========= ==========
 
 The bars are 26 of 30 and 14 of 20. Before the tests were sharpened, a run on
@@ -23,6 +25,14 @@ zero after a symbol reset until the first group.
 
 Survivors
 ---------
+
+The symbol reset flag brought one new control survivor in port-1 (survivor
+109): with ``sym_rst_flag`` stuck at 0 in the bridge's ``closing`` register,
+the port still closed, but a request already at the symbol side when
+``sym_rst_n`` fell was answered up to 12 ns after the fall. The run
+``sym_reset_port`` now also takes reads 0.2 to 40 ns before the fall and
+checks that any answer is offered within 6 ns of it, which fails the mutant.
+port-2 leaves the six survivors below.
 
 The ``long_window`` run catches the ci3 survivor in the statistics window
 (bench2-3). Windows of 4,098 and 4,099 groups are the shortest in which bit 12
