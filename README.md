@@ -25,23 +25,31 @@ straps over the slices, no signal wire).
 
 ## Status
 
-The slice **`nlc_slice` was signed off** with slice run 15 (SIGNOFF PASS),
-and the top **`nlc`** with top run 34 (SIGNOFF PASS), both built by the flow
-of a97f470. The flow has changed since, and the design that `make` builds
-at this commit is **not signed off yet**: from 2401b0a the scan chains are
-ordered by clock leaf once the tree is built, which removes most of the
-hold buffers on scan hops, and the slice's early views estimate clock wires
-as the flow's stages do. Both levels are being rebuilt with it from an empty
-build folder on a new machine (slice run 16 and top run 35,
-`runs/slice_run16.rst`): both levels are routed with no violation, every
-chain of both levels shifts in the simulation of the routed netlists, the slice is in
-its routed ECO stages, and the top's ECO waits for the slice's final views. One of the project's
-own targets over both levels is open, the cell count, which the rebuild
-brings under the window at global route. The figures below come from slice
-run 15 and top run 34, recorded in `runs/slice_run15.rst`,
-`runs/top_run34.rst` and `runs/signoff.csv` (`--record` on both runs), unless
-a row names another run. The databases of those runs are not on this
-machine.
+The design at this commit is **not signed off**. The slice **`nlc_slice`**
+was signed off with slice run 15 (SIGNOFF PASS) and the top **`nlc`** with
+top run 34 (SIGNOFF PASS), both built by the flow of a97f470, and neither
+result holds for this commit:
+
+- The RTL has changed (see RTL freeze): a symbol reset now closes the
+  configuration port before the symbol registers take it, through a flag in
+  the `cfg_clk` domain that `sym_rst_n` sets at its asynchronous set pins.
+  The bench's run `sym_reset_port` covers it, and the RTL passes the bench,
+  mutants and coverage under `signoff`.
+- The repair and swap stages keep the plan's 25 ps kit-update margin in the
+  slice's update loop and on the strips' registers (`flow/common/kit_margin.tcl`),
+  and flat timing holds it at SS.
+- Flat timing now judges setup and hold at SS and at FF in both modes,
+  `make signoff` runs the kit update of both levels and its sign-off, and the
+  top writes its abstract and timing views at both kits.
+
+Both levels are being rebuilt with these changes from an empty build folder
+(slice run 18 and top run 37, `runs/slice_run17.rst`); see the Rebuild row
+below for how far they are. Slice run 17 was stopped at global route, where
+the margin had reached the port budgets' reference register. Nothing of the
+rebuild is signed off, so the sign-off figures below still come from slice
+run 15 and top run 34, recorded in `runs/slice_run15.rst`, `runs/top_run34.rst`
+and `runs/signoff.csv` (`--record` on both runs), unless a row names another
+run. Those databases are not on this machine, and they predate the RTL change.
 
 **Slice, slice run 15: SIGNOFF PASS** (`build/signoff/nlc_slice_run15`, 19
 minutes), 27 checks pass: setup +5.0 ps at SS, hold +8.2 ps at FF, port skew
@@ -64,8 +72,10 @@ macros, crossings, gatesim and levels (the slice's own run says PASS).
 Over both levels: flat timing (`make checks-flat CHECKS_STAGE=final`, on top
 run 32's final database, whose netlist is the same file as top run 34's)
 meets setup (+5.0 ps at SS) and hold (+3.4 ps at FF; -0.1 ps on top run 31).
-The routed cells over all levels, 643,898, are 1.6 % over the plan's window
-(`signoff/pending`, `cells_all_levels`): the one item open.
+That check timed setup only at SS and hold only at FF, so hold at SS and
+setup at FF over both levels were never judged on those databases, nor the
+kit margin. The routed cells over all levels, 643,898, are 1.6 % over the
+plan's window (`signoff/pending`, `cells_all_levels`).
 
 How these runs got here. The routed ECO routes the whole repaired block
 again from a timing-driven global route (`flow/common/eco_full.tcl`), since
@@ -97,26 +107,29 @@ move shorted two strip signals and overlapped the strip's straps at the
 slices' lower edges; the move now keeps 0.1 um from both and fails if it
 cannot (`runs/top_run34.rst`).
 
-Open next: the ECO stages, GDS, views and sign-off of slice run 16 and top
-run 35, the project's checks on them, and then the kit update on the
-signed-off databases. The kit update is written (`eco/kit/`, `make kit
-slice-kit top-kit`, `signoff/nlc_slice_kit.toml` and `signoff/nlc_kit.toml`):
-the updated kit derived from the installed one (40 SLVT cells banned, wire
-capacitance raised), banned cells swapped to LVT, timing mended by
-threshold-voltage swaps at the updated capacitance, the slice's updated views
-and both GDS files, and a banned-instance report. It has only been tried on
-the routed databases of slice run 16 and top run 35 before their ECO
-(`runs/slice_run16.rst`): on the slice, 44 banned buffers swapped, setup from
--33.0 ps to +5.1 ps and hold from -1.4 ps to +10.1 ps, 43 pins left over 310
-ps of slew; the top had no banned cell and kept the hold misses that its ECO
-mends.
+Open next: the detailed route, ECO stages, GDS, views and sign-off of slice
+run 18 and top run 37, the project's checks on them (flat timing at both
+corners with the kit margin and the symbol reset flag's path, scan, targets),
+then the kit update of both levels and its sign-off, all of which
+`make signoff` runs in that order. The kit update is written (`eco/kit/`,
+`make kit slice-kit top-kit`, `signoff/nlc_slice_kit.toml` and
+`signoff/nlc_kit.toml`): the updated kit derived from the installed one (40
+SLVT cells banned, wire capacitance raised), banned cells swapped to LVT,
+timing mended by threshold-voltage swaps at the updated capacitance, the
+updated views and GDS of both levels, and a banned-instance report that fails
+on any banned instance. It has only been tried on the routed databases of
+slice run 16 and top run 35 before their ECO (`runs/slice_run16.rst`): on the
+slice, 44 banned buffers swapped, setup from -33.0 ps to +5.1 ps and hold
+from -1.4 ps to +10.1 ps, 43 pins left over 310 ps of slew; the top had no
+banned cell and kept the hold misses that its ECO mends. The top's views have
+not been written yet at either kit.
 
 | Item | State |
 |---|---|
 | Specification, reference model, review table | written; each review finding names the run that covers it |
-| RTL at full size (`TABLES_PER_LANE` = 2, 128 macros) | complete; frozen at 9cade25 (below) |
-| Bench (10 runs, 13.3 s of simulation) | BENCH PASS in every run under `signoff` |
-| Mutants, coverage | 29 of 30 and 15 of 20 (control) caught; 100 % of lines and 98.4 % of branches (run bench-3) |
+| RTL at full size (`TABLES_PER_LANE` = 2, 128 macros) | complete; frozen at 9cade25, with two changes since (below) |
+| Bench (11 runs) | BENCH PASS in every run under `signoff` (`--only lock,design,bench` at 6985873) |
+| Mutants, coverage | 29 of 30 and 15 of 20 (control) caught; 100 % of lines and 98.4 % of branches (run port-2 at 6985873, `runs/mutants.rst`) |
 | Slice clock tree | slice run 9: registers on port paths within 33.4 ps of the mean arrival at SS with 74 delay buffers and 5 moves, macros 104.9 ps ahead of their feeding registers with +5.6 ps of hold at FF (global-route estimate); in sign-off one port register is 90.5 ps from the mean |
 | Slice route | slice run 9: global route with no overflow, +2.9 ps at SS and +3.7 ps at FF, 52.7 %; detailed route with no violation after 17 passes (1.59 hours on twelve threads); slice runs 12 and 14 route the whole repaired slice again from a timing-driven global route (1 h 41 min on ten threads each, up to 33.6 GB), setup -41.9 ps extracted after slice run 14's; slice run 15's patch routes every net again inside the first route's guides: no violation after 17 passes, 1 h 45 min on ten threads, peak 35.0 GB, setup +1.1 ps and hold +5.3 ps extracted, +5.0 ps and +8.2 ps after its swaps |
 | Slice GDS and hand-off views | slice run 15: GDS (the table macro left empty, as the kit has no layout for it) with the swap stages' RVT cells and the 0.072 um macro-grid via pads, abstract, and SS, TT and FF views, each from a session of its own with the extraction read back; insertion 367.7 ps at SS, 282.2 ps at TT, 232.8 ps at FF. Early views from the global route (417.3, 331.7 and 281.9 ps) for the top's placement and route |
@@ -127,15 +140,27 @@ mends.
 | Top sign-off | whole run on top run 34 (`build/signoff/nlc_run34`, 66 minutes, recorded): SIGNOFF PASS, 29 checks. Top run 32: FAIL on two shorts and 34 drc markers of the first strap move, hold and IR met; top run 31: OPEN on hold -0.4 ps at SS and VSS 1.83 % |
 | Scan | every chain shifts in the simulation of the final netlists: the 8 chains of slice run 15 (`make checks-scan-slice CHECKS_STAGE=final`) and the 76 chains over the whole top of top run 32 with slice run 15 (`make checks-scan-top CHECKS_STAGE=final`, 24 minutes; top run 34's netlist is the same file) |
 | Static IR drop | slice 0.58 % in sign-off on slice run 15, against 0.7 %; top 1.74 % (VSS; VDD 1.71 %) in sign-off from the bumps on top run 34, against 1.8 % (1.83 % on top run 31, before the straps over the slices moved), an estimate, since the slices' power comes from their own runs and sign-off feeds each slice at the middle of its supply pins; 2.3 % over both levels against 2.5 % |
-| `make ci` | passed in CI on 50dd1c4 (653 s), and through `.ci/run` at b2213fd in a fresh clone with an empty build folder and an empty HOME on this machine (816 s, with `make kit-test`) |
+| `make ci` | passes through `.ci/run` at 6985873 in a fresh clone with an empty build folder and an empty HOME on this machine (21 min, beside the slice's rebuild on seven threads), the bench's 11 runs, mutants, coverage and `make kit-test` included; earlier at b2213fd (816 s) |
 | Rebuild (slice run 16, top run 35) | flow of 2401b0a and a172ea5 from an empty build folder: the slice's stages through global route first repeated slice run 9's figures to the last digit; with the chains ordered by clock leaf, 2,240 hold buffers after the slice's tree (5,926) and 4,449 after the top's (7,644 in top run 20); slice global route 72,196 cells, +1.0 ps, +5.0 ps at FF, no overflow; slice detailed route with no violation after 18 passes (1.68 hours on twelve threads); top global route 34,614 cells, +28.4 ps, +4.6 ps at FF, no overflow |
 | Kit update | `make kit-test` passes (about 85 s, in `make ci`): the derived kit, the banned-instance report, and each check's failure on a bad input; the slice's and the top's stages, views and GDS tried on the detailed routes of slice run 16 and top run 35 only; `signoff run signoff/nlc_slice_kit.toml --only timing` on the slice's trial reads the derived files as given |
 | `make eco-test` | passes at 663077d (about 4 minutes), the guided route included; seen to fail on a copy of the loop that stops before its first round, and the guided route seen to fail on a database with a net that has no guides (part of the test) |
 | `make straps-test` | passes at a97f470 (about 7 minutes, on the routed top before its patch): the move of the slices' straps, the clearance check on the wire of top run 32's short, and a failure on a grid whose straps over one slice lost their vias to M8 (PSM-0069) |
 
 Known weaknesses: the rebuild at this commit is not signed off, and the
-signed-off figures rest on databases of the older flow that are not on this
-machine; ordering the chains by clock leaf adds wire between scan flops (20.8
+signed-off figures rest on databases of the older flow and RTL that are not on
+this machine; the symbol reset flag's two flops (`DFFASRHQNx1`) have no scan
+twin and stay out of the chains, and `test_mode` holds their set off; sign-off
+does not time through their asynchronous set pins, so only the project's flat
+timing check holds the path from `sym_rst_n` to the port's ready register to
+the 1 ns on which the specification's 3.5 ns counts, and it has not yet run on
+a database with the flag; whether sign-off's `crossings` check accepts the
+flag's asynchronous set as a reset crossing has not been seen; a request whose
+last word is taken in the first 3.5 ns after `sym_rst_n` falls is discarded
+without a response, as the specification says, so a configuration master that
+counts its outstanding requests must allow for it; the kit margin is applied
+as 25 ps more setup uncertainty on the clock pins of the margin registers, so
+the port budgets' reference registers, whose uncertainty every port path takes,
+are left without it; ordering the chains by clock leaf adds wire between scan flops (20.8
 mm against 11.7 mm in the slice), and 145 hops of the slice and 72 of the
 top's `sym_clk` chains still go to a leaf clocked over 2 ps later; the top's
 tree stage adds delay buffers until the registers trail the slices by the
@@ -275,14 +300,14 @@ those over all levels come from the project's own checks.
 | `make bench` | the bench alone under `signoff` |
 | `make slice-place`, `make top-place` | each level through detailed placement |
 | `make slice-route`, `make top-route` | each level through its clock tree, global route and detailed route |
-| `make slice-final`, `make top-final` | each level after the routed ECO, swap and patch stages and fill, with its GDS (and for the slice its abstract and timing views) |
+| `make slice-final`, `make top-final` | each level after the routed ECO, swap and patch stages and fill, with its GDS, abstract and timing views |
 | `make top-sources` | write `signoff/nlc.sources.toml`, the bump feed points for sign-off's IR run, from the top's grid |
 | `make top-ir` | the early static IR estimate of the top grid |
 | `make eco-test` | the routed ECO's repair loop and its guided route on the kit's example design gcd (`tests/eco/run.sh`) |
 | `make kit`, `make kit-test` | derive the updated kit into `build/kit`, and test the derivation and the banned-instance report |
-| `make slice-kit`, `make top-kit` | the kit update of the signed-off slice (database, GDS and views) and of the signed-off top (database and GDS) |
+| `make slice-kit`, `make top-kit` | the kit update of the signed-off slice and top (database, GDS, views and banned-instance report) |
 | `make checks-slice`, `make checks-top`, `make checks-bad` | the project's own checks (scan shift, flat timing, targets) and their bad-input tests |
-| `make signoff` | both levels from a clean checkout to GDS, then `signoff run` on each and the project's checks |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each and the project's checks, then the kit update of both levels and `signoff run` on both kit configurations |
 | `make cases` | regenerate `tests/cases/` from the reference model |
 
 `.ci/run` installs what CI needs and calls `make ci`. `build/` holds every
