@@ -979,3 +979,43 @@ not make. The records beside this table give the causes and fixes.
      - 9 (79 with the check)
      - 9,420.1
      - :doc:`slice_run16`
+   * - nlc_slice
+     - 17
+     - cts_repair
+     - -0.4
+     - -1.0
+     - 10.0 (FF)
+     - -
+     - -
+     - 9,264.0
+     - :doc:`slice_run17`
+   * - nlc_slice
+     - 17
+     - grt
+     - -50.5
+     - -134.3
+     - 5.1 (FF)
+     - 0
+     - -
+     - 9,467.4
+     - :doc:`slice_run17`
+   * - nlc_slice
+     - 18
+     - cts_repair
+     - -0.4
+     - -1.0
+     - 10.0 (FF)
+     - -
+     - -
+     - 9,264.0
+     - :doc:`slice_run17`
+   * - nlc_slice
+     - 18
+     - grt
+     - -64.6
+     - -4,128.0
+     - -5.5 (FF)
+     - 0
+     - -
+     - 9,377.0
+     - :doc:`slice_run17`
