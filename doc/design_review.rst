@@ -154,12 +154,17 @@ covers it. Bench runs are those of ``tb/nlc_tb.sv`` listed in
        (each side waits for the other) or replays the old write after the
        reset.
      - serious
-     - The symbol side's reset status is synchronized to ``cfg_clk``; the
-       configuration side then drops the request without a response, and the
-       symbol side takes nothing until it has seen the request low.
+     - A flag that ``sym_rst_n`` sets in the ``cfg_clk`` domain, and then the
+       symbol side's reset status synchronized to ``cfg_clk``, mark the symbol
+       side busy. The configuration side then drops the request without a
+       response and takes no new one, and the symbol side takes nothing until
+       it has seen the request low.
      - Bench run ``test=sym_reset``: resets at 20 phases of a write and of a
        read, and a request while the reset is being synchronized; no hang,
-       the old write does not land, the next access is answered.
+       the old write does not land, the next access is answered. Bench run
+       ``test=sym_reset_port``: reads taken from 40 ns before to 15 ns after
+       the fall of ``sym_rst_n`` at several phases, each discarded or answered
+       as the specification allows.
    * - S3
      - After a short configuration reset, a late acknowledge of the old
        request answers the next one.
