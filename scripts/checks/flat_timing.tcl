@@ -275,7 +275,7 @@ if {$mode eq "func"} {
             if {$flag_slack eq "" || $slack < $flag_slack} {
                 set flag_slack $slack
                 set flag_end [get_full_name [get_property $path endpoint]]
-                set flag_arrival [get_property $path arrival]
+                set flag_arrival [get_property [lindex [get_property $path points] end] arrival]
             }
         }
         puts [format "flat_timing: symbol reset flag: %d paths, the latest %.1f ps to %s, slack %.1f ps" \
