@@ -1019,3 +1019,13 @@ not make. The records beside this table give the causes and fixes.
      - -
      - 9,377.0
      - :doc:`slice_run17`
+   * - nlc
+     - 37
+     - cts
+     - -167.7
+     - -712.8
+     - -107.1
+     - -
+     - -
+     - 5,323.9
+     - :doc:`slice_run17`

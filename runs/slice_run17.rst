@@ -1,4 +1,4 @@
-Slice runs 17 and 18, top runs 36 and 37: the symbol reset flag and the kit margin
+Slice runs 17 and 18, top runs 36 to 38: the symbol reset flag and the kit margin
 =================================================================================
 
 Both levels are rebuilt from an empty build folder with the RTL of 182445a, in
@@ -79,18 +79,64 @@ routing with this miss; it is the first thing for the ECO stages to mend.
 Top
 ---
 
-Top run 37 is placed, given its tree and routed on the early views of slice
-run 18's global route. Its synthesis holds the flag's two flops as
-``DFFASRHQNx1_ASAP7_75t_L`` (``u_reset.sym_flag_stages[0]`` and ``[1]``), which
-scan insertion leaves out of the chains.
+Top run 37 was placed and given its tree on the early views of slice run 18's
+global route (insertion 363.3 ps at SS, 277.4 ps at TT and 227.6 ps at FF).
+Its synthesis holds the flag's two flops as ``DFFASRHQNx1_ASAP7_75t_L``
+(``u_reset.sym_flag_stages[0]`` and ``[1]``), which scan insertion leaves out of
+the chains (10,007 flops swapped, 5 synchronizer first stages and 2 flops with
+an asynchronous set kept). The tree stage trailed the slices by 385.8 ps with
+13 delay buffers, and read -167.7 ps on both set pins of the flag::
+
+      715.5 ^ g_strip[7].u_strip/corr_out_data[10]$_DFF_P_/CLK  (reference pin)
+      400.0 1115.5 ^ input external delay
+     1178.5 ^ u_reset/sym_flag_stages[1]$_DFF_PN1_/SETN
+     1000.0 max_delay, cfg_clk arriving at 72.8 ps
+                             -167.7   slack (VIOLATED)
+
+In the flow's own mode ``sym_rst_n`` has an input delay at ``sym_clk``, counted
+from a reference register deep in the top's tree, while the set pins are
+clocked by ``cfg_clk``, whose short tree gives nothing back. No repair can mend
+that, so in the flow's mode the bound now leaves out both clocks' latencies
+(``-ignore_clock_latency``, from 7b8b124), which leaves the path 600 ps after
+the input delay. Sign-off's modes are unchanged. Top run 37 was stopped in its
+tree repair and top run 38 started again from synthesis.
+
+Checks tried on the placed databases
+------------------------------------
+
+The flat check's new parts were run on the placed databases of slice run 18
+and top run 37 (``scripts/checks/flat_timing.tcl`` by hand, func at SS and FF,
+ideal clocks, the slice's wires from a placement estimate and the top's left
+out, since the top's placed netlist has scan-out buffers named like nets and
+``make checks-flat CHECKS_STAGE=dpl`` fails on their missing parasitics)::
+
+    flat_timing: setup at SS in func: worst slack -5.3 ps
+    flat_timing: hold at SS in func: worst slack 7.2 ps
+    flat_timing: symbol reset flag: 3 paths, the latest 201.1 ps to u_cfg_port/cfg_in_ready$_SDFF_PN0_/D
+    flat_timing: kit margin: setup into the update loop (20080 registers) 101.7 ps
+    flat_timing: kit margin: setup into the strip (8264 registers) 421.6 ps
+    flat_timing: hold at FF in func: worst slack -0.8 ps
+
+With ``KIT_MARGIN_PS=2000``, and on a copy of the top's netlist with the flag's
+set pins tied high, the check fails with the kit margin and with "no path from
+sym_rst_n through the symbol reset flag" (the two new cases of
+``tests/checks/bad_inputs.sh``, run by hand here, since ``make checks-bad``
+needs routed netlists).
+
+Sign-off's ``crossings`` check was run on a copy of top run 37's placed
+database with its 12 clashing nets renamed, from a configuration outside the
+repository that names that copy and the slice's early views. It passes with 8
+items, the flag among them as a reset crossing of its own::
+
+    func  sym_rst_n  asynchronous  u_reset.sym_flag_stages[0]  cfg_clk  reset/sym_rst_n#2
+    func  sym_rst_n  asynchronous  u_reset.sym_flag_stages[1]  cfg_clk  reset/sym_rst_n#2
+    PASS  crossings    8 of 8 items passed, 66 s
 
 What has not been run
 ---------------------
 
 When this record was written, slice run 18 was in detailed routing and top run
-37 in its stages before detailed routing. Neither level's ECO, GDS, views or
-sign-off, the project's checks on them (flat timing at both corners with the
-kit margin and the flag's path, scan shift, targets), the top's new views or
-the kit update has been run on these databases. Whether sign-off's
-``crossings`` check accepts the flag's asynchronous set as a reset crossing has
-not been seen.
+38 in its stages before detailed routing. Neither level's ECO, GDS, views or
+sign-off, the project's checks on the routed databases (flat timing at both
+corners with the kit margin and the flag's path, scan shift, targets), the
+top's new views or the kit update has been run on these databases.

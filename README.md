@@ -43,9 +43,10 @@ result holds for this commit:
   top writes its abstract and timing views at both kits.
 
 Both levels are being rebuilt with these changes from an empty build folder
-(slice run 18 and top run 37, `runs/slice_run17.rst`); see the Rebuild row
+(slice run 18 and top run 38, `runs/slice_run17.rst`); see the Rebuild row
 below for how far they are. Slice run 17 was stopped at global route, where
-the margin had reached the port budgets' reference register. Nothing of the
+the margin had reached the port budgets' reference register, and top run 37 in
+its tree repair, where the flow's own mode could not time the flag's set path. Nothing of the
 rebuild is signed off, so the sign-off figures below still come from slice
 run 15 and top run 34, recorded in `runs/slice_run15.rst`, `runs/top_run34.rst`
 and `runs/signoff.csv` (`--record` on both runs), unless a row names another
@@ -108,7 +109,7 @@ slices' lower edges; the move now keeps 0.1 um from both and fails if it
 cannot (`runs/top_run34.rst`).
 
 Open next: the detailed route, ECO stages, GDS, views and sign-off of slice
-run 18 and top run 37, the project's checks on them (flat timing at both
+run 18 and top run 38, the project's checks on them (flat timing at both
 corners with the kit margin and the symbol reset flag's path, scan, targets),
 then the kit update of both levels and its sign-off, all of which
 `make signoff` runs in that order. The kit update is written (`eco/kit/`,
@@ -152,9 +153,10 @@ this machine; the symbol reset flag's two flops (`DFFASRHQNx1`) have no scan
 twin and stay out of the chains, and `test_mode` holds their set off; sign-off
 does not time through their asynchronous set pins, so only the project's flat
 timing check holds the path from `sym_rst_n` to the port's ready register to
-the 1 ns on which the specification's 3.5 ns counts, and it has not yet run on
-a database with the flag; whether sign-off's `crossings` check accepts the
-flag's asynchronous set as a reset crossing has not been seen; a request whose
+the 1 ns on which the specification's 3.5 ns counts, and it has run only on
+placed databases so far (201.1 ps, the top's wires left out); sign-off's
+`crossings` check has passed the flag as a reset crossing only on a placed
+copy of the top (top run 37); a request whose
 last word is taken in the first 3.5 ns after `sym_rst_n` falls is discarded
 without a response, as the specification says, so a configuration master that
 counts its outstanding requests must allow for it; the kit margin is applied
