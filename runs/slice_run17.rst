@@ -132,6 +132,12 @@ items, the flag among them as a reset crossing of its own::
     func  sym_rst_n  asynchronous  u_reset.sym_flag_stages[1]  cfg_clk  reset/sym_rst_n#2
     PASS  crossings    8 of 8 items passed, 66 s
 
+The top's view script (``flow/nlc/views.tcl``) was tried on a copy that reads
+top run 37's placed database with placement estimates in place of the ECO's
+extraction: at FF and SS it wrote ``nlc_FF.lib`` and ``nlc_SS.lib`` (2,534
+pins each, 44 s a corner) and at SS the abstract ``nlc.lef``. The views of a
+routed top have not been written.
+
 What has not been run
 ---------------------
 
