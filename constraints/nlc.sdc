@@ -119,11 +119,11 @@ if {$mode ne "shift"} {
     set_max_delay $cfg_period -from [get_ports cfg_rst_n]
     # No hold: the synchronizer samples sym_rst_n at any time.
     set_false_path -hold -from [get_ports sym_rst_n]
-    # Bound: in the flow's own mode sym_rst_n has an input delay at sym_clk, while the
-    # flag's set pins are clocked by cfg_clk, so there the bound leaves out both clocks'
-    # latencies (the launch side alone came to 715 ps after the top's tree).
+    # Bound: in the flow's own mode sym_rst_n's input delay counts from a reference
+    # register's clock arrival (715 ps after the top's tree), which the flag's set pins,
+    # clocked by cfg_clk, do not give back, so there the bound to them is two periods.
     if {$mode eq "flow"} {
-        set_max_delay $sym_period -ignore_clock_latency -from [get_ports sym_rst_n] -to [get_clocks cfg_clk]
+        set_max_delay [expr {2 * $sym_period}] -from [get_ports sym_rst_n] -to [get_clocks cfg_clk]
     }
     # No hold: the synchronizer samples cfg_rst_n at any time.
     set_false_path -hold -from [get_ports cfg_rst_n]
