@@ -1,4 +1,4 @@
-Slice runs 17 and 18, top runs 36 to 38: the symbol reset flag and the kit margin
+Slice runs 17 and 18, top runs 36 to 39: the symbol reset flag and the kit margin
 =================================================================================
 
 Both levels are rebuilt from an empty build folder with the RTL of 182445a, in
@@ -96,10 +96,14 @@ an asynchronous set kept). The tree stage trailed the slices by 385.8 ps with
 In the flow's own mode ``sym_rst_n`` has an input delay at ``sym_clk``, counted
 from a reference register deep in the top's tree, while the set pins are
 clocked by ``cfg_clk``, whose short tree gives nothing back. No repair can mend
-that, so in the flow's mode the bound now leaves out both clocks' latencies
-(``-ignore_clock_latency``, from 7b8b124), which leaves the path 600 ps after
-the input delay. Sign-off's modes are unchanged. Top run 37 was stopped in its
-tree repair and top run 38 started again from synthesis.
+that. Top run 38 left out both clocks' latencies in the flow's mode
+(``-ignore_clock_latency``, 7b8b124) and read the same miss (-165.5 ps), since
+the reference register's arrival is part of the input delay, not a clock
+latency. From b1e16c9 the bound to the ``cfg_clk``-clocked set pins is two
+``sym_clk`` periods in the flow's mode, which read +824.3 ps on top run 38's
+tree database; the input delays, on which the ECO's reset hold repair relies,
+and sign-off's modes are unchanged. Top runs 37 and 38 were stopped in their
+tree repair, and top run 39 started again from synthesis.
 
 Checks tried on the placed databases
 ------------------------------------
@@ -142,7 +146,7 @@ What has not been run
 ---------------------
 
 When this record was written, slice run 18 was in detailed routing and top run
-38 in its stages before detailed routing. Neither level's ECO, GDS, views or
+39 in its stages before detailed routing. Neither level's ECO, GDS, views or
 sign-off, the project's checks on the routed databases (flat timing at both
 corners with the kit margin and the flag's path, scan shift, targets), the
 top's new views or the kit update has been run on these databases.

@@ -43,10 +43,11 @@ result holds for this commit:
   top writes its abstract and timing views at both kits.
 
 Both levels are being rebuilt with these changes from an empty build folder
-(slice run 18 and top run 38, `runs/slice_run17.rst`); see the Rebuild row
+(slice run 18 and top run 39, `runs/slice_run17.rst`); see the Rebuild row
 below for how far they are. Slice run 17 was stopped at global route, where
-the margin had reached the port budgets' reference register, and top run 37 in
-its tree repair, where the flow's own mode could not time the flag's set path. Nothing of the
+the margin had reached the port budgets' reference register, and top runs 37
+and 38 in their tree repair, where the flow's own mode could not time the
+flag's set path. Nothing of the
 rebuild is signed off, so the sign-off figures below still come from slice
 run 15 and top run 34, recorded in `runs/slice_run15.rst`, `runs/top_run34.rst`
 and `runs/signoff.csv` (`--record` on both runs), unless a row names another
@@ -109,7 +110,7 @@ slices' lower edges; the move now keeps 0.1 um from both and fails if it
 cannot (`runs/top_run34.rst`).
 
 Open next: the detailed route, ECO stages, GDS, views and sign-off of slice
-run 18 and top run 38, the project's checks on them (flat timing at both
+run 18 and top run 39, the project's checks on them (flat timing at both
 corners with the kit margin and the symbol reset flag's path, scan, targets),
 then the kit update of both levels and its sign-off, all of which
 `make signoff` runs in that order. The kit update is written (`eco/kit/`,
@@ -142,8 +143,8 @@ not been written yet at either kit.
 | Scan | every chain shifts in the simulation of the final netlists: the 8 chains of slice run 15 (`make checks-scan-slice CHECKS_STAGE=final`) and the 76 chains over the whole top of top run 32 with slice run 15 (`make checks-scan-top CHECKS_STAGE=final`, 24 minutes; top run 34's netlist is the same file) |
 | Static IR drop | slice 0.58 % in sign-off on slice run 15, against 0.7 %; top 1.74 % (VSS; VDD 1.71 %) in sign-off from the bumps on top run 34, against 1.8 % (1.83 % on top run 31, before the straps over the slices moved), an estimate, since the slices' power comes from their own runs and sign-off feeds each slice at the middle of its supply pins; 2.3 % over both levels against 2.5 % |
 | `make ci` | passes through `.ci/run` at 6985873 in a fresh clone with an empty build folder and an empty HOME on this machine (21 min, beside the slice's rebuild on seven threads), the bench's 11 runs, mutants, coverage and `make kit-test` included; earlier at b2213fd (816 s) |
-| Rebuild (slice run 18, top run 38) | RTL of 182445a, flow of 9c919d4 (slice) and 7b8b124 (top), from an empty build folder: the slice's tree repair 70,253 cells, -0.4 ps and +10.0 ps at FF with the kit margin in force; global route 71,503 cells, no overflow, setup -64.6 ps (20 endpoints of `u_stats` behind the slice's late reset register and its hold buffers), hold -5.5 ps at FF; the slice in detailed routing and the top before it when these lines were written (`runs/slice_run17.rst`) |
-| Rebuild (slice run 16, top run 35) | superseded by slice run 18 and top run 38; flow of 2401b0a and a172ea5 from an empty build folder: the slice's stages through global route first repeated slice run 9's figures to the last digit; with the chains ordered by clock leaf, 2,240 hold buffers after the slice's tree (5,926) and 4,449 after the top's (7,644 in top run 20); slice global route 72,196 cells, +1.0 ps, +5.0 ps at FF, no overflow; slice detailed route with no violation after 18 passes (1.68 hours on twelve threads); top global route 34,614 cells, +28.4 ps, +4.6 ps at FF, no overflow |
+| Rebuild (slice run 18, top run 39) | RTL of 182445a, flow of 9c919d4 (slice) and b1e16c9 (top), from an empty build folder: the slice's tree repair 70,253 cells, -0.4 ps and +10.0 ps at FF with the kit margin in force; global route 71,503 cells, no overflow, setup -64.6 ps (20 endpoints of `u_stats` behind the slice's late reset register and its hold buffers), hold -5.5 ps at FF; the slice in detailed routing and the top before it when these lines were written (`runs/slice_run17.rst`) |
+| Rebuild (slice run 16, top run 35) | superseded by slice run 18 and top run 39; flow of 2401b0a and a172ea5 from an empty build folder: the slice's stages through global route first repeated slice run 9's figures to the last digit; with the chains ordered by clock leaf, 2,240 hold buffers after the slice's tree (5,926) and 4,449 after the top's (7,644 in top run 20); slice global route 72,196 cells, +1.0 ps, +5.0 ps at FF, no overflow; slice detailed route with no violation after 18 passes (1.68 hours on twelve threads); top global route 34,614 cells, +28.4 ps, +4.6 ps at FF, no overflow |
 | Kit update | `make kit-test` passes (about 85 s, in `make ci`): the derived kit, the banned-instance report, and each check's failure on a bad input; the slice's and the top's stages, views and GDS tried on the detailed routes of slice run 16 and top run 35 only; `signoff run signoff/nlc_slice_kit.toml --only timing` on the slice's trial reads the derived files as given |
 | `make eco-test` | passes at 663077d (about 4 minutes), the guided route included; seen to fail on a copy of the loop that stops before its first round, and the guided route seen to fail on a database with a net that has no guides (part of the test) |
 | `make straps-test` | passes at a97f470 (about 7 minutes, on the routed top before its patch): the move of the slices' straps, the clearance check on the wire of top run 32's short, and a failure on a grid whose straps over one slice lost their vias to M8 (PSM-0069) |
