@@ -1029,3 +1029,13 @@ not make. The records beside this table give the causes and fixes.
      - -
      - 5,323.9
      - :doc:`slice_run17`
+   * - nlc
+     - 39
+     - cts
+     - -69.5
+     - -377.3
+     - -107.1
+     - -
+     - -
+     - 5,323.9
+     - :doc:`slice_run17`

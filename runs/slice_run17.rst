@@ -145,8 +145,13 @@ routed top have not been written.
 What has not been run
 ---------------------
 
-When this record was written, slice run 18 was in detailed routing and top run
-39 in its stages before detailed routing. Neither level's ECO, GDS, views or
+Top run 39's tree stage matches top run 37's (385.8 ps of lead, 13 delay
+buffers, 29,516 cells) but for the flag's set pins, and reads -69.5 ps at SS,
+on the strips' clock gate enables, before its repair.
+
+When this record was written, slice run 18 was in its fifth pass of detailed
+routing (39,116, 12,466, 11,272 and 1,450 violations after its first four passes) and top
+run 39 in its tree repair. Neither level's ECO, GDS, views or
 sign-off, the project's checks on the routed databases (flat timing at both
 corners with the kit margin and the flag's path, scan shift, targets), the
 top's new views or the kit update has been run on these databases.

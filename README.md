@@ -143,7 +143,7 @@ not been written yet at either kit.
 | Scan | every chain shifts in the simulation of the final netlists: the 8 chains of slice run 15 (`make checks-scan-slice CHECKS_STAGE=final`) and the 76 chains over the whole top of top run 32 with slice run 15 (`make checks-scan-top CHECKS_STAGE=final`, 24 minutes; top run 34's netlist is the same file) |
 | Static IR drop | slice 0.58 % in sign-off on slice run 15, against 0.7 %; top 1.74 % (VSS; VDD 1.71 %) in sign-off from the bumps on top run 34, against 1.8 % (1.83 % on top run 31, before the straps over the slices moved), an estimate, since the slices' power comes from their own runs and sign-off feeds each slice at the middle of its supply pins; 2.3 % over both levels against 2.5 % |
 | `make ci` | passes through `.ci/run` at 6985873 in a fresh clone with an empty build folder and an empty HOME on this machine (21 min, beside the slice's rebuild on seven threads), the bench's 11 runs, mutants, coverage and `make kit-test` included; earlier at b2213fd (816 s) |
-| Rebuild (slice run 18, top run 39) | RTL of 182445a, flow of 9c919d4 (slice) and b1e16c9 (top), from an empty build folder: the slice's tree repair 70,253 cells, -0.4 ps and +10.0 ps at FF with the kit margin in force; global route 71,503 cells, no overflow, setup -64.6 ps (20 endpoints of `u_stats` behind the slice's late reset register and its hold buffers), hold -5.5 ps at FF; the slice in detailed routing and the top before it when these lines were written (`runs/slice_run17.rst`) |
+| Rebuild (slice run 18, top run 39) | RTL of 182445a, flow of 9c919d4 (slice) and b1e16c9 (top), from an empty build folder: the slice's tree repair 70,253 cells, -0.4 ps and +10.0 ps at FF with the kit margin in force; global route 71,503 cells, no overflow, setup -64.6 ps (20 endpoints of `u_stats` behind the slice's late reset register and its hold buffers), hold -5.5 ps at FF; detailed route at 1,450 violations after four passes; top tree stage 385.8 ps of lead with 13 delay buffers, -69.5 ps before its repair; the slice in detailed routing and the top in its tree repair when these lines were written (`runs/slice_run17.rst`) |
 | Rebuild (slice run 16, top run 35) | superseded by slice run 18 and top run 39; flow of 2401b0a and a172ea5 from an empty build folder: the slice's stages through global route first repeated slice run 9's figures to the last digit; with the chains ordered by clock leaf, 2,240 hold buffers after the slice's tree (5,926) and 4,449 after the top's (7,644 in top run 20); slice global route 72,196 cells, +1.0 ps, +5.0 ps at FF, no overflow; slice detailed route with no violation after 18 passes (1.68 hours on twelve threads); top global route 34,614 cells, +28.4 ps, +4.6 ps at FF, no overflow |
 | Kit update | `make kit-test` passes (about 85 s, in `make ci`): the derived kit, the banned-instance report, and each check's failure on a bad input; the slice's and the top's stages, views and GDS tried on the detailed routes of slice run 16 and top run 35 only; `signoff run signoff/nlc_slice_kit.toml --only timing` on the slice's trial reads the derived files as given |
 | `make eco-test` | passes at 663077d (about 4 minutes), the guided route included; seen to fail on a copy of the loop that stops before its first round, and the guided route seen to fail on a database with a net that has no guides (part of the test) |
