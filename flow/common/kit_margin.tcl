@@ -4,8 +4,8 @@
 # the strip's long nets at sign-off, because the kit update raises their wire capacitance.
 # The flow's repair and swap stages therefore time the capturing registers of those paths
 # with a setup uncertainty 25 ps above the clock's own, set on their clock pins after the
-# SDC is read. The sign-off SDC, the views and the project's checks do not carry it;
-# scripts/checks/kit_margin.tcl checks the margin on the final database.
+# SDC is read. The sign-off SDC and the views do not carry it; the flat timing check
+# (scripts/checks/flat_timing.tcl) checks the margin on the final databases.
 #
 # A level names its registers in kit_margin_patterns (instance-name patterns, matched with
 # string match against the whole name) in its settings; with kit_margin_repair 0 a script
