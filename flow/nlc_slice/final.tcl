@@ -65,9 +65,10 @@ proc trim_macro_via_pads {name height} {
 set trimmed_pads [trim_macro_via_pads VIA45_1_2_58_58 72]
 puts "$trimmed_pads macro-grid vias given 0.072 um pads"
 
-# Time the second ECO's extraction
+# Time the patch's extraction: the patch routes every net again inside the first route's
+# guides, and the swap stage after it changes no wire
 foreach corner {SS FF} {
-    read_spef -corner $corner $build_dir/eco_again/eco_again.spef
+    read_spef -corner $corner $build_dir/eco_patch/eco_patch.spef
 }
 save_stage [dict merge [tree_figures] [dict create trimmed_via_pads $trimmed_pads]]
 write_def $build_dir/final/final.def
