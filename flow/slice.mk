@@ -5,14 +5,15 @@ SLICE_THREADS := 8
 # Detailed routing takes most of the run and scales with threads; it runs on twelve. Results repeat at a fixed thread count, so both counts stay pinned.
 SLICE_ROUTE_THREADS := 12
 SLICE_THREADS_drt := $(SLICE_ROUTE_THREADS)
-# The routed ECO: eco_clock routes only the nets that it changes, on eight threads; eco
-# routes the whole slice again, on ten, beside the top's ECO on five.
+# The routed ECO: eco_clock routes only the nets that it changes, on eight threads, beside
+# the top's detailed route on six. The full routes that follow (eco, the second repair
+# eco_again, and the patch, which routes every net again inside the first route's guides)
+# run on fourteen, since the top's ECO stages read the slice's final views and so wait for
+# them. Slice runs up to 18 ran these three on ten.
 SLICE_THREADS_eco_clock := 8
-SLICE_THREADS_eco := 10
-# The second routed repair routes the whole slice again, also on ten.
-SLICE_THREADS_eco_again := 10
-# The patch routes the whole slice again inside the first route's guides, on ten.
-SLICE_THREADS_eco_patch := 10
+SLICE_THREADS_eco := 14
+SLICE_THREADS_eco_again := 14
+SLICE_THREADS_eco_patch := 14
 # Slice run 8 was placed on four threads and given its tree on seven, beside other runs;
 # the counts are kept so that a rebuild repeats it.
 SLICE_THREADS_gpl := 4

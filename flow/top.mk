@@ -3,12 +3,13 @@
 TOP_BUILD := build/nlc
 # Pinned, since results repeat at a fixed thread count. Three up to global routing, so that
 # the top runs beside the slice's detailed route on twelve; six for its own detailed route,
-# which runs once the slice's route is done; five for its ECO stages, which run beside the
-# slice's ECO on ten.
+# which can run beside the slice's last routing passes and its first ECO stage; ten for its
+# ECO stages, which read the slice's final views and so run after the slice's whole flow,
+# leaving room for the slice's sign-off beside them. Top runs up to 39 ran those on five.
 TOP_THREADS := 3
 TOP_THREADS_drt := 6
-TOP_THREADS_eco_clock := 5
-TOP_THREADS_eco := 5
+TOP_THREADS_eco_clock := 10
+TOP_THREADS_eco := 10
 TOP_STAGES := floorplan pins rows pdn scan gpl repair dpl
 TOP_TREE_STAGES := cts_repair grt drt eco_clock eco eco_swap eco_patch final
 TOP_INPUTS_eco_clock := flow/common/eco.tcl flow/common/eco_round.tcl flow/common/extract.tcl flow/common/cuts.tcl flow/nlc/eco_routing.tcl \
