@@ -1039,3 +1039,53 @@ not make. The records beside this table give the causes and fixes.
      - -
      - 5,323.9
      - :doc:`slice_run17`
+   * - nlc_slice
+     - 19
+     - grt
+     - -64.6
+     - -4,128.0
+     - -5.5 (FF)
+     - 0
+     - -
+     - 9,377.0
+     - :doc:`slice_run19`
+   * - nlc_slice
+     - 19
+     - drt
+     - -65.0
+     - -4,176.8
+     - -14.9 (FF)
+     - -
+     - 0
+     - 9,377.0
+     - :doc:`slice_run19`
+   * - nlc
+     - 40
+     - cts
+     - -69.5
+     - -377.3
+     - -107.1
+     - -
+     - -
+     - 5,323.9
+     - :doc:`slice_run19`
+   * - nlc
+     - 40
+     - cts_repair
+     - +11.1
+     - 0.0
+     - +9.7
+     - -
+     - -
+     - 5,692.5
+     - :doc:`slice_run19`
+   * - nlc
+     - 40
+     - grt
+     - +6.6
+     - 0.0
+     - +4.9
+     - 0
+     - -
+     - 5,707.5
+     - :doc:`slice_run19`

@@ -1,0 +1,91 @@
+Slice run 19 and top run 40: the rebuild on a new machine
+=========================================================
+
+The build folder of slice run 18 and top run 39 was lost with the machine they
+ran on, before either level reached its ECO. Both levels are built again from an
+empty build folder with the RTL of 182445a, the slice's flow of 54c8802 and the
+top's of 54c8802. Against slice run 18 (9c919d4) and top run 39 (b1e16c9) the
+flow differs by two comments (``flow/common/kit_margin.tcl``) and by the file
+that the slice's final stage times (``flow/nlc_slice/final.tcl`` reads the
+patch's extraction in place of the second repair's, since the patch routes every
+net again); neither changes a stage before the final one.
+
+Slice
+-----
+
+Every stage through global route repeats slice run 18 to the last digit, and the
+detailed route's first passes match too (39,116, 12,466 and 11,272 violations
+after its first three passes). On this machine, with the top beside it on three
+threads and then on six, the slice took 49 minutes from synthesis to the end of
+global route and 1 h 49 min for its detailed route, peak 34.6 GB:
+
+=========================== ============ ============
+Figure                      Slice run 18 Slice run 19
+=========================== ============ ============
+Cells after the tree repair 70,253       70,253
+Setup after the tree repair -0.4 ps      -0.4 ps
+Hold after the tree repair  +10.0 ps     +10.0 ps
+Cells after global route    71,503       71,503
+Setup, global route (SS)    -64.6 ps     -64.6 ps
+Hold, global route (FF)     -5.5 ps      -5.5 ps
+Global route overflow       0            0
+Global route stage time     not recorded 21 min
+Detailed route violations   not finished 0 after 17 passes
+Detailed route time         not finished 1 h 49 min on twelve threads
+Setup, detailed route (SS)  not finished -65.0 ps (global-route estimate, not extracted)
+Hold, detailed route (FF)   not finished -14.9 ps
+Early views' insertion      363.3 ps SS, 277.4 ps TT, 227.6 ps FF (both runs)
+=========================== ============ ============
+
+The global route's setup miss
+-----------------------------
+
+The stage's second round repairs setup on 25 endpoints to +5.1 ps in its own
+reading, then hold at ``valid[1]`` from -66.7 ps to -5.5 ps by resizing 16
+cells, and the reading after the incremental route of 159 nets reads -64.6 ps
+(-4,128 ps in all). Read again on the saved database (global-route parasitics,
+one thread), the worst path runs from the slice's reset register, clocked
+430.4 ps into the tree behind 13 port delay buffers, through seven hold buffers
+on the trunk of the reset net, ahead of its whole fanout, and then through
+weak drivers of large fanouts::
+
+      430.4 ^ reset$_DFF_P_/CLK
+      488.7 v reset$_DFF_P_/QN
+      709.7 v hold16841/Y          (seven BUFx2 hold buffers and one placement buffer)
+      769.3 v place13180/Y         (BUFx3, 30.2 fF, 102 ps slew)
+      884.4 ^ _2197_/Y             (INVx6, 115 ps)
+      944.6 ^ wire15597/Y          (BUFx24, fanout 32)
+     1060.5 ^ place10618/Y         (BUFx3, fanout 24, 133 ps slew)
+     1190.2 v u_stats/_05739_/Y    (NOR3x1, fanout 19, 177 ps slew)
+     1281.9 v u_stats/place9662/Y  (BUFx5, fanout 56)
+     1413.0 v u_stats/count_last$_DFF_P_/D
+                         -64.7    slack (VIOLATED)
+
+The hold buffers sit ahead of the whole reset tree, so every load pays for the
+one that needed them. The routed ECO's repair on extracted wires is the first
+stage that sees this path again.
+
+Top
+---
+
+Top run 40 was placed, given its tree and globally routed on the early views of
+slice run 19's global route, which equal slice run 18's. Its tree stage repeats
+top run 39's (385.8 ps of lead, 13 delay buffers, 29,516 cells, -69.5 ps before
+repair), and the stages after it, which top run 39 never finished, read:
+
+=========================== ============
+Figure                      Top run 40
+=========================== ============
+Cells after the tree repair 33,121
+Setup after the tree repair +11.1 ps (``sym_clk``), +776.2 ps (``cfg_clk``)
+Hold after the tree repair  +9.7 ps (``sym_clk``), +10.3 ps (``cfg_clk``)
+Cells after global route    33,257
+Setup, global route         +6.6 ps (``sym_clk``), +769.5 ps (``cfg_clk``)
+Hold, global route          +4.9 ps (``sym_clk``), +9.9 ps (``cfg_clk``)
+Global route overflow       0
+=========================== ============
+
+The flag's set path, bounded by two ``sym_clk`` periods in the flow's own mode
+(b1e16c9), no longer limits the tree repair. The top's detailed route started
+on six threads beside the slice's last routing passes, since the top's
+routing reads only the early views.
