@@ -446,8 +446,10 @@ proc run_eco_round {action round input nets} {
 # result on its own extracted wires. The stage's database is the last round's, written by
 # its own session; the netlist in this session is the same, and its timing comes from that
 # database's extraction. Returns the number of nets routed again, the router's remaining
-# violations and the markers left on them at the last check.
-proc repair_routed {edits corners} {
+# violations and the markers left on them at the last check. CHECK_ROUNDS bounds the rounds
+# that route the nets of new markers again; with 0 the routed database is checked once and
+# its markers only counted.
+proc repair_routed {edits corners {check_rounds 4}} {
     global build_dir stage_name
     set before [instance_states]
     uplevel 1 $edits
@@ -477,7 +479,8 @@ proc repair_routed {edits corners} {
     # The router checks new wires against held ones only in part: sign-off found 69
     # corner-spacing, end-of-line and spacing markers between them (slice run 9's first
     # ECO). So the database is checked around the nets routed here, and the nets of each
-    # marker that holds one are routed again, with the rest held, for at most four rounds.
+    # marker that holds one are routed again, with the rest held, for at most CHECK_ROUNDS
+    # rounds.
     # Markers among untouched nets are the first route's and stay; check_markers counts
     # those left on nets routed here.
     set routed_here {}
@@ -504,7 +507,7 @@ proc repair_routed {edits corners} {
             }
         }
         puts "eco: check $round, $ours_count of [llength $markers] markers on nets routed here, [dict size $again] nets to route again"
-        if {![dict size $again] || $round > 4} break
+        if {![dict size $again] || $round > $check_rounds} break
         foreach name [dict keys $again] {
             dict set routed_here $name 1
         }

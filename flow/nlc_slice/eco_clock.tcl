@@ -30,9 +30,13 @@ source flow/nlc_slice/eco_routing.tcl
 # registers stay on their leaves: split, the register of corr_data[28], behind the output
 # clock gate where no move can bring it back, came 71 ps behind the mean (slice run 9's
 # first ECO). Timing repair waits for the next stage, which times the new clock wires.
+# That stage routes every net again, so the nets routed here are checked once and not
+# routed again for the markers found: in slice run 19 those rounds diverged (39, 61 and 402
+# markers on nets routed here after routes 0, 1 and 2, taking 21, 56 and 238 nets to route
+# again) and would have taken most of an hour.
 lassign [repair_routed {
     lassign [balance_routed_port_registers 40e-12 40 BUFx2_ASAP7_75t_L] port_moves port_delays port_left port_pins
     split_slow_clock_leaves TT 50 15 BUFx8_ASAP7_75t_L [port_register_pin_names]
-} $eco_corners] rerouted violations check_markers
+} $eco_corners 0] rerouted violations check_markers
 report_stage [dict merge [tree_figures] [dict create drc_count $violations check_markers $check_markers rerouted_nets $rerouted \
     clock_buffers [llength [get_cells eco_clock_*]] port_moves $port_moves port_delay_buffers $port_delays]]
