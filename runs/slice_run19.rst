@@ -89,3 +89,29 @@ The flag's set path, bounded by two ``sym_clk`` periods in the flow's own mode
 (b1e16c9), no longer limits the tree repair. The top's detailed route started
 on six threads beside the slice's last routing passes, since the top's
 routing reads only the early views.
+
+The top's detailed route ended with no violation after its passes in 38 minutes
+on six threads (hold -47.4 ps at FF on the global-route estimate, which the
+routed ECO replaces with extracted wires).
+
+The slice's first ECO stage
+---------------------------
+
+``eco_clock`` moved ``u_regs/rsp_valid`` 75.5 ps nearer the mean arrival and
+split slow clock leaves with 16 buffers, on extracted wires that read -79.9 ps
+of setup and -10.3 ps of hold before the edits. It then routed the changed
+nets with every other net held, checked the database around them, and routed
+the nets of new markers again, for up to five rounds. The rounds diverged::
+
+    eco: route 0, 15 router violations
+    eco: check 1, 39 of 929 markers on nets routed here, 22 nets to route again
+    eco: route 1, 20 router violations
+    eco: check 2, 61 of 1046 markers on nets routed here, 56 nets to route again
+    eco: route 2, 165 router violations
+    eco: check 3, 402 of 1384 markers on nets routed here, 238 nets to route again
+
+The next stage, ``eco``, routes every net of the slice again from a
+timing-driven global route, so none of these wires outlives it. The stage was
+stopped in its third round after 75 minutes and started again with one check
+and no further rounds (4fb8757); the markers found are counted in its figures
+and left to the full route.
