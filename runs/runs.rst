@@ -1089,3 +1089,23 @@ not make. The records beside this table give the causes and fixes.
      - -
      - 5,707.5
      - :doc:`slice_run19`
+   * - nlc
+     - 40
+     - drt
+     - +6.5
+     - 0.0
+     - -47.4 (FF)
+     - -
+     - 0
+     - 5,707.5
+     - :doc:`slice_run19`
+   * - nlc_slice
+     - 19
+     - eco_clock
+     - -86.6
+     - -6,066.1
+     - -43.3
+     - -
+     - 15
+     - 9,380.0
+     - :doc:`slice_run19`

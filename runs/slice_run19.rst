@@ -115,3 +115,9 @@ timing-driven global route, so none of these wires outlives it. The stage was
 stopped in its third round after 75 minutes and started again with one check
 and no further rounds (4fb8757); the markers found are counted in its figures
 and left to the full route.
+
+Started again, the stage repeated the first round to the same figures and ended
+after 25 minutes: 71,520 cells, 17 clock buffers, one port register moved, 29
+nets routed, 15 router violations and 39 markers on them left to the full
+route, setup -86.6 ps (-6,066.1 ps in all) and hold -43.3 ps on its own
+extraction, with the kit margin in force.
