@@ -3,12 +3,14 @@ Slice run 19 and top run 40: the rebuild on a new machine
 
 The build folder of slice run 18 and top run 39 was lost with the machine they
 ran on, before either level reached its ECO. Both levels are built again from an
-empty build folder with the RTL of 182445a, the slice's flow of 54c8802 and the
-top's of 54c8802. Against slice run 18 (9c919d4) and top run 39 (b1e16c9) the
-flow differs by two comments (``flow/common/kit_margin.tcl``) and by the file
-that the slice's final stage times (``flow/nlc_slice/final.tcl`` reads the
-patch's extraction in place of the second repair's, since the patch routes every
-net again); neither changes a stage before the final one.
+empty build folder with the RTL of 182445a and the flow of 54c8802, from the
+slice's ``eco_clock`` stage on that of 4fb8757. Against slice run 18 (9c919d4)
+and top run 39 (b1e16c9) the flow differs by two comments
+(``flow/common/kit_margin.tcl``), by the file that the slice's final stage
+times (``flow/nlc_slice/final.tcl`` reads the patch's extraction in place of
+the second repair's, since the patch routes every net again), by the thread
+counts of the ECO's full routes (a4c5f85) and by the check rounds of the
+slice's ``eco_clock`` (below); none changes a stage before ``eco_clock``.
 
 Slice
 -----

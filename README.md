@@ -42,16 +42,19 @@ result holds for this commit:
   `make signoff` runs the kit update of both levels and its sign-off, and the
   top writes its abstract and timing views at both kits.
 
-Both levels are being rebuilt with these changes from an empty build folder
-(slice run 18 and top run 39, `runs/slice_run17.rst`); see the Rebuild row
-below for how far they are. Slice run 17 was stopped at global route, where
-the margin had reached the port budgets' reference register, and top runs 37
-and 38 in their tree repair, where the flow's own mode could not time the
-flag's set path. Nothing of the
-rebuild is signed off, so the sign-off figures below still come from slice
-run 15 and top run 34, recorded in `runs/slice_run15.rst`, `runs/top_run34.rst`
-and `runs/signoff.csv` (`--record` on both runs), unless a row names another
-run. Those databases are not on this machine, and they predate the RTL change.
+Both levels are being rebuilt with these changes from an empty build folder.
+The first rebuild (slice run 18 and top run 39) was lost with its machine
+before either level reached its ECO; the second (slice run 19 and top run 40,
+`runs/slice_run19.rst`, flow of 4fb8757) repeats it to the last digit through
+the slice's global route; see the Rebuild row below for how far it is. Slice
+run 17 was stopped at global route, where the margin had reached the port
+budgets' reference register, and top runs 37 and 38 in their tree repair,
+where the flow's own mode could not time the flag's set path
+(`runs/slice_run17.rst`). Nothing of the rebuild is signed off, so the
+sign-off figures below still come from slice run 15 and top run 34, recorded
+in `runs/slice_run15.rst`, `runs/top_run34.rst` and `runs/signoff.csv`
+(`--record` on both runs), unless a row names another run. Those databases are
+not on this machine, and they predate the RTL change.
 
 **Slice, slice run 15: SIGNOFF PASS** (`build/signoff/nlc_slice_run15`, 19
 minutes), 27 checks pass: setup +5.0 ps at SS, hold +8.2 ps at FF, port skew
@@ -109,11 +112,12 @@ move shorted two strip signals and overlapped the strip's straps at the
 slices' lower edges; the move now keeps 0.1 um from both and fails if it
 cannot (`runs/top_run34.rst`).
 
-Open next: the detailed route, ECO stages, GDS, views and sign-off of slice
-run 18 and top run 39, the project's checks on them (flat timing at both
-corners with the kit margin and the symbol reset flag's path, scan, targets),
-then the kit update of both levels and its sign-off, all of which
-`make signoff` runs in that order. The kit update is written (`eco/kit/`,
+Open next: the rest of slice run 19's ECO stages (`eco` onwards), its GDS
+and views, top run 40's ECO stages on those views, its GDS and views, and
+sign-off of both, the project's checks on them (flat timing at both corners
+with the kit margin and the symbol reset flag's path, scan, targets), then the
+kit update of both levels and its sign-off, all of which `make signoff` runs
+in that order. The kit update is written (`eco/kit/`,
 `make kit slice-kit top-kit`, `signoff/nlc_slice_kit.toml` and
 `signoff/nlc_kit.toml`): the updated kit derived from the installed one (40
 SLVT cells banned, wire capacitance raised), banned cells swapped to LVT,
@@ -142,8 +146,9 @@ not been written yet at either kit.
 | Top sign-off | whole run on top run 34 (`build/signoff/nlc_run34`, 66 minutes, recorded): SIGNOFF PASS, 29 checks. Top run 32: FAIL on two shorts and 34 drc markers of the first strap move, hold and IR met; top run 31: OPEN on hold -0.4 ps at SS and VSS 1.83 % |
 | Scan | every chain shifts in the simulation of the final netlists: the 8 chains of slice run 15 (`make checks-scan-slice CHECKS_STAGE=final`) and the 76 chains over the whole top of top run 32 with slice run 15 (`make checks-scan-top CHECKS_STAGE=final`, 24 minutes; top run 34's netlist is the same file) |
 | Static IR drop | slice 0.58 % in sign-off on slice run 15, against 0.7 %; top 1.74 % (VSS; VDD 1.71 %) in sign-off from the bumps on top run 34, against 1.8 % (1.83 % on top run 31, before the straps over the slices moved), an estimate, since the slices' power comes from their own runs and sign-off feeds each slice at the middle of its supply pins; 2.3 % over both levels against 2.5 % |
-| `make ci` | passes through `.ci/run` at 6985873 in a fresh clone with an empty build folder and an empty HOME on this machine (21 min, beside the slice's rebuild on seven threads), the bench's 11 runs, mutants, coverage and `make kit-test` included; earlier at b2213fd (816 s) |
-| Rebuild (slice run 18, top run 39) | RTL of 182445a, flow of 9c919d4 (slice) and b1e16c9 (top), from an empty build folder: the slice's tree repair 70,253 cells, -0.4 ps and +10.0 ps at FF with the kit margin in force; global route 71,503 cells, no overflow, setup -64.6 ps (20 endpoints of `u_stats` behind the slice's late reset register and its hold buffers), hold -5.5 ps at FF; detailed route at 1,450 violations after four passes; top tree stage 385.8 ps of lead with 13 delay buffers, -69.5 ps before its repair; the slice in detailed routing and the top in its tree repair when these lines were written (`runs/slice_run17.rst`) |
+| `make ci` | passes through `.ci/run` at 54c8802 in a fresh clone with an empty build folder and an empty HOME on this machine (1,078 s, beside the slice's first stages), the bench's 11 runs, mutants, coverage and `make kit-test` included; earlier at 6985873 (21 min) and b2213fd (816 s) |
+| Rebuild (slice run 19, top run 40) | RTL of 182445a, flow of 4fb8757, from an empty build folder: the slice's stages repeat slice run 18 through global route (71,503 cells, no overflow, setup -64.6 ps on `u_stats` behind the slice's late reset register, whose hold buffers sit ahead of its whole fanout, hold -5.5 ps at FF); detailed route with no violation after 17 passes (1 h 49 min on twelve threads); `eco_clock` routes 29 nets, -86.6 ps and -43.3 ps on its extraction, its marker rounds left to the next stage's full route (they diverged: 39, 61, 402 markers); the top on the early views: tree repair 33,121 cells, +11.1 ps, +9.7 ps; global route 33,257 cells, +6.6 ps, +4.9 ps, no overflow; detailed route with no violation (38 minutes on six threads); the slice in its `eco` stage when these lines were written (`runs/slice_run19.rst`) |
+| Rebuild (slice run 18, top run 39) | lost with its machine; the same figures as slice run 19 and top run 40 as far as each got (`runs/slice_run17.rst`) |
 | Rebuild (slice run 16, top run 35) | superseded by slice run 18 and top run 39; flow of 2401b0a and a172ea5 from an empty build folder: the slice's stages through global route first repeated slice run 9's figures to the last digit; with the chains ordered by clock leaf, 2,240 hold buffers after the slice's tree (5,926) and 4,449 after the top's (7,644 in top run 20); slice global route 72,196 cells, +1.0 ps, +5.0 ps at FF, no overflow; slice detailed route with no violation after 18 passes (1.68 hours on twelve threads); top global route 34,614 cells, +28.4 ps, +4.6 ps at FF, no overflow |
 | Kit update | `make kit-test` passes (about 85 s, in `make ci`): the derived kit, the banned-instance report, and each check's failure on a bad input; the slice's and the top's stages, views and GDS tried on the detailed routes of slice run 16 and top run 35 only; `signoff run signoff/nlc_slice_kit.toml --only timing` on the slice's trial reads the derived files as given |
 | `make eco-test` | passes at 663077d (about 4 minutes), the guided route included; seen to fail on a copy of the loop that stops before its first round, and the guided route seen to fail on a database with a net that has no guides (part of the test) |
@@ -183,8 +188,9 @@ check on `sym_rst_n` and `cfg_rst_n`; only the top's ECO stages restore it
 (`flow/nlc/reset_hold.tcl`), so the top's placement and tree never see it; the routed ECO's `eco_clock` stage on the slice
 still routes only the nets that it changes with every other net held, which
 the router does not check for corner-spacing and end-of-line rules, so it
-ends with markers (5 in slice run 11) that only the `eco` stage's full route
-replaces; each full route takes as long as a first detailed route (1.7
+ends with markers (39 on its own nets in slice run 19, left to the next
+stage since its rounds of routing them again diverged) that only the `eco`
+stage's full route replaces; each full route takes as long as a first detailed route (1.7
 hours on the slice) and moves slack by up to 50 ps from what the repair saw,
 so closure by full routes converges slowly; the guided route of the patch
 keeps slack but takes as long (1 h 45 min on the slice), and the top has
