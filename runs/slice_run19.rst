@@ -19,7 +19,7 @@ Every stage through global route repeats slice run 18 to the last digit, and the
 detailed route's first passes match too (39,116, 12,466 and 11,272 violations
 after its first three passes). On this machine, with the top beside it on three
 threads and then on six, the slice took 49 minutes from synthesis to the end of
-global route and 1 h 49 min for its detailed route, peak 34.6 GB:
+global route and 1 h 49 min for its detailed route, about 34.6 GB resident near its end:
 
 =========================== ============ ============
 Figure                      Slice run 18 Slice run 19
@@ -32,11 +32,11 @@ Setup, global route (SS)    -64.6 ps     -64.6 ps
 Hold, global route (FF)     -5.5 ps      -5.5 ps
 Global route overflow       0            0
 Global route stage time     not recorded 21 min
-Detailed route violations   not finished 0 after 17 passes
+Detailed route violations   not finished 0 after 22 passes
 Detailed route time         not finished 1 h 49 min on twelve threads
 Setup, detailed route (SS)  not finished -65.0 ps (global-route estimate, not extracted)
 Hold, detailed route (FF)   not finished -14.9 ps
-Early views' insertion      363.3 ps SS, 277.4 ps TT, 227.6 ps FF (both runs)
+Insertion, early views      363.3 ps SS  363.3 ps SS
 =========================== ============ ============
 
 The global route's setup miss
@@ -92,7 +92,7 @@ The flag's set path, bounded by two ``sym_clk`` periods in the flow's own mode
 on six threads beside the slice's last routing passes, since the top's
 routing reads only the early views.
 
-The top's detailed route ended with no violation after its passes in 38 minutes
+The top's detailed route ended with no violation after 7 passes in 38 minutes
 on six threads (hold -47.4 ps at FF on the global-route estimate, which the
 routed ECO replaces with extracted wires).
 
