@@ -123,3 +123,10 @@ after 25 minutes: 71,520 cells, 17 clock buffers, one port register moved, 29
 nets routed, 15 router violations and 39 markers on them left to the full
 route, setup -86.6 ps (-6,066.1 ps in all) and hold -43.3 ps on its own
 extraction, with the kit margin in force.
+
+The ``eco`` stage, on fourteen threads, read the same -86.6 ps and -43.3 ps,
+mended 3 slew nets, repaired setup to +10.1 ps in its own reading (82 cells
+resized, 8 pin swaps, 2 clones; the ``u_stats`` paths behind the reset register
+among those mended) and hold to +10.0 ps with 218 buffers, then began its full
+route from a timing-driven global route (38,362 and 12,140 violations after its
+first two passes, about ten minutes a pass).
