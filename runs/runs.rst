@@ -1109,3 +1109,23 @@ not make. The records beside this table give the causes and fixes.
      - 15
      - 9,380.0
      - :doc:`slice_run19`
+   * - nlc_slice
+     - 19
+     - eco
+     - -20.7
+     - -117.2
+     - -18.4
+     - -
+     - 0
+     - 9,397.2
+     - :doc:`slice_run19`
+   * - nlc_slice
+     - 19
+     - eco_swap
+     - +5.5
+     - 0.0
+     - -11.1
+     - -
+     - -
+     - 9,397.2
+     - :doc:`slice_run19`

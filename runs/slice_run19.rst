@@ -130,3 +130,12 @@ resized, 8 pin swaps, 2 clones; the ``u_stats`` paths behind the reset register
 among those mended) and hold to +10.0 ps with 218 buffers, then began its full
 route from a timing-driven global route (38,362 and 12,140 violations after its
 first two passes, about ten minutes a pass).
+
+The full route ended with no violation after 22 passes (1 h 47 min on fourteen
+threads, no faster than the first detailed route on twelve; peak 29.9 GB). On
+its own extraction the stage reads setup -20.7 ps (-117.2 ps in all) and hold
+-18.4 ps, 71,743 cells: the full route moved slack by about 30 ps from the
+repair's reading, as in slice runs 12 and 14. The swap stage ``eco_swap`` then
+swapped 743 cells for hold and 41 for setup, which left setup at +5.5 ps, the
+kit margin included, and hold at -11.1 ps, with no swap left to make. The second
+repair, ``eco_again``, was in its full route when the session's runs ended.
