@@ -138,4 +138,4 @@ its own extraction the stage reads setup -20.7 ps (-117.2 ps in all) and hold
 repair's reading, as in slice runs 12 and 14. The swap stage ``eco_swap`` then
 swapped 743 cells for hold and 41 for setup, which left setup at +5.5 ps, the
 kit margin included, and hold at -11.1 ps, with no swap left to make. The second
-repair, ``eco_again``, was in its full route when the session's runs ended.
+repair, ``eco_again``, was running when this record was written.
