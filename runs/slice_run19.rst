@@ -138,4 +138,29 @@ its own extraction the stage reads setup -20.7 ps (-117.2 ps in all) and hold
 repair's reading, as in slice runs 12 and 14. The swap stage ``eco_swap`` then
 swapped 743 cells for hold and 41 for setup, which left setup at +5.5 ps, the
 kit margin included, and hold at -11.1 ps, with no swap left to make. The second
-repair, ``eco_again``, was running when this record was written.
+repair, ``eco_again``, read the same figures, repaired setup to +10.3 ps and
+hold to +10.1 ps in its own reading (240 hold buffers, 15 slew buffers), and
+was stopped at the start of its full route, which could not have ended before
+the machine's runs did; it runs again from its start.
+
+What the second repair is for
+-----------------------------
+
+Whether the patch could follow ``eco_swap`` directly, without the second repair
+and its full route of nearly two hours, was read on ``eco_swap``'s database with
+the ``eco`` stage's extraction at SS, FF and TT, the constraints as sign-off
+reads them (no kit margin; ``/var/cache`` probe, not part of the flow)::
+
+    probe: setup 5.5 ps, hold -11.1 ps (no kit margin)
+    probe: clock pins over 55 ps at TT: 17, worst 192.88
+    probe: port registers over 40 ps from the mean at SS: 6, worst 52.5 ps at u_regs/stats_value[9]$_DFF_P_/CLK
+
+and 90 pins over the 320 ps slew limit at SS, up to 479.4 ps (``place12396/A``),
+among them scan hops such as ``soft_symbol[209]`` to ``soft_symbol[212]``
+(430.1 ps). The hold misses are the symbol input registers (``soft_symbol``,
+-11.1 ps to -7.2 ps at FF), which the second repair's port hold buffers serve.
+The full route undid part of ``eco_clock``'s leaf splits and port moves, so the
+clock slew (limit 60 ps at TT), port skew (limit 50 ps) and slew misses need the
+second repair's leaf splits, port moves and slew buffers; the patch alone does
+not split leaves or move port registers. The chain stays as it is.
+
