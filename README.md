@@ -147,7 +147,7 @@ not been written yet at either kit.
 | Scan | every chain shifts in the simulation of the final netlists: the 8 chains of slice run 15 (`make checks-scan-slice CHECKS_STAGE=final`) and the 76 chains over the whole top of top run 32 with slice run 15 (`make checks-scan-top CHECKS_STAGE=final`, 24 minutes; top run 34's netlist is the same file) |
 | Static IR drop | slice 0.58 % in sign-off on slice run 15, against 0.7 %; top 1.74 % (VSS; VDD 1.71 %) in sign-off from the bumps on top run 34, against 1.8 % (1.83 % on top run 31, before the straps over the slices moved), an estimate, since the slices' power comes from their own runs and sign-off feeds each slice at the middle of its supply pins; 2.3 % over both levels against 2.5 % |
 | `make ci` | passes through `.ci/run` at 54c8802 in a fresh clone with an empty build folder and an empty HOME on this machine (1,078 s, beside the slice's first stages), the bench's 11 runs, mutants, coverage and `make kit-test` included; earlier at 6985873 (21 min) and b2213fd (816 s) |
-| Rebuild (slice run 19, top run 40) | RTL of 182445a, flow of 4fb8757, from an empty build folder: the slice's stages repeat slice run 18 through global route (71,503 cells, no overflow, setup -64.6 ps on `u_stats` behind the slice's late reset register, whose hold buffers sit ahead of its whole fanout, hold -5.5 ps at FF); detailed route with no violation after 22 passes (1 h 49 min on twelve threads); `eco_clock` routes 29 nets, -86.6 ps and -43.3 ps on its extraction, its marker rounds left to the next stage's full route (they diverged: 39, 61, 402 markers); the top on the early views: tree repair 33,121 cells, +11.1 ps, +9.7 ps; global route 33,257 cells, +6.6 ps, +4.9 ps, no overflow; detailed route with no violation (38 minutes on six threads); the slice's `eco` stage repaired to +10.1 ps and +10.0 ps in its own reading (82 cells resized, 3 slew and 218 hold buffers, the `u_stats` paths among those mended) and its full route ended with no violation after 22 passes (1 h 47 min on fourteen threads), -20.7 ps and -18.4 ps extracted; `eco_swap` then read +5.5 ps with the kit margin and -11.1 ps of hold (743 hold and 41 setup swaps); the second repair `eco_again` repaired to +10.3 ps and +10.1 ps and was stopped at the start of its full route, so the slice's chain runs again from `eco_again`; `eco_swap`'s database still had 17 clock pins over 55 ps at TT, 6 port registers over 40 ps from the mean and 90 pins over the 320 ps slew limit, which that stage mends (`runs/slice_run19.rst`) |
+| Rebuild (slice run 19, top run 40) | RTL of 182445a, flow of 4fb8757, from an empty build folder: the slice's stages repeat slice run 18 through global route (71,503 cells, no overflow, setup -64.6 ps on `u_stats` behind the slice's late reset register, whose hold buffers sit ahead of its whole fanout, hold -5.5 ps at FF); detailed route with no violation after 22 passes (1 h 49 min on twelve threads); `eco_clock` routes 29 nets, -86.6 ps and -43.3 ps on its extraction, its marker rounds left to the next stage's full route (they diverged: 39, 61, 402 markers); the top on the early views: tree repair 33,121 cells, +11.1 ps, +9.7 ps; global route 33,257 cells, +6.6 ps, +4.9 ps, no overflow; detailed route with no violation (38 minutes on six threads); the slice's `eco` stage repaired to +10.1 ps and +10.0 ps in its own reading (82 cells resized, 3 slew and 218 hold buffers, the `u_stats` paths among those mended) and its full route ended with no violation after 22 passes (1 h 47 min on fourteen threads), -20.7 ps and -18.4 ps extracted; `eco_swap` then read +5.5 ps with the kit margin and -11.1 ps of hold (743 hold and 41 setup swaps); the second repair `eco_again` repaired to +10.3 ps and +10.1 ps and was stopped at the start of its full route, so the slice's chain runs again from `eco_again`; `eco_swap`'s database still had 17 clock pins over 55 ps at TT, 6 port registers over 40 ps from the mean and 90 pins over the 320 ps slew limit, which that stage is there to mend and has not yet been seen to (`runs/slice_run19.rst`) |
 | Rebuild (slice run 18, top run 39) | lost with its machine; the same figures as slice run 19 and top run 40 as far as each got (`runs/slice_run17.rst`) |
 | Rebuild (slice run 16, top run 35) | superseded by slice run 18 and top run 39; flow of 2401b0a and a172ea5 from an empty build folder: the slice's stages through global route first repeated slice run 9's figures to the last digit; with the chains ordered by clock leaf, 2,240 hold buffers after the slice's tree (5,926) and 4,449 after the top's (7,644 in top run 20); slice global route 72,196 cells, +1.0 ps, +5.0 ps at FF, no overflow; slice detailed route with no violation after 18 passes (1.68 hours on twelve threads); top global route 34,614 cells, +28.4 ps, +4.6 ps at FF, no overflow |
 | Kit update | `make kit-test` passes (about 85 s, in `make ci`): the derived kit, the banned-instance report, and each check's failure on a bad input; the slice's and the top's stages, views and GDS tried on the detailed routes of slice run 16 and top run 35 only; `signoff run signoff/nlc_slice_kit.toml --only timing` on the slice's trial reads the derived files as given |
