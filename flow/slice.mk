@@ -9,7 +9,8 @@ SLICE_THREADS_drt := $(SLICE_ROUTE_THREADS)
 # the top's detailed route on six. The full routes that follow (eco, the second repair
 # eco_again, and the patch, which routes every net again inside the first route's guides)
 # run on fourteen, since the top's ECO stages read the slice's final views and so wait for
-# them. Slice runs up to 18 ran these three on ten.
+# them. Slice runs up to 18 ran these three on ten. Fourteen gained little: slice run 19's
+# first full route took 1 h 47 min on fourteen, its detailed route 1 h 49 min on twelve.
 SLICE_THREADS_eco_clock := 8
 SLICE_THREADS_eco := 14
 SLICE_THREADS_eco_again := 14
