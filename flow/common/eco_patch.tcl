@@ -88,6 +88,89 @@ proc rehang_late_gated_registers {band reach} {
     return [list $moved $removed $left]
 }
 
+# Move the input of the leaf buffer of each sym_clk register on a port path that still lies
+# more than BAND (s) after the registers' mean arrival at SS, behind a clock gate, to the
+# clock net of the same gate, within REACH um of the buffer, that brings its loads nearest
+# the mean, so that the registers keep their short leaf wires (run after
+# rehang_late_gated_registers, which leaves the registers that no leaf reaches). The
+# landing counts the new driver's output arrival, the buffer's present delay to the
+# register, and the new input wire's delay scaled from the present one by length. In slice
+# run 19, six request_addr registers 118 to 125 um up the slice hung on eco_clock_417123,
+# a buffer put there for their clock-pin slew at the end of a 53.6 fF wire from their
+# gate's second leaf, 54.7 ps after the mean; the gate's first leaf lay over 60 um away,
+# and with the registers on it their clock pins came to about 92 ps of slew at TT
+# (placement estimate, against the limit of 60). Returns the buffers moved and the
+# registers left.
+proc rehang_late_clock_buffers {band reach} {
+    set block [ord::get_db_block]
+    set clock_pins {}
+    foreach pin [register_clock_pins] {
+        set iterm [[sta::sta_to_db_inst [get_cells -of_objects $pin]] findITerm [get_property $pin lib_pin_name]]
+        if {[clock_root $iterm] eq "sym_clk"} {
+            lappend clock_pins $pin
+        }
+    }
+    set mean [mean_pin_arrival $clock_pins]
+    set reach_dbu [ord::microns_to_dbu $reach]
+    set moved {}
+    set left 0
+    foreach iterm [port_register_iterms] {
+        if {[clock_root $iterm] ne "sym_clk"} continue
+        set gate [clock_gate_above $iterm]
+        if {$gate eq ""} continue
+        set pin [iterm_pin $iterm]
+        set arrival [mean_pin_arrival $pin]
+        set offset [expr {$arrival - $mean}]
+        if {$offset <= $band} continue
+        set buffer [[[$iterm getNet] getFirstOutput] getInst]
+        if {[$buffer getName] in $moved} continue
+        set input [$buffer findITerm A]
+        if {![string match BUF* [[$buffer getMaster] getName]] || $input eq "NULL"} {
+            puts [format "eco patch: %s stays %.1f ps after the mean, its clock driver is no buffer" \
+                [get_full_name $pin] [expr {1e12 * $offset}]]
+            incr left
+            continue
+        }
+        set old_net [$input getNet]
+        set old_driver [[$old_net getFirstOutput] getInst]
+        set input_arrival [mean_pin_arrival [iterm_pin $input]]
+        set through [expr {$arrival - $input_arrival}]
+        set old_wire [expr {$input_arrival - [mean_pin_arrival [iterm_pin [$old_driver findITerm Y]]]}]
+        set box [$buffer getBBox]
+        set old_box [$old_driver getBBox]
+        set old_length [expr {max(1, abs([$old_box xMin] - [$box xMin]) + abs([$old_box yMin] - [$box yMin]))}]
+        set best ""
+        foreach inst [$block getInsts] {
+            if {$inst eq $buffer || ![string match BUF* [[$inst getMaster] getName]]} continue
+            set output [[$inst findITerm Y] getNet]
+            if {$output eq "NULL" || $output eq $old_net || [$output getSigType] ne "CLOCK"} continue
+            if {[clock_gate_above [$inst findITerm A]] ne $gate} continue
+            set tap_box [$inst getBBox]
+            set length [expr {abs([$tap_box xMin] - [$box xMin]) + abs([$tap_box yMin] - [$box yMin])}]
+            if {$length > $reach_dbu} continue
+            set landing [expr {[mean_pin_arrival [iterm_pin [$inst findITerm Y]]] \
+                + $old_wire * $length / $old_length + $through - $mean}]
+            if {abs($landing) <= $band && ($best eq "" || abs($landing) < abs([lindex $best 1]))} {
+                set best [list $output $landing $inst]
+            }
+        }
+        if {$best eq ""} {
+            puts [format "eco patch: %s stays %.1f ps after the mean, no net of its gate within %g um of %s" \
+                [get_full_name $pin] [expr {1e12 * $offset}] $reach [$buffer getName]]
+            incr left
+            continue
+        }
+        lassign $best output landing tap
+        $input disconnect
+        $input connect $output
+        lappend moved [$buffer getName]
+        puts [format "eco patch: %s (under %s, %.1f ps after the mean) moves from %s to %s (%s), to about %.1f" \
+            [$buffer getName] [get_full_name $pin] [expr {1e12 * $offset}] [$old_net getName] [$output getName] \
+            [$tap getName] [expr {1e12 * $landing}]]
+    }
+    return [list [llength $moved] $left]
+}
+
 # Buffers of MASTER before every endpoint whose worst hold slack is under MARGIN ps, one
 # at a time, while the endpoint's setup slack stays at KEEP ps or more and each buffer
 # raises the hold slack, up to STAGES an endpoint (as buffer_port_hold_endpoints in
