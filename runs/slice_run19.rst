@@ -141,7 +141,7 @@ kit margin included, and hold at -11.1 ps, with no swap left to make. The second
 repair, ``eco_again``, read the same figures, repaired setup to +10.3 ps and
 hold to +10.1 ps in its own reading (240 hold buffers, 15 slew buffers), and
 was stopped at the start of its full route, which could not have ended before
-the machine's runs did; it runs again from its start.
+the machine's runs did; it ran again from its start.
 
 What the second repair is for
 -----------------------------
@@ -164,3 +164,38 @@ clock slew (limit 60 ps at TT), port skew (limit 50 ps) and slew misses need the
 second repair's leaf splits, port moves and slew buffers; the patch alone does
 not split leaves or move port registers. The chain stays as it is.
 
+
+The second repair and its swaps
+-------------------------------
+
+Run again from its start on fourteen threads, ``eco_again`` repeated the repair
+to the same counts (240 hold buffers at the first reading of -11.1 ps; 25 clock
+pins split, 24 port delay buffers, 4 slew buffers in its figures) and routed
+the slice again with no violation after 23 passes (1 h 40 min of detailed route,
+peak 46.6 GB with swap beside it; the stage took 1 h 55 min). On its own
+extraction it reads setup -106.8 ps (-369.5 ps in all, kit margin included)
+and hold -9.3 ps, 72,037 cells, 9,420.4 um2: the full route moved setup by
+about 117 ps from the repair's reading. ``eco_again_swap`` then swapped 1,350
+cells for hold and 43 for setup in seven rounds, to setup +5.2 ps and hold
++0.3 ps.
+
+The patch on that database (flow of 4fb8757) moved six late port registers of
+the request clock gate to the gate's first leaf, and left six
+(``u_regs/request_addr[3]`` to ``[8]``) 54.7 ps after the mean arrival, above the
+limit of 50 ps, with no leaf of their gate within its 60 um reach: they hang on
+``eco_clock_417123``, a buffer that ``eco_clock`` put near them for clock-pin
+slew, at the end of a 53.6 fF wire from the gate's second leaf. Its hold
+buffers read two of those registers' input paths worse after a buffer than
+before it (9.8 ps to -23.0 ps at ``request_addr[5]``), since the annotated
+wire of the split net no longer reaches the register's pin; a probe on the
+placed patch with the routed extraction at FF alone read -6.3 ps there, the
+capture clock 48.8 ps after the input's reference register. A probe on
+``eco_again_swap`` with the register reach at 100 um moved all twelve
+registers onto the first leaf and read their clock pins at about 92 ps of
+slew at TT (placement estimate; limit 60). The patch was stopped 15 minutes
+into its guided route and now moves the leaf buffer instead
+(``rehang_late_clock_buffers``, 541b8bd): in a probe, ``eco_clock_417123``'s
+input moves to the gate's first net (``clknet_0_u_regs/request_clk``), and its
+six registers read about -27 ps from the mean with 11.3 ps of slew at TT in a
+placement estimate (+30.5 ps in the procedure's own, deliberately long,
+estimate of the new wire).
