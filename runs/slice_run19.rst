@@ -199,3 +199,19 @@ input moves to the gate's first net (``clknet_0_u_regs/request_clk``), and its
 six registers read about -27 ps from the mean with 11.3 ps of slew at TT in a
 placement estimate (+30.5 ps in the procedure's own, deliberately long,
 estimate of the new wire).
+
+The patch and its swaps
+-----------------------
+
+Started again on the flow of 541b8bd, the patch moved ten late port registers
+to a leaf of their gate, moved ``eco_clock_417123``'s input to the request
+gate's first net (estimated +30.5 ps after the mean for its six registers),
+removed five clock buffers left without loads, and put 438 hold buffers before
+endpoints under 10 ps (none left under) and 19 slew buffers before loads over
+290 ps. The guided route of all 73,372 signal nets ended with no violation
+after 17 passes (1 h 33 min of detailed route on fourteen threads, peak 31.4
+GB; the stage took 1 h 42 min). On its own extraction the stage reads setup
+-18.2 ps and hold +9.0 ps, 72,489 cells, 9,453.4 um2; the swap stage,
+``eco_patch_swap``, read -10.8 ps and +6.0 ps with the port reference offset
+(1.4 ps) and swapped 82 cells for hold and 7 for setup, to setup +5.1 ps (kit
+margin included) and hold +10.2 ps.
