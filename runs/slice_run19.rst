@@ -215,3 +215,36 @@ GB; the stage took 1 h 42 min). On its own extraction the stage reads setup
 ``eco_patch_swap``, read -10.8 ps and +6.0 ps with the port reference offset
 (1.4 ps) and swapped 82 cells for hold and 7 for setup, to setup +5.1 ps (kit
 margin included) and hold +10.2 ps.
+
+Final database, views and sign-off
+----------------------------------
+
+The final stage (fill, 462,082 cells with taps and fill) reads setup +5.1 ps
+and hold +4.2 ps; the GDS and the three views followed, each view from a
+session of its own: insertion 375.1 ps at SS, 288.4 ps at TT and 238.3 ps at
+FF, against the early views' 363.3, 277.4 and 227.6 ps on which the top was
+placed and routed. ``make CHECKS_STAGE=final checks-slice`` passes (every
+chain shifts). ``doc/pictures/nlc_slice_run19_routed.png`` shows the final
+database (``scripts/routed_picture.tcl`` at 0.1 um a pixel, reduced to 30 %).
+
+``signoff run signoff/nlc_slice.toml -j 5 --record`` (23 minutes beside the
+top's ECO)::
+
+    FAIL  clocks       8 of 10 items passed, 1073 s
+            fail slew/func/TT: 68.669 ps (at most 60), corr_data[31]$_DFF_P_/CLK; 1 of 6156 pins over
+            fail slew/shift/TT: 68.669 ps (at most 60), corr_data[31]$_DFF_P_/CLK; 1 of 6156 pins over
+    SIGNOFF FAIL nlc_slice (not signed off): 26 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Every other check passes: setup +5.05 ps at SS, hold +4.2 ps at FF and +10.8
+ps at SS, port skew 29.8 ps at SS (limit 50), IR 0.52 % (VDD) and 0.50 %
+(VSS) against 0.7 %, no pin over the slew limit (worst 303 ps), drc, lvs,
+routing with no violation, equiv, gatesim, mutants and coverage.
+
+The one miss is the patch's own doing. Its register rehang moved
+``corr_data[31]``'s register (64.4 ps after the mean behind ``eco_clock_117120``)
+to ``port_clock_delay_30``, a BUFx4 port delay buffer 57 um away whose other
+ten loads sit beside it, so that the register's clock pin sits at the end of
+a 21.5 fF wire. A probe on the final database read 68.7 ps there at TT, and
+66.6 ps with 18.2 ps after the mean at SS; swapping the buffer to SLVT, the
+only change that needs no new wire, reads 64.2 ps. The rehang weighs a
+leaf's arrival and distance but not its drive.
