@@ -9,12 +9,15 @@
 
 # Move the sym_clk registers on port paths that lie more than BAND (s) after the registers'
 # mean arrival at SS, and that a clock gate drives, to another leaf buffer of the same gate
-# within REACH um whose loads arrive within the band, the nearest to the mean. A clock
-# buffer left without loads is removed with its output net. In slice run 14 corr_data[28]'s
-# register hung 82 um from its leaf buffer (clknet_4_2__leaf_output_clk, 106 um of M3) behind
-# a buffer that the second repair had put there for its clock-pin slew, and arrived 54.4 ps
-# after the mean. Returns the registers moved, the buffers removed and the registers left.
-proc rehang_late_gated_registers {band reach} {
+# of drive MIN_DRIVE or more (BUFxN) within REACH um whose loads arrive within the band, the
+# nearest to the mean. A clock buffer left without loads is removed with its output net. In
+# slice run 14 corr_data[28]'s register hung 82 um from its leaf buffer
+# (clknet_4_2__leaf_output_clk, 106 um of M3) behind a buffer that the second repair had put
+# there for its clock-pin slew, and arrived 54.4 ps after the mean. In slice run 19, moved
+# 57 um to a BUFx4 port delay buffer, corr_data[31]'s clock pin came to 68.7 ps of slew at
+# TT in sign-off (limit 60). Returns the registers moved, the buffers removed and the
+# registers left.
+proc rehang_late_gated_registers {band reach {min_drive 0}} {
     set block [ord::get_db_block]
     set clock_pins {}
     foreach pin [register_clock_pins] {
@@ -39,7 +42,7 @@ proc rehang_late_gated_registers {band reach} {
         set old_net [$iterm getNet]
         set best ""
         foreach inst [$block getInsts] {
-            if {![string match BUF* [[$inst getMaster] getName]]} continue
+            if {![regexp {^BUFx(\d+)} [[$inst getMaster] getName] -> drive] || $drive < $min_drive} continue
             set output [[$inst findITerm Y] getNet]
             if {$output eq "NULL" || $output eq $old_net || [$output getSigType] ne "CLOCK"} continue
             set tap_box [$inst getBBox]
@@ -57,8 +60,8 @@ proc rehang_late_gated_registers {band reach} {
             }
         }
         if {$best eq ""} {
-            puts [format "eco patch: %s stays %.1f ps after the mean, no leaf of its gate within %g um" \
-                [get_full_name $pin] [expr {1e12 * $offset}] $reach]
+            puts [format "eco patch: %s stays %.1f ps after the mean, no leaf of its gate of drive %d or more within %g um" \
+                [get_full_name $pin] [expr {1e12 * $offset}] $min_drive $reach]
             incr left
             continue
         }

@@ -23,14 +23,15 @@ puts [format "routed: setup %.1f ps, hold %.1f ps" [expr {1e12 * [sta::worst_sla
 source flow/nlc_slice/eco_routing.tcl
 
 # The patch
-# Late port registers behind a clock gate move to a nearer leaf of their gate (35 ps band
-# against the limit of 50), and the leaf buffers of those that no leaf reaches move to an
-# earlier net of their gate within 100 um; every endpoint under 10 ps of hold gets RVT
+# Late port registers behind a clock gate move to a nearer leaf buffer of their gate of
+# BUFx8 or more (35 ps band against the limit of 50), and the leaf buffers of those that no
+# such leaf reaches move to an earlier net of their gate within 100 um; every endpoint
+# under 10 ps of hold gets RVT
 # buffers (sign-off read hold inside a block 4 to 6 ps worse in flat timing); loads over
 # 290 ps of slew get a buffer between them and their driver, however many they are, since
 # the guided route applies every rule between all wires.
 lassign [repair_routed_guided {
-    lassign [rehang_late_gated_registers 35e-12 60] rehung clock_buffers_removed rehang_left
+    lassign [rehang_late_gated_registers 35e-12 60 8] rehung clock_buffers_removed rehang_left
     lassign [rehang_late_clock_buffers 35e-12 100] rehung_buffers rehang_left
     lassign [buffer_hold_endpoints 10 20 BUFx2_ASAP7_75t_R] hold_buffers hold_left
     lassign [buffer_slow_loads_below 290 BUFx4_ASAP7_75t_L 1000] slew_buffers slew_nets_left
