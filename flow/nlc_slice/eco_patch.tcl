@@ -26,10 +26,9 @@ source flow/nlc_slice/eco_routing.tcl
 # Late port registers behind a clock gate move to a nearer leaf buffer of their gate of
 # BUFx8 or more (35 ps band against the limit of 50), and the leaf buffers of those that no
 # such leaf reaches move to an earlier net of their gate within 100 um; every endpoint
-# under 10 ps of hold gets RVT
-# buffers (sign-off read hold inside a block 4 to 6 ps worse in flat timing); loads over
-# 290 ps of slew get a buffer between them and their driver, however many they are, since
-# the guided route applies every rule between all wires.
+# under 10 ps of hold gets RVT buffers (sign-off read hold inside a block 4 to 6 ps worse in
+# flat timing); loads over 290 ps of slew get a buffer between them and their driver,
+# however many they are, since the guided route applies every rule between all wires.
 lassign [repair_routed_guided {
     lassign [rehang_late_gated_registers 35e-12 60 8] rehung clock_buffers_removed rehang_left
     lassign [rehang_late_clock_buffers 35e-12 100] rehung_buffers rehang_left
