@@ -42,19 +42,29 @@ result holds for this commit:
   `make signoff` runs the kit update of both levels and its sign-off, and the
   top writes its abstract and timing views at both kits.
 
-Both levels are being rebuilt with these changes from an empty build folder.
-The first rebuild (slice run 18 and top run 39) was lost with its machine
-before either level reached its ECO; the second (slice run 19 and top run 40,
-`runs/slice_run19.rst`, flow of 4fb8757) repeats it to the last digit through
-the slice's global route; see the Rebuild row below for how far it is. Slice
-run 17 was stopped at global route, where the margin had reached the port
-budgets' reference register, and top runs 37 and 38 in their tree repair,
-where the flow's own mode could not time the flag's set path
-(`runs/slice_run17.rst`). Nothing of the rebuild is signed off, so the
-sign-off figures below still come from slice run 15 and top run 34, recorded
-in `runs/slice_run15.rst`, `runs/top_run34.rst` and `runs/signoff.csv`
-(`--record` on both runs), unless a row names another run. Those databases are
-not on this machine, and they predate the RTL change.
+Both levels are being rebuilt with these changes from an empty build folder
+(slice run 19 and top run 40, `runs/slice_run19.rst`; RTL of 182445a). Slice
+run 19 has reached its GDS and views on the flow of 541b8bd and its sign-off
+fails on one item alone: the clock pin of `corr_data[31]`'s register has 68.7
+ps of slew at TT against 60, after the patch moved that register to a weak
+leaf buffer 57 um away (`build/signoff/nlc_slice`, recorded; setup +5.05 ps,
+hold +4.2 ps, port skew 29.8 ps and IR 0.52 % pass, with drc, lvs, routing,
+equiv, gatesim, mutants and coverage). The patch now moves late registers
+only to leaf buffers of BUFx8 or more and moves the clock-slew buffers of the
+others to an earlier net of their gate (973345b), which a probe on the
+database before the patch read at 11.4 ps of slew for that pin (placement
+estimate); the slice's chain runs again from `eco_patch` with it, which has
+not been run yet. Top run 40's ECO runs on slice run 19's views. The first
+rebuild (slice run 18 and top run 39) was lost with its machine before
+either level reached its ECO. Slice run 17 was stopped at global route, where
+the margin had reached the port budgets' reference register, and top runs 37
+and 38 in their tree repair, where the flow's own mode could not time the
+flag's set path (`runs/slice_run17.rst`). Neither level of the rebuild is
+signed off, so the sign-off figures below still come from slice run 15 and
+top run 34, recorded in `runs/slice_run15.rst`, `runs/top_run34.rst` and
+`runs/signoff.csv` as of 479b95a (its slice rows now hold slice run 19's
+figures), unless a row names another run. Those databases are not on this
+machine, and they predate the RTL change.
 
 **Slice, slice run 15: SIGNOFF PASS** (`build/signoff/nlc_slice_run15`, 19
 minutes), 27 checks pass: setup +5.0 ps at SS, hold +8.2 ps at FF, port skew
@@ -112,9 +122,9 @@ move shorted two strip signals and overlapped the strip's straps at the
 slices' lower edges; the move now keeps 0.1 um from both and fails if it
 cannot (`runs/top_run34.rst`).
 
-Open next: the rest of slice run 19's ECO stages (`eco` onwards), its GDS
-and views, top run 40's ECO stages on those views, its GDS and views, and
-sign-off of both, the project's checks on them (flat timing at both corners
+Open next: slice run 19's patch again with 973345b, its swaps, GDS, views and
+sign-off, top run 40's ECO stages on those views, its GDS and views, and
+sign-off of the top, the project's checks on both (flat timing at both corners
 with the kit margin and the symbol reset flag's path, scan, targets), then the
 kit update of both levels and its sign-off, all of which `make signoff` runs
 in that order. The kit update is written (`eco/kit/`,
@@ -147,7 +157,7 @@ not been written yet at either kit.
 | Scan | every chain shifts in the simulation of the final netlists: the 8 chains of slice run 15 (`make checks-scan-slice CHECKS_STAGE=final`) and the 76 chains over the whole top of top run 32 with slice run 15 (`make checks-scan-top CHECKS_STAGE=final`, 24 minutes; top run 34's netlist is the same file) |
 | Static IR drop | slice 0.58 % in sign-off on slice run 15, against 0.7 %; top 1.74 % (VSS; VDD 1.71 %) in sign-off from the bumps on top run 34, against 1.8 % (1.83 % on top run 31, before the straps over the slices moved), an estimate, since the slices' power comes from their own runs and sign-off feeds each slice at the middle of its supply pins; 2.3 % over both levels against 2.5 % |
 | `make ci` | passes through `.ci/run` at 54c8802 in a fresh clone with an empty build folder and an empty HOME on this machine (1,078 s, beside the slice's first stages), the bench's 11 runs, mutants, coverage and `make kit-test` included; earlier at 6985873 (21 min) and b2213fd (816 s) |
-| Rebuild (slice run 19, top run 40) | RTL of 182445a, flow of 4fb8757, from an empty build folder: the slice's stages repeat slice run 18 through global route (71,503 cells, no overflow, setup -64.6 ps on `u_stats` behind the slice's late reset register, whose hold buffers sit ahead of its whole fanout, hold -5.5 ps at FF); detailed route with no violation after 22 passes (1 h 49 min on twelve threads); `eco_clock` routes 29 nets, -86.6 ps and -43.3 ps on its extraction, its marker rounds left to the next stage's full route (they diverged: 39, 61, 402 markers); the top on the early views: tree repair 33,121 cells, +11.1 ps, +9.7 ps; global route 33,257 cells, +6.6 ps, +4.9 ps, no overflow; detailed route with no violation (38 minutes on six threads); the slice's `eco` stage repaired to +10.1 ps and +10.0 ps in its own reading (82 cells resized, 3 slew and 218 hold buffers, the `u_stats` paths among those mended) and its full route ended with no violation after 22 passes (1 h 47 min on fourteen threads), -20.7 ps and -18.4 ps extracted; `eco_swap` then read +5.5 ps with the kit margin and -11.1 ps of hold (743 hold and 41 setup swaps); the second repair `eco_again` repaired to +10.3 ps and +10.1 ps and was stopped at the start of its full route, so the slice's chain runs again from `eco_again`; `eco_swap`'s database still had 17 clock pins over 55 ps at TT, 6 port registers over 40 ps from the mean and 90 pins over the 320 ps slew limit, which that stage is there to mend and has not yet been seen to (`runs/slice_run19.rst`) |
+| Rebuild (slice run 19, top run 40) | RTL of 182445a, flow of 4fb8757 (541b8bd from the slice's patch on), from an empty build folder: the slice's stages repeat slice run 18 through global route (71,503 cells, no overflow, setup -64.6 ps on `u_stats` behind the slice's late reset register, whose hold buffers sit ahead of its whole fanout, hold -5.5 ps at FF); detailed route with no violation after 22 passes (1 h 49 min on twelve threads); `eco_clock` routes 29 nets, -86.6 ps and -43.3 ps on its extraction, its marker rounds left to the next stage's full route (they diverged: 39, 61, 402 markers); the top on the early views: tree repair 33,121 cells, +11.1 ps, +9.7 ps; global route 33,257 cells, +6.6 ps, +4.9 ps, no overflow; detailed route with no violation (38 minutes on six threads); the slice's `eco` stage repaired to +10.1 ps and +10.0 ps in its own reading (82 cells resized, 3 slew and 218 hold buffers, the `u_stats` paths among those mended) and its full route ended with no violation after 22 passes (1 h 47 min on fourteen threads), -20.7 ps and -18.4 ps extracted; `eco_swap` then read +5.5 ps with the kit margin and -11.1 ps of hold (743 hold and 41 setup swaps); `eco_swap`'s database still had 17 clock pins over 55 ps at TT, 6 port registers over 40 ps from the mean and 90 pins over the 320 ps slew limit; the second repair `eco_again` (run again from its start on the flow of 541b8bd) repaired to +10.3 ps and +10.1 ps and routed the slice again with no violation after 23 passes (1 h 40 min on fourteen threads, peak 46.6 GB), -106.8 ps and -9.3 ps extracted, +5.2 ps and +0.3 ps after `eco_again_swap` (1,350 hold and 43 setup swaps); the patch (438 hold and 19 slew buffers, ten registers and one clock-slew buffer moved to earlier clock nets) routed every net again in its guides with no violation after 17 passes (1 h 33 min, peak 31.4 GB), -18.2 ps and +9.0 ps extracted, +5.1 ps (kit margin included) and +10.2 ps after `eco_patch_swap`; final database 72,489 cells without taps and fill, 9,453.4 um2, views with insertion 375.1, 288.4 and 238.3 ps at SS, TT and FF; slice sign-off FAIL on one clock pin's slew (above), everything else passing; `make CHECKS_STAGE=final checks-slice` passes; the top's `eco_clock` on those views: 33,343 cells, setup +55.3 ps, hold -85.8 ps before its repair (`runs/slice_run19.rst`) |
 | Rebuild (slice run 18, top run 39) | lost with its machine; the same figures as slice run 19 and top run 40 as far as each got (`runs/slice_run17.rst`) |
 | Rebuild (slice run 16, top run 35) | superseded by slice run 18 and top run 39; flow of 2401b0a and a172ea5 from an empty build folder: the slice's stages through global route first repeated slice run 9's figures to the last digit; with the chains ordered by clock leaf, 2,240 hold buffers after the slice's tree (5,926) and 4,449 after the top's (7,644 in top run 20); slice global route 72,196 cells, +1.0 ps, +5.0 ps at FF, no overflow; slice detailed route with no violation after 18 passes (1.68 hours on twelve threads); top global route 34,614 cells, +28.4 ps, +4.6 ps at FF, no overflow |
 | Kit update | `make kit-test` passes (about 85 s, in `make ci`): the derived kit, the banned-instance report, and each check's failure on a bad input; the slice's and the top's stages, views and GDS tried on the detailed routes of slice run 16 and top run 35 only; `signoff run signoff/nlc_slice_kit.toml --only timing` on the slice's trial reads the derived files as given |
@@ -203,7 +213,15 @@ the top), so the flow reads port hold at FF and port setup at SS better than
 sign-off; the swap stages add the offset to their port margins only since
 663077d, and the repair stages before them did not (`eco_again` added no
 port hold buffer in slice run 14); the patch moves a late register behind a
-clock gate only to another leaf of the same gate within 60 um; the slice's
+clock gate only to a leaf buffer of the same gate within 60 um, or moves its
+clock-slew buffer to an earlier net of that gate within 100 um, and judges
+neither move's new wire, only the arrivals that it reads before the move
+(the leaf-buffer move scales the present input wire's delay by length);
+the patch's hold buffers read an endpoint's slack after each buffer with
+the split net's routed wire no longer annotated, so a buffer can read worse
+than none (slice run 19: 9.8 ps to -23.0 ps at `u_regs/request_addr[5]`,
+about -6 ps in a probe with its extraction), and the patch then leaves that
+endpoint; the slice's
 first three routing passes meet over 10,000 markers on M3, likely from the
 via landings under the M5 straps (not shown); the top's register tree
 trails the slices through a chain of BUFx2, which scales from SS to FF
