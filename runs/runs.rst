@@ -1129,3 +1129,63 @@ not make. The records beside this table give the causes and fixes.
      - -
      - 9,397.2
      - :doc:`slice_run19`
+   * - nlc_slice
+     - 19
+     - eco_again
+     - -106.8
+     - -369.5
+     - -9.3
+     - -
+     - 0
+     - 9,420.4
+     - :doc:`slice_run19`
+   * - nlc_slice
+     - 19
+     - eco_again_swap
+     - +5.2
+     - 0.0
+     - +0.3
+     - -
+     - -
+     - 9,420.4
+     - :doc:`slice_run19`
+   * - nlc_slice
+     - 19
+     - eco_patch
+     - -18.2
+     - -18.2
+     - +9.0
+     - -
+     - 0
+     - 9,453.4
+     - :doc:`slice_run19`
+   * - nlc_slice
+     - 19
+     - eco_patch_swap
+     - +5.1
+     - 0.0
+     - +10.2
+     - -
+     - -
+     - 9,453.4
+     - :doc:`slice_run19`
+   * - nlc_slice
+     - 19
+     - final
+     - +5.1
+     - 0.0
+     - +4.2
+     - -
+     - -
+     - 20,477.3 (with fill)
+     - :doc:`slice_run19`
+   * - nlc
+     - 40
+     - eco_clock
+     - +55.3
+     - 0.0
+     - -85.8
+     - -
+     - 0
+     - 5,715.6
+     - :doc:`slice_run19`
