@@ -248,3 +248,21 @@ a 21.5 fF wire. A probe on the final database read 68.7 ps there at TT, and
 66.6 ps with 18.2 ps after the mean at SS; swapping the buffer to SLVT, the
 only change that needs no new wire, reads 64.2 ps. The rehang weighs a
 leaf's arrival and distance but not its drive.
+
+Top run 40's ECO on slice run 19's views
+----------------------------------------
+
+The top's ECO stages read the views of the final slice above (flow of
+4fb8757, ten threads for the two full routes). ``eco_clock`` read setup +69.1
+ps and hold -39.0 ps on the routed top with those views, put 18 clock buffers
+and 68 port delay buffers in, and routed the whole top again with no
+violation: 33,343 cells, +55.3 ps and -85.8 ps on its extraction (32
+minutes). ``eco`` mended 34 slew misses (8 resized, 6 buffers) and 1,088 hold
+endpoints with 1,126 buffers, and routed the top again with no violation
+after 7 passes (29 minutes of detailed route, peak 12.1 GB, beside the
+slice's patch): 34,476 cells, 5,831.4 um2, +56.0 ps and -6.8 ps extracted.
+``eco_swap`` swapped 2,098 cells for hold and left -3.9 ps at FF on
+``scan_in[50]`` into ``u_slice_6/scan_in[2]``: the input port reaches the
+slice through one RVT input buffer, so no swap can slow it, and the slice's
+view asks 177.4 ps of hold at that pin. The top's patch changes no signal
+wire, so it adds no buffer there.
