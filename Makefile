@@ -103,14 +103,14 @@ slice-kit: build/nlc_slice/kit/kit.odb build/nlc_slice/kit/nlc_slice.gds $(SLICE
 build/nlc_slice/kit/nlc_slice.gds: build/nlc_slice/kit/kit.odb flow/nlc_slice/gds.sh
 	GDS_DIR=$(@D) GDS_DEF=$(@D)/kit.def flow/nlc_slice/gds.sh > $(@D)/gds.log 2>&1 || { tail -30 $(@D)/gds.log; exit 1; }
 
-$(SLICE_KIT_VIEWS) &: build/nlc_slice/kit/kit.odb eco/kit/slice_views.tcl
+$(SLICE_KIT_VIEWS) &: build/nlc_slice/kit/kit.odb eco/kit/slice_views.tcl flow/common/annotation.tcl
 	rm -f $(SLICE_KIT_VIEWS)
 	for corner in SS FF TT; do \
 	    CORNER=$$corner openroad -no_init -exit -threads $(SLICE_THREADS) eco/kit/slice_views.tcl \
 	        > build/nlc_slice/kit/views_$$corner.log 2>&1 || { tail -30 build/nlc_slice/kit/views_$$corner.log; exit 1; }; \
 	done
 
-build/nlc_slice/kit/kit.odb: build/nlc_slice/final/final.odb $(KIT) eco/kit/nlc_slice.tcl eco/kit/kit.tcl \
+build/nlc_slice/kit/kit.odb: build/nlc_slice/final/final.odb $(KIT) eco/kit/nlc_slice.tcl eco/kit/kit.tcl flow/common/annotation.tcl \
     eco/kit/swap_banned.tcl eco/kit/extract.tcl
 	mkdir -p $(@D)
 	openroad -no_init -exit -threads $(SLICE_THREADS) eco/kit/nlc_slice.tcl > $(@D)/kit.log 2>&1 \
@@ -125,14 +125,14 @@ TOP_KIT_VIEWS := build/nlc/kit/nlc.lef $(foreach corner,SS FF TT,build/nlc/kit/n
 
 top-kit: build/nlc/kit/nlc.gds $(TOP_KIT_VIEWS)
 
-$(TOP_KIT_VIEWS) &: build/nlc/kit/kit.odb eco/kit/top_views.tcl
+$(TOP_KIT_VIEWS) &: build/nlc/kit/kit.odb eco/kit/top_views.tcl flow/common/annotation.tcl
 	rm -f $(TOP_KIT_VIEWS)
 	for corner in SS FF TT; do \
 	    CORNER=$$corner openroad -no_init -exit -threads $(TOP_THREADS) eco/kit/top_views.tcl \
 	        > build/nlc/kit/views_$$corner.log 2>&1 || { tail -30 build/nlc/kit/views_$$corner.log; exit 1; }; \
 	done
 
-build/nlc/kit/kit.odb: build/nlc/final/final.odb $(SLICE_KIT_VIEWS) $(KIT) eco/kit/nlc.tcl eco/kit/kit.tcl \
+build/nlc/kit/kit.odb: build/nlc/final/final.odb $(SLICE_KIT_VIEWS) $(KIT) eco/kit/nlc.tcl eco/kit/kit.tcl flow/common/annotation.tcl \
     eco/kit/swap_banned.tcl eco/kit/extract.tcl
 	mkdir -p $(@D)
 	openroad -no_init -exit -threads $(TOP_THREADS) eco/kit/nlc.tcl > $(@D)/kit.log 2>&1 \

@@ -105,7 +105,8 @@ $(TOP_BUILD)/final/nlc.gds: $(TOP_BUILD)/final/final.odb flow/nlc/gds.sh flow/nl
 	flow/nlc/gds.sh > $(TOP_BUILD)/final/gds.log 2>&1 || { tail -30 $(TOP_BUILD)/final/gds.log; exit 1; }
 
 # Abstract and one timing view per corner, each corner in a session of its own
-$(TOP_VIEWS) &: $(TOP_BUILD)/final/final.odb flow/nlc/views.tcl
+$(TOP_VIEWS) &: $(TOP_BUILD)/final/final.odb $(TOP_BUILD)/eco_patch/eco_patch.odb flow/nlc/views.tcl flow/nlc/abstract.tcl \
+    flow/common/annotation.tcl
 	rm -f $(TOP_VIEWS)
 	for corner in SS FF TT; do \
 	    CORNER=$$corner $(TOP_OPENROAD) flow/nlc/views.tcl > $(TOP_BUILD)/final/views_$$corner.log 2>&1 \

@@ -38,6 +38,8 @@ bar_banned_cells
 
 # Time the routed wires at the updated capacitance
 annotate_kit_parasitics $build_dir/kit/swapped.odb $build_dir/kit/swapped.spef $eco_corners
+source flow/common/annotation.tcl
+check_annotation
 set setup_before [expr {1e12 * [sta::worst_slack_cmd max]}]
 set hold_before [expr {1e12 * [sta::worst_slack_cmd min]}]
 puts [format "updated kit: setup %.1f ps, hold %.1f ps" $setup_before $hold_before]

@@ -21,6 +21,8 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
 write_spef $kit_build/nlc_slice_$corner.spef
 read_spef $kit_build/nlc_slice_$corner.spef
+source flow/common/annotation.tcl
+check_annotation
 
 # Time from the clock alone, as the flow's views do
 create_clock -name sym_clk -period 1000 [get_ports sym_clk]

@@ -23,6 +23,8 @@ source $kit_dir/setRC.tcl
 
 # Time the routed wires from the kit stage's extraction at the updated rules
 read_spef $kit_build/swapped.spef
+source flow/common/annotation.tcl
+check_annotation
 
 # Time from the clocks alone, in the functional mode, as the flow's views do
 create_clock -name sym_clk -period 1000 [get_ports sym_clk]

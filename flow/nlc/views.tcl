@@ -7,14 +7,17 @@ source flow/nlc/settings.tcl
 set corner $::env(CORNER)
 set final $build_dir/final
 
-# Read the final top with the slices' final views
+# Read the patched top with the slices' final views, and time its routed wires from the
+# ECO's extraction, as the final stage does: the final database, read back from its DEF,
+# leaves 21,665 drivers unannotated from that extraction and from its own (top run 40), so
+# it gives only the abstract. The patch changes no wire, and fill has no signal pin.
 lappend flavors R
 read_platform_libs $corner
-read_db $final/final.odb
+read_db $build_dir/eco_patch/eco_patch.odb
 set_platform_rules
-
-# Time the routed wires from the ECO's extraction, as the final stage does
 read_spef $build_dir/eco/eco.spef
+source flow/common/annotation.tcl
+check_annotation
 
 # Time from the clocks alone, in the functional mode
 # The SDC gives every input a driving cell, which would enter every arc of the view, so it
@@ -28,6 +31,6 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 # Write the views
 write_timing_model -library_name nlc_$corner -cell_name nlc $final/nlc_$corner.lib
 if {$corner eq "SS"} {
-    write_abstract_lef -bloat_occupied_layers $final/nlc.lef
+    exec openroad -no_init -exit flow/nlc/abstract.tcl >@stdout 2>@1
 }
-puts "nlc views at $corner from $final/final.odb"
+puts "nlc views at $corner from $build_dir/eco_patch/eco_patch.odb with $build_dir/eco/eco.spef"
