@@ -266,3 +266,21 @@ slice's patch): 34,476 cells, 5,831.4 um2, +56.0 ps and -6.8 ps extracted.
 slice through one RVT input buffer, so no swap can slow it, and the slice's
 view asks 177.4 ps of hold at that pin. The top's patch changes no signal
 wire, so it adds no buffer there.
+
+Top run 40's patch, final stage and views
+-----------------------------------------
+
+The top's patch swapped 44 drivers for slew, 7 cells for hold and one
+capturing register (no signal wire changed), and the final stage reads setup
++56.0 ps and hold -3.9 ps (``scan_in[50]`` into ``u_slice_6``, as above). The
+GDS with the slice's merged followed. Its first views, written from the final
+database (read back from its DEF) with the ECO's extraction, were timed
+largely without wires: ``report_parasitic_annotation`` counts 21,665 drivers
+unannotated and 10,507 partly annotated there, and the same with that
+database's own extraction (a probe, 19 s of extraction), against 962
+unannotated drivers, all without loads, on the patch's database with the same
+extraction. The views now time the patch's database (491325b) and pass the
+new annotation check at each corner; the check failed on the final database
+(10,507 drivers partly unannotated). The kit update of the top starts from the
+final database, so its timing would read the same unannotated wires; the
+check now stops it there, and it has not been run.
