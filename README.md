@@ -54,7 +54,13 @@ only to leaf buffers of BUFx8 or more and moves the clock-slew buffers of the
 others to an earlier net of their gate (973345b), which a probe on the
 database before the patch read at 11.4 ps of slew for that pin (placement
 estimate); the slice's chain runs again from `eco_patch` with it, which has
-not been run yet. Top run 40's ECO runs on slice run 19's views. The first
+not been run yet. Top run 40's ECO on slice run 19's views has reached its
+GDS and views (setup +56.0 ps, hold -3.9 ps at FF on `scan_in[50]` into a
+slice, where no swap can add delay and the top's patch adds no buffer); its
+views are now timed on the patch's database with every loaded driver
+annotated (491325b), since the final database, read back from its DEF, left
+most drivers unannotated; its sign-off and the project's checks on both
+levels were started on these databases. The first
 rebuild (slice run 18 and top run 39) was lost with its machine before
 either level reached its ECO. Slice run 17 was stopped at global route, where
 the margin had reached the port budgets' reference register, and top runs 37
@@ -268,7 +274,12 @@ changed in 663077d, so a plain `make` runs the slice's ECO chain again from
 final stages, and those of top runs 32 to 34, ran on slice run 15's views,
 their `eco_swap` and ECO stages on slice run 14's, whose timing differs from run 15's by the patch; `eco_again`'s own log was lost
 when make restarted the stage, and its database was restored from the
-stage's `full_route.odb` (`runs/slice_run14.rst`); the cells over
+stage's `full_route.odb` (`runs/slice_run14.rst`); the top's final
+database, read back from its DEF, does not take its own or the ECO's
+extraction (most drivers stay unannotated), so the top's views time the
+patch's database instead, and the top's kit update, which starts from the
+final database, stops at the annotation check and has not been run on a
+final top; the cells over
 all levels exceed the plan's window (`signoff/pending`, `cells_all_levels`).
 
 ## RTL freeze
