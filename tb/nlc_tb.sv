@@ -850,8 +850,9 @@ module nlc_tb;
                        cfg_in_ready, since));
       end
       // A word taken here was first offered from the previous cfg_clk edge, since cfg_out_ready is held high.
-      // That earlier edge is the one timed against the fall of sym_rst_n.
-      if (cfg_out_valid === 1'b1 && cfg_out_ready) begin
+      // That earlier edge is the one timed against the fall of sym_rst_n. Before the configuration reset is
+      // first released the port's registers hold whatever they powered up with, so nothing is taken there.
+      if (cfg_rst_n === 1'b1 && cfg_out_valid === 1'b1 && cfg_out_ready) begin
         port_rx_q.push_back(cfg_out_data);
         port_rx_time_q.push_back($realtime - cfg_period);
       end
