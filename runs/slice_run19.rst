@@ -284,3 +284,51 @@ new annotation check at each corner; the check failed on the final database
 (10,507 drivers partly unannotated). The kit update of the top starts from the
 final database, so its timing would read the same unannotated wires; the
 check now stops it there, and it has not been run.
+
+Sign-off of top run 40 and the checks over both levels
+------------------------------------------------------
+
+``signoff run signoff/nlc.toml -j 7 --record`` on top run 40 with slice run 19
+(the final slice of 541b8bd, whose sign-off fails on one clock pin) failed
+three checks::
+
+    FAIL  gatesim      20 of 22 items passed, 720 s
+            fail synth/test=sym_reset_port: fails from seed1, ones: BENCH FAIL: response header 892557ab, expected c0f00000 (run sym_reset_port, symbol step 113, cfg edge 45, time 113051), ...
+            fail final/test=sym_reset_port: fails from seed2, ones: BENCH FAIL: data word 2cd8ec24 on cfg_out outside a packet (run sym_reset_port, symbol step 113, cfg edge 45, time 113051), ...
+    FAIL  electrical   11 of 13 items passed, 831 s
+            fail slew/func/SS: 1 pins over; worst g_strip[6].u_bus/request_out_wdata[5]$_DFF_P_/D 0.326 ns (at most 0.32)
+    FAIL  slack        31 of 33 items passed, 835 s
+            fail hold/func/FF: -0.007851 ns (at least 0), scan_in[50] to u_slice_6/scan_in[2]; 3 of 22651 endpoints miss, by 0.01748 ns in all
+
+and passed clocks (16 items), crossings, equiv, bench, coverage, mutants,
+lvs, routing, ir, power, parasitics, placement, sdc, constrained and
+exceptions.
+
+The gatesim misses were the bench's: its symbol-reset port run took
+configuration output words from time zero, while the netlists' port
+registers still held their power-up values, and its first trial read such a
+word as its answer. The monitor now takes words only once the configuration
+reset has first been released (a83d4a1's parent, see the commit); with it,
+``signoff run signoff/nlc.toml --only gatesim`` passes 22 of 22 items on the
+same netlists (226 s) and the bench passes on the RTL. The hold miss is the
+one that ``eco_swap`` left (-3.9 ps in the flow, -7.9 ps in sign-off): an
+input port into a slice through one input buffer, which the top's patch
+cannot slow without a wire. The slew miss (326 ps against 320 at SS) is a
+strip register's data pin that the flow's patch swaps did not reach (they
+act over 310 ps in the flow's own reading).
+
+``make -o build/nlc_slice/final/final.odb -o build/nlc/final/final.odb
+CHECKS_STAGE=final checks-top four-state``: every one of the 76 chains over
+the whole top shifts; flat timing of both final netlists with their own
+extractions meets setup and hold at SS in both modes (setup +5.1 ps, hold
++15.3 ps), holds the kit margin at SS (update loop 34.7 ps, strip 183.8 ps,
+against 25 ps), and times the symbol reset flag's set path within its bound
+(287.0 ps at SS to ``cfg_in_ready``'s register, slack 680.8 ps), but fails hold
+at FF in both modes: -19.5 ps (-7,336.2 ps in all) on the output ports
+``corr_out_data``, whose port budget counts from the mean clock arrival over
+every register of the flat top, slices included (the reference register lands
+in ``u_slice_6``, 391.3 ps at FF, against 321.5 ps at the strip registers that
+drive the outputs). The paths across the slice boundary meet hold at FF
+(+15.3 ps). Sign-off, which reads the slices as views, met output hold at FF.
+The make stopped at the flat check, so ``checks-targets`` and ``four-state``
+did not run in it.
