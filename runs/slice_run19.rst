@@ -308,7 +308,7 @@ The gatesim misses were the bench's: its symbol-reset port run took
 configuration output words from time zero, while the netlists' port
 registers still held their power-up values, and its first trial read such a
 word as its answer. The monitor now takes words only once the configuration
-reset has first been released (a83d4a1's parent, see the commit); with it,
+reset has first been released (e01313e); with it,
 ``signoff run signoff/nlc.toml --only gatesim`` passes 22 of 22 items on the
 same netlists (226 s) and the bench passes on the RTL. The hold miss is the
 one that ``eco_swap`` left (-3.9 ps in the flow, -7.9 ps in sign-off): an
