@@ -59,8 +59,18 @@ GDS and views (setup +56.0 ps, hold -3.9 ps at FF on `scan_in[50]` into a
 slice, where no swap can add delay and the top's patch adds no buffer); its
 views are now timed on the patch's database with every loaded driver
 annotated (491325b), since the final database, read back from its DEF, left
-most drivers unannotated; its sign-off and the project's checks on both
-levels were started on these databases. The first
+most drivers unannotated. Its sign-off (`build/signoff/nlc`) fails on that
+hold miss (-7.9 ps at FF in sign-off), on one strip register's data pin at
+326 ps of slew against 320, and on gatesim in the symbol reset port run,
+which was the bench's own fault (its monitor took the netlists' power-up
+output words; fixed in e01313e, after which `--only gatesim` passes 22 of 22
+items on the same netlists); clocks, crossings, equiv, lvs, routing, ir and
+mutants pass among the rest. The flat check over both final netlists meets
+setup (+5.1 ps) and hold (+15.3 ps) at SS in both modes with the kit margin
+(34.7 ps in the update loop, 183.8 ps on the strip) and the flag path, but
+fails hold at FF on the output ports `corr_out_data` (-19.5 ps), whose budget
+it counts from the mean over every register of the flat top, slices
+included; every chain over the whole top shifts (`runs/slice_run19.rst`). The first
 rebuild (slice run 18 and top run 39) was lost with its machine before
 either level reached its ECO. Slice run 17 was stopped at global route, where
 the margin had reached the port budgets' reference register, and top runs 37
@@ -129,8 +139,11 @@ slices' lower edges; the move now keeps 0.1 um from both and fails if it
 cannot (`runs/top_run34.rst`).
 
 Open next: slice run 19's patch again with 973345b, its swaps, GDS, views and
-sign-off, top run 40's ECO stages on those views, its GDS and views, and
-sign-off of the top, the project's checks on both (flat timing at both corners
+sign-off; a hold repair for input ports into the slices that survives the
+top's full route (top run 40 kept -3.9 ps in the flow); top run 40's ECO
+stages again on the new slice views, its GDS and views, and sign-off of the
+top; the flat check's output hold at FF, which counts the port budget from
+another mean than sign-off does; the project's checks on both (flat timing at both corners
 with the kit margin and the symbol reset flag's path, scan, targets), then the
 kit update of both levels and its sign-off, all of which `make signoff` runs
 in that order. The kit update is written (`eco/kit/`,
