@@ -176,7 +176,7 @@ not been written yet at either kit.
 | Scan | every chain shifts in the simulation of the final netlists: the 8 chains of slice run 15 (`make checks-scan-slice CHECKS_STAGE=final`) and the 76 chains over the whole top of top run 32 with slice run 15 (`make checks-scan-top CHECKS_STAGE=final`, 24 minutes; top run 34's netlist is the same file) |
 | Static IR drop | slice 0.58 % in sign-off on slice run 15, against 0.7 %; top 1.74 % (VSS; VDD 1.71 %) in sign-off from the bumps on top run 34, against 1.8 % (1.83 % on top run 31, before the straps over the slices moved), an estimate, since the slices' power comes from their own runs and sign-off feeds each slice at the middle of its supply pins; 2.3 % over both levels against 2.5 % |
 | `make ci` | passes through `.ci/run` at 54c8802 in a fresh clone with an empty build folder and an empty HOME on this machine (1,078 s, beside the slice's first stages), the bench's 11 runs, mutants, coverage and `make kit-test` included; earlier at 6985873 (21 min) and b2213fd (816 s) |
-| Rebuild (slice run 19, top run 40) | RTL of 182445a, flow of 4fb8757 (541b8bd from the slice's patch on), from an empty build folder: the slice's stages repeat slice run 18 through global route (71,503 cells, no overflow, setup -64.6 ps on `u_stats` behind the slice's late reset register, whose hold buffers sit ahead of its whole fanout, hold -5.5 ps at FF); detailed route with no violation after 22 passes (1 h 49 min on twelve threads); `eco_clock` routes 29 nets, -86.6 ps and -43.3 ps on its extraction, its marker rounds left to the next stage's full route (they diverged: 39, 61, 402 markers); the top on the early views: tree repair 33,121 cells, +11.1 ps, +9.7 ps; global route 33,257 cells, +6.6 ps, +4.9 ps, no overflow; detailed route with no violation (38 minutes on six threads); the slice's `eco` stage repaired to +10.1 ps and +10.0 ps in its own reading (82 cells resized, 3 slew and 218 hold buffers, the `u_stats` paths among those mended) and its full route ended with no violation after 22 passes (1 h 47 min on fourteen threads), -20.7 ps and -18.4 ps extracted; `eco_swap` then read +5.5 ps with the kit margin and -11.1 ps of hold (743 hold and 41 setup swaps); `eco_swap`'s database still had 17 clock pins over 55 ps at TT, 6 port registers over 40 ps from the mean and 90 pins over the 320 ps slew limit; the second repair `eco_again` (run again from its start on the flow of 541b8bd) repaired to +10.3 ps and +10.1 ps and routed the slice again with no violation after 23 passes (1 h 40 min on fourteen threads, peak 46.6 GB), -106.8 ps and -9.3 ps extracted, +5.2 ps and +0.3 ps after `eco_again_swap` (1,350 hold and 43 setup swaps); the patch (438 hold and 19 slew buffers, ten registers and one clock-slew buffer moved to earlier clock nets) routed every net again in its guides with no violation after 17 passes (1 h 33 min, peak 31.4 GB), -18.2 ps and +9.0 ps extracted, +5.1 ps (kit margin included) and +10.2 ps after `eco_patch_swap`; final database 72,489 cells without taps and fill, 9,453.4 um2, views with insertion 375.1, 288.4 and 238.3 ps at SS, TT and FF; slice sign-off FAIL on one clock pin's slew (above), everything else passing; `make CHECKS_STAGE=final checks-slice` passes; the top's `eco_clock` on those views: 33,343 cells, setup +55.3 ps, hold -85.8 ps before its repair (`runs/slice_run19.rst`) |
+| Rebuild (slice run 19, top run 40) | RTL of 182445a, flow of 4fb8757 (541b8bd from the slice's patch on), from an empty build folder: the slice's stages repeat slice run 18 through global route (71,503 cells, no overflow, setup -64.6 ps on `u_stats` behind the slice's late reset register, whose hold buffers sit ahead of its whole fanout, hold -5.5 ps at FF); detailed route with no violation after 22 passes (1 h 49 min on twelve threads); `eco_clock` routes 29 nets, -86.6 ps and -43.3 ps on its extraction, its marker rounds left to the next stage's full route (they diverged: 39, 61, 402 markers); the top on the early views: tree repair 33,121 cells, +11.1 ps, +9.7 ps; global route 33,257 cells, +6.6 ps, +4.9 ps, no overflow; detailed route with no violation (38 minutes on six threads); the slice's `eco` stage repaired to +10.1 ps and +10.0 ps in its own reading (82 cells resized, 3 slew and 218 hold buffers, the `u_stats` paths among those mended) and its full route ended with no violation after 22 passes (1 h 47 min on fourteen threads), -20.7 ps and -18.4 ps extracted; `eco_swap` then read +5.5 ps with the kit margin and -11.1 ps of hold (743 hold and 41 setup swaps); `eco_swap`'s database still had 17 clock pins over 55 ps at TT, 6 port registers over 40 ps from the mean and 90 pins over the 320 ps slew limit; the second repair `eco_again` (run again from its start on the flow of 541b8bd) repaired to +10.3 ps and +10.1 ps and routed the slice again with no violation after 23 passes (1 h 40 min on fourteen threads, peak 46.6 GB), -106.8 ps and -9.3 ps extracted, +5.2 ps and +0.3 ps after `eco_again_swap` (1,350 hold and 43 setup swaps); the patch (438 hold and 19 slew buffers, ten registers and one clock-slew buffer moved to earlier clock nets) routed every net again in its guides with no violation after 17 passes (1 h 33 min, peak 31.4 GB), -18.2 ps and +9.0 ps extracted, +5.1 ps (kit margin included) and +10.2 ps after `eco_patch_swap`; final database 72,489 cells without taps and fill, 9,453.4 um2, views with insertion 375.1, 288.4 and 238.3 ps at SS, TT and FF; slice sign-off FAIL on one clock pin's slew (above), everything else passing; `make CHECKS_STAGE=final checks-slice` passes; the top's `eco_clock` on those views: 33,343 cells, setup +55.3 ps, hold -85.8 ps before its repair; its `eco` stage (1,126 hold buffers) routed the top again with no violation after 7 passes, 34,476 cells, +56.0 ps and -6.8 ps; `eco_swap` (2,098 hold swaps) left -3.9 ps on `scan_in[50]` into a slice; patch, final database, GDS and views (timed again on the patch's database, every loaded driver annotated); top sign-off FAIL on that hold (-7.9 ps), one slew pin (326 ps) and gatesim from the bench's monitor (fixed since); flat check: SS met in both modes with the kit margin, output hold at FF -19.5 ps; every chain over the whole top shifts (`runs/slice_run19.rst`) |
 | Rebuild (slice run 18, top run 39) | lost with its machine; the same figures as slice run 19 and top run 40 as far as each got (`runs/slice_run17.rst`) |
 | Rebuild (slice run 16, top run 35) | superseded by slice run 18 and top run 39; flow of 2401b0a and a172ea5 from an empty build folder: the slice's stages through global route first repeated slice run 9's figures to the last digit; with the chains ordered by clock leaf, 2,240 hold buffers after the slice's tree (5,926) and 4,449 after the top's (7,644 in top run 20); slice global route 72,196 cells, +1.0 ps, +5.0 ps at FF, no overflow; slice detailed route with no violation after 18 passes (1.68 hours on twelve threads); top global route 34,614 cells, +28.4 ps, +4.6 ps at FF, no overflow |
 | Kit update | `make kit-test` passes (about 85 s, in `make ci`): the derived kit, the banned-instance report, and each check's failure on a bad input; the slice's and the top's stages, views and GDS tried on the detailed routes of slice run 16 and top run 35 only; `signoff run signoff/nlc_slice_kit.toml --only timing` on the slice's trial reads the derived files as given |
@@ -287,7 +287,11 @@ changed in 663077d, so a plain `make` runs the slice's ECO chain again from
 final stages, and those of top runs 32 to 34, ran on slice run 15's views,
 their `eco_swap` and ECO stages on slice run 14's, whose timing differs from run 15's by the patch; `eco_again`'s own log was lost
 when make restarted the stage, and its database was restored from the
-stage's `full_route.odb` (`runs/slice_run14.rst`); the top's final
+stage's `full_route.odb` (`runs/slice_run14.rst`); the flat check counts the
+top's port budgets from the mean arrival over every register of the flat
+top, slices included, where sign-off reads the slices as views, so the two
+judge the output ports against different references (top run 40: output hold
+at FF -19.5 ps flat, met in sign-off); the top's final
 database, read back from its DEF, does not take its own or the ECO's
 extraction (most drivers stay unannotated), so the top's views time the
 patch's database instead, and the top's kit update, which starts from the
