@@ -332,3 +332,12 @@ drive the outputs). The paths across the slice boundary meet hold at FF
 (+15.3 ps). Sign-off, which reads the slices as views, met output hold at FF.
 The make stopped at the flat check, so ``checks-targets`` and ``four-state``
 did not run in it.
+
+The patch of 973345b was started in a copy of the slice's build beside the
+top's ECO and sign-off, repeated the probe's moves (``eco_clock_417123``,
+``eco_clock_117120`` and ``eco_clock_017119`` to earlier nets of their gates,
+the three ``corr_data`` registers left on them; 440 hold buffers), and was
+stopped in the third pass of its guided route, which the shared cores had
+slowed to about a third of its pace and which could not have ended before the
+machine's runs did. Nothing of it is in the build that the figures above come
+from.

@@ -53,8 +53,8 @@ equiv, gatesim, mutants and coverage). The patch now moves late registers
 only to leaf buffers of BUFx8 or more and moves the clock-slew buffers of the
 others to an earlier net of their gate (973345b), which a probe on the
 database before the patch read at 11.4 ps of slew for that pin (placement
-estimate); the slice's chain runs again from `eco_patch` with it, which has
-not been run yet. Top run 40's ECO on slice run 19's views has reached its
+estimate); the slice's chain runs again from `eco_patch` with it, which was
+started beside the top's runs and stopped in its guided route, unfinished. Top run 40's ECO on slice run 19's views has reached its
 GDS and views (setup +56.0 ps, hold -3.9 ps at FF on `scan_in[50]` into a
 slice, where no swap can add delay and the top's patch adds no buffer); its
 views are now timed on the patch's database with every loaded driver
