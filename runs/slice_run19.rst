@@ -341,3 +341,16 @@ stopped in the third pass of its guided route, which the shared cores had
 slowed to about a third of its pace and which could not have ended before the
 machine's runs did. Nothing of it is in the build that the figures above come
 from.
+
+Kit update of the final slice
+-----------------------------
+
+``make -o build/nlc_slice/final/final.odb kit slice-kit`` on the final slice
+above (the first kit update of a routed, patched slice): 131 banned instances
+swapped to LVT, none left (the banned-instance report); at the updated kit
+and its wire capacitance the slice read setup -25.3 ps and hold +2.8 ps, and
+the swaps (714 for hold, 108 for setup, 3 for slew) brought setup to +5.0 ps
+with hold at +2.8 ps, 6 pins left over 310 ps of slew in the stage's reading.
+The annotation check passed (486 drivers without loads). Its GDS and views at
+the updated kit followed; ``signoff/nlc_slice_kit.toml`` has not been run on
+them.
