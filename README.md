@@ -152,11 +152,15 @@ in that order. The kit update is written (`eco/kit/`,
 SLVT cells banned, wire capacitance raised), banned cells swapped to LVT,
 timing mended by threshold-voltage swaps at the updated capacitance, the
 updated views and GDS of both levels, and a banned-instance report that fails
-on any banned instance. It has only been tried on the routed databases of
+on any banned instance. It has been tried on the routed databases of
 slice run 16 and top run 35 before their ECO (`runs/slice_run16.rst`): on the
 slice, 44 banned buffers swapped, setup from -33.0 ps to +5.1 ps and hold
 from -1.4 ps to +10.1 ps, 43 pins left over 310 ps of slew; the top had no
-banned cell and kept the hold misses that its ECO mends. The top's views have
+banned cell and kept the hold misses that its ECO mends. On slice run 19's
+final slice, whose repair kept the kit margin, 131 banned instances swapped
+to LVT, setup read -25.3 ps at the updated kit and +5.0 ps after its swaps,
+hold +2.8 ps, 6 pins left over 310 ps; its sign-off at the updated kit has
+not been run, nor the top's kit update. The top's views have
 not been written yet at either kit.
 
 | Item | State |
