@@ -1,18 +1,18 @@
 name,figure,value
 nlc,bench_symbols_per_cycle,32
-nlc,cell_area_um2,6091.12
+nlc,cell_area_um2,5738.63
 nlc,core_area_um2,275252
 nlc,die_area_um2,277662
-nlc,excepted_endpoints,472
+nlc,excepted_endpoints,476
 nlc,exceptions,10
-nlc,hold_slack_ns,0.001272
+nlc,hold_slack_ns,-0.007851
 nlc,max_delays_ns,13.5
 nlc,period_ns,1
-nlc,power_mw,1198.87
-nlc,setup_slack_ns,0.015454
+nlc,power_mw,1198.11
+nlc,setup_slack_ns,0.059348
 nlc,synth_cells,23454
-nlc,timed_endpoints,47930
-nlc,wire_length_um,468326
+nlc,timed_endpoints,47938
+nlc,wire_length_um,398167
 nlc_slice,bench_symbols_per_cycle,32
 nlc_slice,cell_area_um2,9346.61
 nlc_slice,core_area_um2,25376.2

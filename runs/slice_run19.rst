@@ -290,7 +290,7 @@ Sign-off of top run 40 and the checks over both levels
 
 ``signoff run signoff/nlc.toml -j 7 --record`` on top run 40 with slice run 19
 (the final slice of 541b8bd, whose sign-off fails on one clock pin) failed
-three checks::
+these checks::
 
     FAIL  gatesim      20 of 22 items passed, 720 s
             fail synth/test=sym_reset_port: fails from seed1, ones: BENCH FAIL: response header 892557ab, expected c0f00000 (run sym_reset_port, symbol step 113, cfg edge 45, time 113051), ...
@@ -300,9 +300,11 @@ three checks::
     FAIL  slack        31 of 33 items passed, 835 s
             fail hold/func/FF: -0.007851 ns (at least 0), scan_in[50] to u_slice_6/scan_in[2]; 3 of 22651 endpoints miss, by 0.01748 ns in all
 
-and passed clocks (16 items), crossings, equiv, bench, coverage, mutants,
-lvs, routing, ir, power, parasitics, placement, sdc, constrained and
-exceptions.
+and ``levels`` (the slice's own run says FAIL), and passed drc (3 items, 90
+minutes of its 95), clocks (16 items), crossings, equiv, bench, coverage,
+mutants, lvs, routing, ir, power, parasitics, placement, macros, sdc,
+constrained and exceptions; setup +59.3 ps at SS. Verdict: ``SIGNOFF FAIL nlc
+(not signed off): 25 passed; failed: gatesim, slack, electrical, levels``.
 
 The gatesim misses were the bench's: its symbol-reset port run took
 configuration output words from time zero, while the netlists' port

@@ -64,8 +64,9 @@ hold miss (-7.9 ps at FF in sign-off), on one strip register's data pin at
 326 ps of slew against 320, and on gatesim in the symbol reset port run,
 which was the bench's own fault (its monitor took the netlists' power-up
 output words; fixed in e01313e, after which `--only gatesim` passes 22 of 22
-items on the same netlists); clocks, crossings, equiv, lvs, routing, ir and
-mutants pass among the rest. The flat check over both final netlists meets
+items on the same netlists), and on `levels`, since the slice's run fails;
+drc, clocks, crossings, equiv, lvs, routing, ir and mutants pass among the
+rest, setup +59.3 ps (recorded in `runs/signoff.csv`). The flat check over both final netlists meets
 setup (+5.1 ps) and hold (+15.3 ps) at SS in both modes with the kit margin
 (34.7 ps in the update loop, 183.8 ps on the strip) and the flag path, but
 fails hold at FF on the output ports `corr_out_data` (-19.5 ps), whose budget
