@@ -10,13 +10,15 @@ TOP_THREADS := 3
 TOP_THREADS_drt := 6
 TOP_THREADS_eco_clock := 10
 TOP_THREADS_eco := 10
+TOP_THREADS_eco_patch := 10
 TOP_STAGES := floorplan pins rows pdn scan gpl repair dpl
 TOP_TREE_STAGES := cts_repair grt drt eco_clock eco eco_swap eco_patch final
 TOP_INPUTS_eco_clock := flow/common/eco.tcl flow/common/eco_round.tcl flow/common/extract.tcl flow/common/cuts.tcl flow/nlc/eco_routing.tcl \
     flow/common/eco_full.tcl flow/common/eco_full_route.tcl
 TOP_INPUTS_eco := $(TOP_INPUTS_eco_clock) flow/nlc/reset_hold.tcl
 TOP_INPUTS_eco_swap := flow/common/eco.tcl flow/common/eco_swap.tcl flow/nlc/reset_hold.tcl
-TOP_INPUTS_eco_patch := $(TOP_INPUTS_eco_swap) flow/common/eco_patch.tcl flow/common/eco_capture.tcl flow/nlc/slice_straps.tcl
+TOP_INPUTS_eco_patch := $(TOP_INPUTS_eco_swap) flow/common/eco_patch.tcl flow/common/eco_capture.tcl flow/nlc/slice_straps.tcl \
+    flow/common/eco_guided.tcl flow/common/eco_guided_route.tcl flow/common/extract.tcl flow/common/cuts.tcl flow/nlc/eco_routing.tcl
 TOP_INPUTS_final := flow/nlc/final_db.tcl
 TOP_COMMON := flow/common/platform.tcl flow/common/stage.tcl flow/common/kit_margin.tcl flow/common/derates.tcl \
     flow/common/scan.tcl flow/nlc/settings.tcl flow/nlc/bumps.tcl constraints/nlc.sdc

@@ -105,7 +105,38 @@ proc annotate_kit_parasitics {database spef corners} {
     set ::env(SPEF) $spef
     set ::env(RULES) $kit_dir/rcx_patterns.rules
     exec openroad -no_init -exit -threads 1 eco/kit/extract.tcl > [file rootname $spef]_extraction.log 2>@1
-    foreach corner $corners {
-        read_spef -corner $corner $spef
+    read_block_spef $spef $corners
+}
+
+# Read a SPEF onto the open database at each of CORNERS (none: the one corner). A top read
+# back from its DEF (flow/nlc/final_db.tcl) is flat, and a plain slash in its names is no
+# hierarchy: the reader would look for a module there, so such a database reads a copy
+# with '|' as the divider, as sign-off does. The slice's names hold only escaped slashes.
+proc read_block_spef {spef {corners {}}} {
+    set block [ord::get_db_block]
+    set names [lmap one [concat [$block getInsts] [$block getNets]] { $one getName }]
+    if {![[ord::get_db] hasHierarchy] && [lsearch -regexp $names {[^\\]/}] >= 0} {
+        if {[lsearch -regexp $names {\\/}] >= 0} {
+            error "kit: the flat database holds both escaped and plain slashes in its names"
+        }
+        set handle [open $spef]
+        set text [read $handle]
+        close $handle
+        if {![regsub {\*DIVIDER /\n} $text "*DIVIDER |\n" text]} {
+            error "kit: no '*DIVIDER /' line in $spef"
+        }
+        set spef [file rootname $spef]_flat.spef
+        set handle [open $spef w]
+        puts -nonewline $handle $text
+        close $handle
+        sta::set_path_divider |
     }
+    if {[llength $corners]} {
+        foreach corner $corners {
+            read_spef -corner $corner $spef
+        }
+    } else {
+        read_spef $spef
+    }
+    sta::set_path_divider /
 }

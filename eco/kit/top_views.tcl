@@ -22,7 +22,7 @@ set_platform_rules
 source $kit_dir/setRC.tcl
 
 # Time the routed wires from the kit stage's extraction at the updated rules
-read_spef $kit_build/swapped.spef
+read_block_spef $kit_build/swapped.spef
 source flow/common/annotation.tcl
 check_annotation
 

@@ -1,7 +1,8 @@
 # Top: a patch of threshold-voltage swaps on the routed, swapped database
-# (flow/common/eco_swap.tcl, flow/common/eco_capture.tcl, flow/common/eco_patch.tcl), and
-# the slices' M7 straps moved (flow/nlc/slice_straps.tcl). It changes no signal wire, so the
-# ECO's extraction still holds.
+# (flow/common/eco_swap.tcl, flow/common/eco_capture.tcl, flow/common/eco_patch.tcl), the
+# slices' M7 straps moved (flow/nlc/slice_straps.tcl), and buffers for the last hold and
+# slew misses, routed again inside the first route's guides (flow/common/eco_guided.tcl).
+# The stage extracts its own wires (eco_patch.spef), which the final stage and the views read.
 
 source flow/nlc/settings.tcl
 source flow/common/tree.tcl
@@ -10,6 +11,7 @@ source flow/common/eco_swap.tcl
 source flow/common/eco_patch.tcl
 source flow/common/eco_capture.tcl
 source flow/nlc/slice_straps.tcl
+source flow/common/eco_guided.tcl
 
 lappend flavors R
 set eco_corners {SS FF TT}
@@ -45,6 +47,63 @@ lassign [swap_slow_slew_drivers 310 15 $eco_corners] slew_swaps slew_left
 # (flow/nlc/slice_straps.tcl; top run 31: VSS 1.83 % against 1.8 %)
 shift_slice_straps [expr {-$slice_strap_pitch / 4}]
 
-save_stage [dict merge [clock_figures] [dict create slew_swaps $slew_swaps slew_left $slew_left \
+# Buffers before the hold endpoints under 10 ps at the pin itself
+# Top run 40's swaps left -3.9 ps at FF on scan_in[50] into u_slice_6/scan_in[2] (-7.9 ps in
+# sign-off, which reads hold about 4 ps below this flow's extraction): the port reaches the
+# slice through one RVT input buffer, so no swap can slow it. buffer_hold_endpoints of
+# flow/common/eco_patch.tcl puts its buffer at the endpoint's instance, which for a slice's
+# pin is the slice's corner; this one puts it at the pin. Each endpoint takes up to four
+# buffers while its setup slack keeps KEEP ps. Returns the buffers added and the endpoints
+# left under the margin.
+proc buffer_hold_pins {margin keep master {stages 4}} {
+    set endpoints {}
+    foreach path [find_timing_paths -path_delay min -slack_max $margin \
+            -group_path_count 5000 -endpoint_path_count 1 -sort_by_slack] {
+        lappend endpoints [get_property $path endpoint]
+    }
+    set added 0
+    set left 0
+    foreach endpoint $endpoints {
+        # Output ports take no buffer here
+        if {[llength [get_ports -quiet [get_full_name $endpoint]]]} continue
+        set name [get_full_name $endpoint]
+        set slack [endpoint_slack $endpoint min]
+        for {set stage 0} {$stage < $stages && $slack < $margin} {incr stage} {
+            if {[endpoint_slack $endpoint max] < $keep} break
+            insert_buffer -buffer_cell $master -load_pins [list $endpoint] -buffer_name patch_hold \
+                -net_name patch_hold_net -location [pin_location $endpoint]
+            incr added
+            set new_slack [endpoint_slack $endpoint min]
+            puts [format "eco patch: a buffer before %s, hold slack %.1f to %.1f ps" $name $slack $new_slack]
+            if {$new_slack <= $slack} {
+                set slack $new_slack
+                break
+            }
+            set slack $new_slack
+        }
+        if {$slack < $margin} {
+            puts [format "eco patch: %s keeps %.1f ps of hold against %.1f" $name $slack $margin]
+            incr left
+        }
+    }
+    return [list $added $left]
+}
+
+# Hold and slew buffers, routed again inside the guides
+# Loads over 290 ps of slew get a buffer, since sign-off read 326 ps at SS (limit 320) on a
+# strip register's data pin that this flow's extraction read under 310 ps (top run 40).
+source flow/nlc/eco_routing.tcl
+lassign [repair_routed_guided {
+    lassign [buffer_hold_pins 10 20 BUFx2_ASAP7_75t_R] hold_buffers hold_left
+    lassign [buffer_slow_loads_below 290 BUFx4_ASAP7_75t_L 1000] slew_buffers slew_nets_left
+    global_connect
+} $eco_corners] routed violations
+# The routed database is the stage's result (written by repair_routed_guided)
+report_stage [dict merge [clock_figures] [dict create slew_swaps $slew_swaps slew_left $slew_left \
     hold_swaps $hold_swaps setup_swaps $setup_swaps capture_swaps $capture_swaps \
-    port_reference_lag_ps [format %.1f $port_lag] slice_strap_shift_um [expr {-$slice_strap_pitch / 4}]]]
+    port_reference_lag_ps [format %.1f $port_lag] slice_strap_shift_um [expr {-$slice_strap_pitch / 4}] \
+    drc_count $violations routed_nets $routed hold_buffers $hold_buffers hold_left $hold_left \
+    slew_buffers $slew_buffers slew_nets_left $slew_nets_left]]
+if {$violations} {
+    error "eco patch: $violations routing violations left"
+}

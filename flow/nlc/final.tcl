@@ -15,9 +15,9 @@ filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL F
     FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 check_placement
 
-# Time the ECO's extraction, since the held nets' guides are gone
+# Time the patch's extraction of the routed wires (fill has no signal pin)
 foreach corner {SS FF} {
-    read_spef -corner $corner $build_dir/eco/eco.spef
+    read_spef -corner $corner $build_dir/eco_patch/eco_patch.spef
 }
 save_stage [clock_figures]
 write_def $build_dir/final/final.def

@@ -17,6 +17,20 @@ set core [$block getCoreArea]
 if {[list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] ne [list $x1 $y1 $x2 $y2]} {
     error "final: the core outline did not take"
 }
+# A DEF is flat, and the names that the tree builder gave under a kept module hold escaped
+# slashes (clkbuf_0_g_strip\[0\].u_bus\/request_clock) beside the plain ones of the netlist's
+# modules (u_cfg_port/_0989_); parasitics can be read onto a flat database in one form
+# only, so the escaped slashes become plain ones, as sign-off reads a flat layout. With
+# both forms, 21,665 drivers of top run 40 took no parasitics from an extraction of this
+# database; with one, every loaded driver did (eco/kit/kit.tcl, read_block_spef).
+set renamed 0
+foreach one [concat [$block getInsts] [$block getNets]] {
+    if {[regsub -all {\\/} [$one getName] / plain]} {
+        $one rename $plain
+        incr renamed
+    }
+}
+puts "final: $renamed names with escaped slashes made plain"
 set master [[ord::get_db] findMaster nlc_slice]
 if {$master eq "NULL"} {
     error "final: no nlc_slice master after reading the DEF"

@@ -8,14 +8,14 @@ set corner $::env(CORNER)
 set final $build_dir/final
 
 # Read the patched top with the slices' final views, and time its routed wires from the
-# ECO's extraction, as the final stage does: the final database, read back from its DEF,
+# patch's extraction, as the final stage does: the final database, read back from its DEF,
 # leaves 21,665 drivers unannotated from that extraction and from its own (top run 40), so
-# it gives only the abstract. The patch changes no wire, and fill has no signal pin.
+# it gives only the abstract. Fill has no signal pin.
 lappend flavors R
 read_platform_libs $corner
 read_db $build_dir/eco_patch/eco_patch.odb
 set_platform_rules
-read_spef $build_dir/eco/eco.spef
+read_spef $build_dir/eco_patch/eco_patch.spef
 source flow/common/annotation.tcl
 check_annotation
 
@@ -33,4 +33,4 @@ write_timing_model -library_name nlc_$corner -cell_name nlc $final/nlc_$corner.l
 if {$corner eq "SS"} {
     exec openroad -no_init -exit flow/nlc/abstract.tcl >@stdout 2>@1
 }
-puts "nlc views at $corner from $build_dir/eco_patch/eco_patch.odb with $build_dir/eco/eco.spef"
+puts "nlc views at $corner from $build_dir/eco_patch/eco_patch.odb with $build_dir/eco_patch/eco_patch.spef"

@@ -191,9 +191,59 @@ set trees [expr {[info exists ::env(CLOCK_TREES)] && $::env(CLOCK_TREES) eq "1"}
 if {$trees} {
     set ::clock_tree_built 1
 }
+# Port budgets from the top's own registers
+# The SDC counts the port budgets from the mean clock arrival at the registers
+# (at_mean_arrival of the sign-off helper), which leaves blocks out: sign-off of the top,
+# which reads each slice as a block with its timing view, takes a strip register as the
+# reference (top run 40: g_strip[5].u_strip/soft_t2_previous[65]). Flat, every slice
+# register would count as well, and the reference would land inside a slice, later than
+# the top's registers (top run 40 at FF: u_slice_6/soft_symbol[438], 391.3 ps, against
+# 321.5 ps at the strip registers that drive the outputs), which tightens hold on outputs
+# and loosens it on inputs by that much. Once the helper is sourced, its list of registers
+# leaves out those inside a slice; the check fails if that did not happen.
+set ::flat_timing_helper /opt/signoff/sdc.tcl
+set ::flat_timing_budgets 0
+rename ::source ::flat_timing_source
+proc ::source {args} {
+    set result [uplevel 1 [list ::flat_timing_source {*}$args]]
+    if {[file normalize [lindex $args end]] eq $::flat_timing_helper} {
+        if {[info commands ::clock_arrival::latencies] eq ""} {
+            error "$::flat_timing_helper defines no ::clock_arrival::latencies"
+        }
+        rename ::clock_arrival::latencies ::clock_arrival::all_latencies
+        proc ::clock_arrival::latencies {{skip {}}} {
+            set found {}
+            dict for {clock pins} [all_latencies $skip] {
+                dict for {pin corners} $pins {
+                    if {![string match u_slice_* [get_full_name $pin]]} {
+                        dict set found $clock $pin $corners
+                    }
+                }
+            }
+            return $found
+        }
+        incr ::flat_timing_budgets
+    }
+    return $result
+}
 puts "flat_timing: reading constraints/nlc.sdc in mode $mode, clocks [expr {$trees ? "propagated" : "ideal"}]"
 if {[catch {read_sdc constraints/nlc.sdc} message]} {
     fail "read_sdc: $message"
+}
+if {!$::flat_timing_budgets} {
+    fail "constraints/nlc.sdc did not source $::flat_timing_helper, so the port budgets' registers were not set"
+}
+if {$trees} {
+    foreach key [array names ::clock_arrival::chosen] {
+        lassign [split $key ,] clock pin
+        if {[string match u_slice_* $pin]} {
+            fail "the port budgets of $clock count from $pin, inside a slice"
+        }
+        puts "flat_timing: port budgets of $clock count from $pin"
+    }
+    if {![array size ::clock_arrival::chosen]} {
+        fail "no reference register was chosen for the port budgets"
+    }
 }
 
 # Time through the symbol reset flag's set pins
