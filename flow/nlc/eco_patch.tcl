@@ -47,46 +47,76 @@ lassign [swap_slow_slew_drivers 310 15 $eco_corners] slew_swaps slew_left
 # (flow/nlc/slice_straps.tcl; top run 31: VSS 1.83 % against 1.8 %)
 shift_slice_straps [expr {-$slice_strap_pitch / 4}]
 
-# Buffers before the hold endpoints under 10 ps at the pin itself
+# Buffers before the hold endpoints under their margin, at the pin itself
 # Top run 40's swaps left -3.9 ps at FF on scan_in[50] into u_slice_6/scan_in[2] (-7.9 ps in
 # sign-off, which reads hold about 4 ps below this flow's extraction): the port reaches the
 # slice through one RVT input buffer, so no swap can slow it. buffer_hold_endpoints of
 # flow/common/eco_patch.tcl puts its buffer at the endpoint's instance, which for a slice's
-# pin is the slice's corner; this one puts it at the pin. Each endpoint takes up to four
-# buffers while its setup slack keeps KEEP ps. Returns the buffers added and the endpoints
-# left under the margin.
-proc buffer_hold_pins {margin keep master {stages 4}} {
+# pin is the slice's corner; this one puts it at the pin.
+# The margin is MARGIN ps, and on a slice's pin at each corner also SPARE ps over the
+# on-chip variation that the slice's timing view leaves out: the view holds the slice's
+# clock insertion delay in its hold arcs without the 5 % late derate
+# (flow/common/derates.tcl) that flat timing puts on that clock path, so that flat timing
+# of top run 40 with slice run 19 read hold 9 to 12 ps below sign-off's reading on paths
+# into the slices at FF (-16.9 ps from scan_in[48], -11.4 ps from g_strip[2] into
+# u_slice_2, which sign-off met). INSERTION is a dict of the slice's insertion delay (ps)
+# at each corner. Each endpoint takes up to four buffers while its setup slack keeps KEEP
+# ps. Returns the buffers added and the endpoints left under their margin.
+proc corner_hold_slack {endpoint corner} {
+    set path [lindex [find_timing_paths -to $endpoint -path_delay min -corner $corner -group_path_count 1] 0]
+    return [get_property $path slack]
+}
+proc hold_shortfall {endpoint needs} {
+    set worst 0.0
+    dict for {corner need} $needs {
+        set worst [expr {max($worst, $need - [corner_hold_slack $endpoint $corner])}]
+    }
+    return $worst
+}
+proc buffer_hold_pins {margin spare insertion keep master {stages 4}} {
+    set flat_needs [dict map {corner delay} $insertion { expr {$margin} }]
+    set slice_needs [dict map {corner delay} $insertion { expr {max($margin, $spare + 0.05 * $delay)} }]
+    set widest [tcl::mathfunc::max {*}[dict values $slice_needs]]
     set endpoints {}
-    foreach path [find_timing_paths -path_delay min -slack_max $margin \
-            -group_path_count 5000 -endpoint_path_count 1 -sort_by_slack] {
+    foreach path [find_timing_paths -path_delay min -slack_max $widest \
+            -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack] {
         lappend endpoints [get_property $path endpoint]
     }
+    puts [format "eco patch: %d endpoints under %.1f ps of hold; slice pins need %s ps" [llength $endpoints] $widest $slice_needs]
     set added 0
     set left 0
     foreach endpoint $endpoints {
         # Output ports take no buffer here
         if {[llength [get_ports -quiet [get_full_name $endpoint]]]} continue
         set name [get_full_name $endpoint]
-        set slack [endpoint_slack $endpoint min]
-        for {set stage 0} {$stage < $stages && $slack < $margin} {incr stage} {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $endpoint]]
+        set needs [expr {[[$inst getMaster] isBlock] ? $slice_needs : $flat_needs}]
+        set short [hold_shortfall $endpoint $needs]
+        for {set stage 0} {$stage < $stages && $short > 0} {incr stage} {
             if {[endpoint_slack $endpoint max] < $keep} break
             insert_buffer -buffer_cell $master -load_pins [list $endpoint] -buffer_name patch_hold \
                 -net_name patch_hold_net -location [pin_location $endpoint]
             incr added
-            set new_slack [endpoint_slack $endpoint min]
-            puts [format "eco patch: a buffer before %s, hold slack %.1f to %.1f ps" $name $slack $new_slack]
-            if {$new_slack <= $slack} {
-                set slack $new_slack
+            set new_short [hold_shortfall $endpoint $needs]
+            puts [format "eco patch: a buffer before %s, hold short of its margin by %.1f, then %.1f ps" $name $short $new_short]
+            if {$new_short >= $short} {
+                set short $new_short
                 break
             }
-            set slack $new_slack
+            set short $new_short
         }
-        if {$slack < $margin} {
-            puts [format "eco patch: %s keeps %.1f ps of hold against %.1f" $name $slack $margin]
+        if {$short > 0} {
+            puts [format "eco patch: %s stays %.1f ps short of its hold margin" $name $short]
             incr left
         }
     }
     return [list $added $left]
+}
+
+# The slice's insertion delay at each corner, from its views
+set slice_insertion {}
+foreach corner $eco_corners {
+    dict set slice_insertion $corner [string trim [read_file $slice_views/insertion_$corner.txt]]
 }
 
 # Hold and slew buffers, routed again inside the guides
@@ -94,7 +124,7 @@ proc buffer_hold_pins {margin keep master {stages 4}} {
 # strip register's data pin that this flow's extraction read under 310 ps (top run 40).
 source flow/nlc/eco_routing.tcl
 lassign [repair_routed_guided {
-    lassign [buffer_hold_pins 10 20 BUFx2_ASAP7_75t_R] hold_buffers hold_left
+    lassign [buffer_hold_pins 10 3 $slice_insertion 20 BUFx2_ASAP7_75t_R] hold_buffers hold_left
     lassign [buffer_slow_loads_below 290 BUFx4_ASAP7_75t_L 1000] slew_buffers slew_nets_left
     global_connect
 } $eco_corners] routed violations
