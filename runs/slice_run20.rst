@@ -1,0 +1,96 @@
+Slice run 20 and top run 41: the slice's patch again, the top's patch with buffers
+================================================================================
+
+Slice run 20 is slice run 19 (``runs/slice_run19.rst``) from its ``eco_patch``
+stage on, with the flow of 973345b: the patch moves a late port register
+behind a clock gate only to a leaf buffer of BUFx8 or more, so that
+``corr_data[31]``'s register no longer goes to the BUFx4 port delay buffer that
+gave its clock pin 68.7 ps of slew at TT in slice run 19's sign-off. Every
+stage before the patch is slice run 19's database, unchanged.
+
+Top run 41 is top run 40's ECO (``eco_clock`` onwards) again on slice run 20's
+final views, with the flow of 986ba1e. Against top run 40 the top's patch
+(``flow/nlc/eco_patch.tcl``) now adds buffers and routes every net again inside
+the first route's guides, as the slice's patch does:
+
+- hold buffers (RVT BUFx2) at the pin of each endpoint under its margin:
+  10 ps, and on a slice's input pin at each corner 3 ps over 5 % of the
+  slice's insertion delay at that corner (21.8 ps at SS, 14.9 ps at FF, 17.4
+  ps at TT on slice run 19's views). Top run 40 kept -3.9 ps at FF on
+  ``scan_in[50]`` into ``u_slice_6/scan_in[2]`` after its swaps, an input port
+  that reaches the slice through one RVT input buffer, so that no swap could
+  slow it; sign-off read -7.9 ps there. The slice's timing view holds the
+  slice's clock insertion delay in its hold arcs without the 5 % late derate
+  that flat timing puts on that clock path, and the flat check below, with
+  its port reference corrected, read hold 9 to 12 ps below the views' reading
+  on the paths into the slices;
+- slew buffers (LVT BUFx4) before every load over 290 ps of slew at any
+  corner: top run 40's patch swaps left ``g_strip[6].u_bus/request_out_wdata[5]``'s
+  data pin at 326 ps in the flow's own reading (sign-off read 326 ps too,
+  against 320), and six slice input pins between 312 and 330 ps.
+
+The top's final stage, its views and the flat check read the patch's
+extraction (``eco_patch.spef``) in place of the ECO's.
+
+Probes on top run 40's swapped database, not part of the flow (``/var/cache``,
+the patch's edits without its route): with a flat margin of 10 ps, 121 hold
+buffers and 44 slew buffers; with 5 % of the slice's largest insertion (375.1
+ps at SS) added at every corner, 2,533 hold buffers before the probe's path
+search stopped at 5,000 endpoints; with the margin per corner as above, 4,472
+endpoints under 21.8 ps at some corner, 309 hold buffers, none left short.
+
+Flat timing's port reference
+----------------------------
+
+The flat check (``scripts/checks/flat_timing.tcl``) reads the top's SDC, whose
+port budgets count from the register nearest the mean clock arrival. Sign-off
+of the top reads each slice as a block and leaves blocks out of that mean, so
+its reference is a strip register (top run 40: ``g_strip[5].u_strip/soft_t2_previous[65]``);
+the flat check counted every slice register as well, and its reference landed
+in a slice (``u_slice_6/soft_symbol[438]``, 391.3 ps at FF against 321.5 ps at
+the strip registers). That tightened hold on the outputs (-19.5 ps on
+``corr_out_data`` at FF) and loosened it on the inputs by as much. The check
+now chooses the reference among the top's own registers and fails if the
+reference lands in a slice or if the SDC does not source the helper. On top
+run 40 and slice run 19 at FF in the functional mode (a probe run of the
+script, 10 minutes on one thread): references ``g_strip[5].u_strip/soft_t2_previous[65]``
+and ``u_cfg_port/g_word[0].word[29]`` (sign-off's), setup +247.0 ps, hold
+-16.9 ps (total -624.3 ps), the worst paths from ``scan_in[48]``,
+``scan_in[50]``, ``scan_in[32]`` and ``scan_in[56]`` into the slices (-16.9 to
+-11.5 ps) and from strip registers into ``u_slice_2`` (-11.4 ps); no output
+port among the 20 worst.
+
+The top's final database and its parasitics
+-------------------------------------------
+
+The top's final database is read back from its DEF with the slice's final
+abstract (``flow/nlc/final_db.tcl``) and is flat. The names that the tree
+builder gave under a kept module hold escaped slashes
+(``clkbuf_0_g_strip\[0\].u_bus\/request_clock``) beside the plain ones of the
+netlist's modules (``u_cfg_port/_0989_``), and the SPEF reader takes a slash
+either as a hierarchy divider or, with ``|`` as divider, as part of a name,
+never both: an extraction of top run 40's final database left 21,665 drivers
+unannotated and 10,507 partly annotated with ``/``, and 2,180 and 68 with
+``|``. Sign-off, which reads such a layout the same way, makes the escaped
+slashes plain. The final database now does so too, and the kit update reads
+a flat database's SPEF with ``|`` (``read_block_spef`` in
+``eco/kit/kit.tcl``): on top run 40's final database renamed so, 962 drivers
+were left unannotated, all without loads, the same as on the patch's
+hierarchical database; on the database before renaming the reader stops with
+an error.
+
+Slice run 20
+------------
+
+``make slice-final`` (14 threads for the patch, alone on the machine for its
+guided route): the patch moved 7 registers and 3 clock-slew buffers to
+earlier clock nets (``eco_clock_117120``, under ``corr_data[31]``, 64.5 ps
+after the mean, to an earlier net of its gate, about 9 ps after it;
+``corr_data[31]``, ``[28]`` and ``[29]`` stay on it), removed 3 emptied clock
+buffers, added 440 hold and 19 slew buffers, and routed every net again in
+its guides with no violation after 17 passes (peak 35.9 GB, 1 h 43 min for
+the stage): setup -15.6 ps and hold +8.9 ps extracted (slice run 19: -18.2
+and +9.0 ps). ``eco_patch_swap`` (78 hold, 3 setup and 1 slew swap) read
++6.1 ps with the kit margin and +8.9 ps of hold; the final stage +6.1 ps and
++5.6 ps (72,493 cells without taps and fill); views with insertion 375.3,
+288.6 and 238.5 ps at SS, TT and FF.
