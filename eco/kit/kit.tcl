@@ -108,17 +108,17 @@ proc annotate_kit_parasitics {database spef corners} {
     read_block_spef $spef $corners
 }
 
-# Read a SPEF onto the open database at each of CORNERS (none: the one corner). A top read
-# back from its DEF (flow/nlc/final_db.tcl) is flat, and a plain slash in its names is no
-# hierarchy: the reader would look for a module there, so such a database reads a copy
-# with '|' as the divider, as sign-off does. The slice's names hold only escaped slashes.
+# Read a SPEF onto the open database at each of CORNERS (none: the one corner). The top's
+# final database, read back from its DEF (flow/nlc/final_db.tcl), is flat and its names hold
+# only plain slashes, which are no hierarchy: the reader would look for a module there, so
+# such a database reads a copy with '|' as the divider, as sign-off does. The slice's flat
+# database, whose names hold both forms, reads with '/' (its annotation passed so in slice
+# run 19's kit update); every caller checks the annotation after (check_annotation).
 proc read_block_spef {spef {corners {}}} {
     set block [ord::get_db_block]
     set names [lmap one [concat [$block getInsts] [$block getNets]] { $one getName }]
-    if {![[ord::get_db] hasHierarchy] && [lsearch -regexp $names {[^\\]/}] >= 0} {
-        if {[lsearch -regexp $names {\\/}] >= 0} {
-            error "kit: the flat database holds both escaped and plain slashes in its names"
-        }
+    if {![[ord::get_db] hasHierarchy] && [lsearch -regexp $names {[^\\]/}] >= 0
+            && [lsearch -regexp $names {\\/}] < 0} {
         set handle [open $spef]
         set text [read $handle]
         close $handle
