@@ -14,15 +14,15 @@ nlc,synth_cells,23454
 nlc,timed_endpoints,47938
 nlc,wire_length_um,398167
 nlc_slice,bench_symbols_per_cycle,32
-nlc_slice,cell_area_um2,9346.61
+nlc_slice,cell_area_um2,9347.11
 nlc_slice,core_area_um2,25376.2
 nlc_slice,die_area_um2,25806.6
 nlc_slice,excepted_endpoints,0
 nlc_slice,exceptions,2
-nlc_slice,hold_slack_ns,0.004218
+nlc_slice,hold_slack_ns,0.005595
 nlc_slice,period_ns,1
 nlc_slice,power_mw,147.109
-nlc_slice,setup_slack_ns,0.00505
+nlc_slice,setup_slack_ns,0.006073
 nlc_slice,synth_cells,64508
 nlc_slice,timed_endpoints,27638
-nlc_slice,wire_length_um,625653
+nlc_slice,wire_length_um,625866

@@ -94,3 +94,15 @@ and +9.0 ps). ``eco_patch_swap`` (78 hold, 3 setup and 1 slew swap) read
 +6.1 ps with the kit margin and +8.9 ps of hold; the final stage +6.1 ps and
 +5.6 ps (72,493 cells without taps and fill); views with insertion 375.3,
 288.6 and 238.5 ps at SS, TT and FF.
+
+Sign-off of slice run 20
+------------------------
+
+``signoff run signoff/nlc_slice.toml -j 4 --record`` (31 minutes, beside the
+top's ``eco_clock``): ``SIGNOFF PASS nlc_slice: 27 passed``. Setup +6.1 ps at
+SS and hold +5.6 ps at FF (+13.1 ps at SS), port skew 29.1 ps (limit 50),
+clock-pin slew 54.2 ps (limit 60; slice run 19: 68.7 ps), IR drop 0.52 %
+(limit 0.7 %), no drc marker judged on the deck's 58 windows of the die's 288,
+no router violation, lvs, equiv, gatesim, mutants and coverage among the rest.
+``make -o build/nlc_slice/final/final.odb CHECKS_STAGE=final checks-slice``:
+every one of the slice's 8 chains shifts.
