@@ -25,10 +25,16 @@ straps over the slices, no signal wire).
 
 ## Status
 
-The design at this commit is **not signed off**. The slice **`nlc_slice`**
-was signed off with slice run 15 (SIGNOFF PASS) and the top **`nlc`** with
-top run 34 (SIGNOFF PASS), both built by the flow of a97f470, and neither
-result holds for this commit:
+The slice **`nlc_slice`** at this commit is **signed off**: slice run 20,
+built by the flow of 973345b on the RTL of 182445a, passes `signoff run
+signoff/nlc_slice.toml` (SIGNOFF PASS, 27 checks, `build/signoff/nlc_slice`,
+recorded in `runs/signoff.csv`; figures below). The top **`nlc`** is **not
+signed off** at this commit: top run 41, its ECO on slice run 20's views with
+the flow of 986ba1e, is being built, and the last top to reach sign-off, top
+run 40 on slice run 19, failed it (below). The kit update of the slice has run
+on slice run 20; its sign-off and the top's kit update have not ended.
+
+Since the last signed-off pair (slice run 15, top run 34, flow of a97f470):
 
 - The RTL has changed (see RTL freeze): a symbol reset now closes the
   configuration port before the symbol registers take it, through a flag in
@@ -38,76 +44,45 @@ result holds for this commit:
 - The repair and swap stages keep the plan's 25 ps kit-update margin in the
   slice's update loop and on the strips' registers (`flow/common/kit_margin.tcl`),
   and flat timing holds it at SS.
-- Flat timing now judges setup and hold at SS and at FF in both modes,
-  `make signoff` runs the kit update of both levels and its sign-off, and the
+- Flat timing judges setup and hold at SS and at FF in both modes, and counts
+  the top's port budgets from the top's own registers, as sign-off does with
+  the slices as blocks (9700f4e; before, its reference register lay
+  inside a slice, which tightened output hold and loosened input hold by about
+  70 ps at FF).
+- `make signoff` runs the kit update of both levels and its sign-off, and the
   top writes its abstract and timing views at both kits.
+- The top's patch adds hold buffers at the pins of the endpoints under their
+  margin, with a margin on the slices' pins that covers the on-chip variation
+  that the slice's timing view leaves out, and slew buffers before loads over
+  290 ps, and routes every net again inside the first route's guides
+  (`flow/nlc/eco_patch.tcl`).
+- The top's final database, read back from its DEF, makes the escaped slashes
+  in its names plain, as sign-off reads a flat layout, so that its parasitics
+  annotate and its kit update can time it (`flow/nlc/final_db.tcl`,
+  `eco/kit/kit.tcl`).
 
-Both levels are being rebuilt with these changes from an empty build folder
-(slice run 19 and top run 40, `runs/slice_run19.rst`; RTL of 182445a). Slice
-run 19 has reached its GDS and views on the flow of 541b8bd and its sign-off
-fails on one item alone: the clock pin of `corr_data[31]`'s register has 68.7
-ps of slew at TT against 60, after the patch moved that register to a weak
-leaf buffer 57 um away (`build/signoff/nlc_slice`, recorded; setup +5.05 ps,
-hold +4.2 ps, port skew 29.8 ps and IR 0.52 % pass, with drc, lvs, routing,
-equiv, gatesim, mutants and coverage). The patch now moves late registers
-only to leaf buffers of BUFx8 or more and moves the clock-slew buffers of the
-others to an earlier net of their gate (973345b), which a probe on the
-database before the patch read at 11.4 ps of slew for that pin (placement
-estimate); the slice's chain runs again from `eco_patch` with it, which was
-started beside the top's runs and stopped in its guided route, unfinished. Top run 40's ECO on slice run 19's views has reached its
-GDS and views (setup +56.0 ps, hold -3.9 ps at FF on `scan_in[50]` into a
-slice, where no swap can add delay and the top's patch adds no buffer); its
-views are now timed on the patch's database with every loaded driver
-annotated (491325b), since the final database, read back from its DEF, left
-most drivers unannotated. Its sign-off (`build/signoff/nlc`) fails on that
-hold miss (-7.9 ps at FF in sign-off), on one strip register's data pin at
-326 ps of slew against 320, and on gatesim in the symbol reset port run,
-which was the bench's own fault (its monitor took the netlists' power-up
-output words; fixed in e01313e, after which `--only gatesim` passes 22 of 22
-items on the same netlists), and on `levels`, since the slice's run fails;
-drc, clocks, crossings, equiv, lvs, routing, ir and mutants pass among the
-rest, setup +59.3 ps (recorded in `runs/signoff.csv`). The flat check over both final netlists meets
-setup (+5.1 ps) and hold (+15.3 ps) at SS in both modes with the kit margin
-(34.7 ps in the update loop, 183.8 ps on the strip) and the flag path, but
-fails hold at FF on the output ports `corr_out_data` (-19.5 ps), whose budget
-it counts from the mean over every register of the flat top, slices
-included; every chain over the whole top shifts (`runs/slice_run19.rst`). The first
-rebuild (slice run 18 and top run 39) was lost with its machine before
-either level reached its ECO. Slice run 17 was stopped at global route, where
-the margin had reached the port budgets' reference register, and top runs 37
-and 38 in their tree repair, where the flow's own mode could not time the
-flag's set path (`runs/slice_run17.rst`). Neither level of the rebuild is
-signed off, so the sign-off figures below still come from slice run 15 and
-top run 34, recorded in `runs/slice_run15.rst`, `runs/top_run34.rst` and
-`runs/signoff.csv` as of 479b95a (its slice rows now hold slice run 19's
-figures), unless a row names another run. Those databases are not on this
-machine, and they predate the RTL change.
+**Slice, slice run 20: SIGNOFF PASS** (`build/signoff/nlc_slice`, 31
+minutes, recorded), 27 checks pass: setup +6.1 ps at SS (with the kit margin
+in the flow's own reading), hold +5.6 ps at FF (+13.1 ps at SS), port skew
+29.1 ps (limit 50), clock-pin slew 54.2 ps at TT (limit 60), IR 0.52 % (limit
+0.7 %), no router violation, drc with no judged marker on the deck's 58 of
+288 windows, lvs, equiv, gatesim, mutants (93.3 %, 70.0 % of the control
+mutants) and coverage (95.3 % of lines, 91.8 % of branches); every one of its
+8 chains shifts (`make checks-slice CHECKS_STAGE=final`). Slice run 20 is
+slice run 19 from the patch on (`runs/slice_run20.rst`); slice run 19 had
+failed only on one clock pin's slew (68.7 ps), which the patch's register
+move caused and 973345b avoids.
 
-**Slice, slice run 15: SIGNOFF PASS** (`build/signoff/nlc_slice_run15`, 19
-minutes), 27 checks pass: setup +5.0 ps at SS, hold +8.2 ps at FF, port skew
-31.3 ps (limit 50), clock-pin slew 57.4 ps at TT (limit 60), no pin over the
-320 ps slew limit (worst 285.8 ps), IR 0.58 % (limit 0.7 %), drc, lvs,
-routing, equiv, gatesim, mutants and coverage among them. The deck's drc
-runs on 58 of the slice's 288 windows; two more seeds (`--only drc`) passed
-too.
-
-**Top, top run 34: SIGNOFF PASS** (`build/signoff/nlc_run34`, 66 minutes,
-recorded), 29 checks pass: setup +15.5 ps at SS (`soft_in_valid`), hold +1.3
-ps at SS on `u_slice_4/corr_data[37]` into a strip register (-0.4 ps on top
-run 31) and +9.5 ps at FF, no pin over the slew limit (worst 308.2 ps),
-clock-pin slew 56.5 ps, port skew 31.5 ps, IR 1.74 % (VSS; 1.83 % on top run
-31), drc with no judged marker in 570 of 2,850 windows (the windows in which
-top run 32's drc found the markers of the first strap move; a second seed
-stopped on a full build disk and was not repeated), lvs, routing,
-macros, crossings, gatesim and levels (the slice's own run says PASS).
-
-Over both levels: flat timing (`make checks-flat CHECKS_STAGE=final`, on top
-run 32's final database, whose netlist is the same file as top run 34's)
-meets setup (+5.0 ps at SS) and hold (+3.4 ps at FF; -0.1 ps on top run 31).
-That check timed setup only at SS and hold only at FF, so hold at SS and
-setup at FF over both levels were never judged on those databases, nor the
-kit margin. The routed cells over all levels, 643,898, are 1.6 % over the
-plan's window (`signoff/pending`, `cells_all_levels`).
+**Top, top run 40 on slice run 19: SIGNOFF FAIL** (`build/signoff/nlc` until
+top run 41's sign-off replaces it): hold -7.9 ps at FF on `scan_in[50]` into
+`u_slice_6`, one strip register's data pin at 326 ps of slew against 320,
+gatesim from the bench's own monitor (fixed in e01313e; 22 of 22 items then
+pass on the same netlists) and `levels`; drc, clocks, crossings, equiv, lvs,
+routing, ir and mutants passed, setup +59.3 ps (`runs/slice_run19.rst`). The
+last signed-off top is top run 34 on slice run 15 (SIGNOFF PASS, 29 checks,
+setup +15.5 ps, hold +1.3 ps at SS and +9.5 ps at FF, IR 1.74 %;
+`runs/top_run34.rst`), whose database is not on this machine and predates the
+RTL change.
 
 How these runs got here. The routed ECO routes the whole repaired block
 again from a timing-driven global route (`flow/common/eco_full.tcl`), since
@@ -125,12 +100,13 @@ incremental global route of the 40 changed nets, then a detailed route of
 every net in its guides), which kept setup within 0.3 ps of the repair's
 reading and left no violation. The swap stages' port margins now apply
 (`endpoint_from_port` never found a port before 663077d). The top's patch
-changes no signal wire: input-port setup swaps to the reference register's
+(top runs 31 to 40 changed no signal wire there) swaps input-port setup to the reference register's
 lag, drivers of pins over 310 ps of slew to a faster flavor, 33 capturing
 registers to RVT where a hold path has no cell to slow, a slice output
 straight into a strip register (`flow/common/eco_capture.tcl`), and the M7
-straps over the slices moved 0.54 um west (`flow/nlc/slice_straps.tcl`).
-Sign-off feeds each slice at the middle of its M6 supply pins; the grid as
+straps over the slices moved 0.54 um west (`flow/nlc/slice_straps.tcl`); from top run 41 on it
+also adds hold and slew buffers and routes every net again in its guides, as
+the slice's patch does. Sign-off feeds each slice at the middle of its M6 supply pins; the grid as
 built put a VDD strap on that line and the VSS straps 1.08 um from it, and
 moved, each net has a strap 0.54 um from it. The move changes the figure
 that sign-off's model of a slice reads, not the metal: the slices' current
@@ -139,30 +115,20 @@ move shorted two strip signals and overlapped the strip's straps at the
 slices' lower edges; the move now keeps 0.1 um from both and fails if it
 cannot (`runs/top_run34.rst`).
 
-Open next: slice run 19's patch again with 973345b, its swaps, GDS, views and
-sign-off; a hold repair for input ports into the slices that survives the
-top's full route (top run 40 kept -3.9 ps in the flow); top run 40's ECO
-stages again on the new slice views, its GDS and views, and sign-off of the
-top; the flat check's output hold at FF, which counts the port budget from
-another mean than sign-off does; the project's checks on both (flat timing at both corners
-with the kit margin and the symbol reset flag's path, scan, targets), then the
-kit update of both levels and its sign-off, all of which `make signoff` runs
-in that order. The kit update is written (`eco/kit/`,
-`make kit slice-kit top-kit`, `signoff/nlc_slice_kit.toml` and
-`signoff/nlc_kit.toml`): the updated kit derived from the installed one (40
-SLVT cells banned, wire capacitance raised), banned cells swapped to LVT,
-timing mended by threshold-voltage swaps at the updated capacitance, the
-updated views and GDS of both levels, and a banned-instance report that fails
-on any banned instance. It has been tried on the routed databases of
-slice run 16 and top run 35 before their ECO (`runs/slice_run16.rst`): on the
-slice, 44 banned buffers swapped, setup from -33.0 ps to +5.1 ps and hold
-from -1.4 ps to +10.1 ps, 43 pins left over 310 ps of slew; the top had no
-banned cell and kept the hold misses that its ECO mends. On slice run 19's
-final slice, whose repair kept the kit margin, 131 banned instances swapped
-to LVT, setup read -25.3 ps at the updated kit and +5.0 ps after its swaps,
-hold +2.8 ps, 6 pins left over 310 ps; its sign-off at the updated kit has
-not been run, nor the top's kit update. The top's views have
-not been written yet at either kit.
+Open next: top run 41's ECO stages, GDS and views on slice run 20's views and
+its sign-off; the project's checks over both final levels (flat timing at SS
+and FF in both modes with the kit margin and the symbol reset flag's path,
+scan, targets); the top's kit update from its final database and the sign-off
+of both levels at the updated kit (`signoff/nlc_slice_kit.toml`,
+`signoff/nlc_kit.toml`), all of which `make signoff` runs in that order. The
+kit update (`eco/kit/`, `make kit slice-kit top-kit`) derives the updated kit
+from the installed one (40 SLVT cells banned, wire capacitance raised), swaps
+banned cells to LVT, mends timing by threshold-voltage swaps at the updated
+capacitance, writes the updated views and GDS of both levels, and reports
+banned instances, failing on any. On slice run 20's final slice it swapped 128
+banned instances to LVT, none left; setup read -26.2 ps at the updated kit and
++5.3 ps after its swaps (723 hold, 93 setup, 2 slew), hold +4.3 ps, 23 pins
+left over 310 ps of slew in the stage's reading (the limit is 320).
 
 | Item | State |
 |---|---|
@@ -172,8 +138,8 @@ not been written yet at either kit.
 | Mutants, coverage | 29 of 30 and 15 of 20 (control) caught; 100 % of lines and 98.4 % of branches (run port-2 at 6985873, `runs/mutants.rst`) |
 | Slice clock tree | slice run 9: registers on port paths within 33.4 ps of the mean arrival at SS with 74 delay buffers and 5 moves, macros 104.9 ps ahead of their feeding registers with +5.6 ps of hold at FF (global-route estimate); in sign-off one port register is 90.5 ps from the mean |
 | Slice route | slice run 9: global route with no overflow, +2.9 ps at SS and +3.7 ps at FF, 52.7 %; detailed route with no violation after 17 passes (1.59 hours on twelve threads); slice runs 12 and 14 route the whole repaired slice again from a timing-driven global route (1 h 41 min on ten threads each, up to 33.6 GB), setup -41.9 ps extracted after slice run 14's; slice run 15's patch routes every net again inside the first route's guides: no violation after 17 passes, 1 h 45 min on ten threads, peak 35.0 GB, setup +1.1 ps and hold +5.3 ps extracted, +5.0 ps and +8.2 ps after its swaps |
-| Slice GDS and hand-off views | slice run 15: GDS (the table macro left empty, as the kit has no layout for it) with the swap stages' RVT cells and the 0.072 um macro-grid via pads, abstract, and SS, TT and FF views, each from a session of its own with the extraction read back; insertion 367.7 ps at SS, 282.2 ps at TT, 232.8 ps at FF. Early views from the global route (417.3, 331.7 and 281.9 ps) for the top's placement and route |
-| Slice sign-off | whole run on slice run 15 (`build/signoff/nlc_slice_run15`, 19 minutes, recorded): SIGNOFF PASS, 27 checks. Slice run 14: OPEN on hold -8.9 ps (5 scan inputs), port skew 54.4 ps on 1 register, 36 slew pins at up to 395 ps |
+| Slice GDS and hand-off views | slice run 20: GDS (the table macro left empty, as the kit has no layout for it) with the swap stages' RVT cells and the 0.072 um macro-grid via pads, abstract, and SS, TT and FF views, each from a session of its own with the extraction read back; insertion 375.3 ps at SS, 288.6 ps at TT, 238.5 ps at FF. Early views from the global route of slice run 19 (363.3 ps at SS) for the top's placement and route |
+| Slice sign-off | whole run on slice run 20 (`build/signoff/nlc_slice`, 31 minutes, recorded): SIGNOFF PASS, 27 checks. Slice run 19: FAIL on one clock pin's slew (68.7 ps at TT), everything else passing; slice run 15: SIGNOFF PASS (`build/signoff/nlc_slice_run15`, not on this machine) |
 | Top clock tree | top run 20: slice clock pins within 1.7 ps; top registers 427.3 ps behind them at SS against the early views' 417.3 ps, which the final views lower to 373.4 ps; 7,644 hold buffers |
 | Top route | top runs 22 and 24 (the same figures): global route +8.2 ps with no overflow; detailed route with no violation after 7 passes (43 minutes on six threads in top run 24), on the early abstract that covers the whole die. Top run 30's ECO on slice run 14's views: `eco_clock` and `eco` each route the whole top again (0 violations, 51 and 43 minutes on five threads), 823 hold buffers with the resets' hold timed; its swaps (2,449 hold). Top run 31's patch on slice run 15's views: swaps only (1 setup, 44 slew), no wire changed; top run 34's patch adds 33 capturing registers to RVT and moves the 592 M7 straps over the slices 0.54 um west (39 vias left out near signals and the strip's straps), no signal wire changed |
 | Top GDS | top run 34 with slice run 15's GDS merged, the slice's own cells renamed (292a75a), from a final database read back from its DEF with the slice's final abstract (33ed788) and its core kept (1d8f772) |
@@ -181,16 +147,23 @@ not been written yet at either kit.
 | Scan | every chain shifts in the simulation of the final netlists: the 8 chains of slice run 15 (`make checks-scan-slice CHECKS_STAGE=final`) and the 76 chains over the whole top of top run 32 with slice run 15 (`make checks-scan-top CHECKS_STAGE=final`, 24 minutes; top run 34's netlist is the same file) |
 | Static IR drop | slice 0.58 % in sign-off on slice run 15, against 0.7 %; top 1.74 % (VSS; VDD 1.71 %) in sign-off from the bumps on top run 34, against 1.8 % (1.83 % on top run 31, before the straps over the slices moved), an estimate, since the slices' power comes from their own runs and sign-off feeds each slice at the middle of its supply pins; 2.3 % over both levels against 2.5 % |
 | `make ci` | passes through `.ci/run` at 54c8802 in a fresh clone with an empty build folder and an empty HOME on this machine (1,078 s, beside the slice's first stages), the bench's 11 runs, mutants, coverage and `make kit-test` included; earlier at 6985873 (21 min) and b2213fd (816 s) |
+| Rebuild (slice run 20, top run 41) | slice run 19's database through `eco_again_swap`, then the patch of 973345b (7 registers and 3 clock-slew buffers to earlier clock nets, 440 hold and 19 slew buffers) routed in its guides with no violation after 17 passes (1 h 43 min on fourteen threads, peak 35.9 GB), -15.6 ps and +8.9 ps extracted, +6.1 ps (kit margin included) and +8.9 ps after `eco_patch_swap`, +6.1 ps and +5.6 ps in the final stage, 72,493 cells; slice SIGNOFF PASS; top run 41 from `eco_clock` on those views: `eco_clock` +55.3 ps and -85.8 ps before its repair, the rest running (`runs/slice_run20.rst`) |
 | Rebuild (slice run 19, top run 40) | RTL of 182445a, flow of 4fb8757 (541b8bd from the slice's patch on), from an empty build folder: the slice's stages repeat slice run 18 through global route (71,503 cells, no overflow, setup -64.6 ps on `u_stats` behind the slice's late reset register, whose hold buffers sit ahead of its whole fanout, hold -5.5 ps at FF); detailed route with no violation after 22 passes (1 h 49 min on twelve threads); `eco_clock` routes 29 nets, -86.6 ps and -43.3 ps on its extraction, its marker rounds left to the next stage's full route (they diverged: 39, 61, 402 markers); the top on the early views: tree repair 33,121 cells, +11.1 ps, +9.7 ps; global route 33,257 cells, +6.6 ps, +4.9 ps, no overflow; detailed route with no violation (38 minutes on six threads); the slice's `eco` stage repaired to +10.1 ps and +10.0 ps in its own reading (82 cells resized, 3 slew and 218 hold buffers, the `u_stats` paths among those mended) and its full route ended with no violation after 22 passes (1 h 47 min on fourteen threads), -20.7 ps and -18.4 ps extracted; `eco_swap` then read +5.5 ps with the kit margin and -11.1 ps of hold (743 hold and 41 setup swaps); `eco_swap`'s database still had 17 clock pins over 55 ps at TT, 6 port registers over 40 ps from the mean and 90 pins over the 320 ps slew limit; the second repair `eco_again` (run again from its start on the flow of 541b8bd) repaired to +10.3 ps and +10.1 ps and routed the slice again with no violation after 23 passes (1 h 40 min on fourteen threads, peak 46.6 GB), -106.8 ps and -9.3 ps extracted, +5.2 ps and +0.3 ps after `eco_again_swap` (1,350 hold and 43 setup swaps); the patch (438 hold and 19 slew buffers, ten registers and one clock-slew buffer moved to earlier clock nets) routed every net again in its guides with no violation after 17 passes (1 h 33 min, peak 31.4 GB), -18.2 ps and +9.0 ps extracted, +5.1 ps (kit margin included) and +10.2 ps after `eco_patch_swap`; final database 72,489 cells without taps and fill, 9,453.4 um2, views with insertion 375.1, 288.4 and 238.3 ps at SS, TT and FF; slice sign-off FAIL on one clock pin's slew (above), everything else passing; `make CHECKS_STAGE=final checks-slice` passes; the top's `eco_clock` on those views: 33,343 cells, setup +55.3 ps, hold -85.8 ps before its repair; its `eco` stage (1,126 hold buffers) routed the top again with no violation after 7 passes, 34,476 cells, +56.0 ps and -6.8 ps; `eco_swap` (2,098 hold swaps) left -3.9 ps on `scan_in[50]` into a slice; patch, final database, GDS and views (timed again on the patch's database, every loaded driver annotated); top sign-off FAIL on that hold (-7.9 ps), one slew pin (326 ps) and gatesim from the bench's monitor (fixed since); flat check: SS met in both modes with the kit margin, output hold at FF -19.5 ps; every chain over the whole top shifts (`runs/slice_run19.rst`) |
 | Rebuild (slice run 18, top run 39) | lost with its machine; the same figures as slice run 19 and top run 40 as far as each got (`runs/slice_run17.rst`) |
 | Rebuild (slice run 16, top run 35) | superseded by slice run 18 and top run 39; flow of 2401b0a and a172ea5 from an empty build folder: the slice's stages through global route first repeated slice run 9's figures to the last digit; with the chains ordered by clock leaf, 2,240 hold buffers after the slice's tree (5,926) and 4,449 after the top's (7,644 in top run 20); slice global route 72,196 cells, +1.0 ps, +5.0 ps at FF, no overflow; slice detailed route with no violation after 18 passes (1.68 hours on twelve threads); top global route 34,614 cells, +28.4 ps, +4.6 ps at FF, no overflow |
-| Kit update | `make kit-test` passes (about 85 s, in `make ci`): the derived kit, the banned-instance report, and each check's failure on a bad input; the slice's and the top's stages, views and GDS tried on the detailed routes of slice run 16 and top run 35 only; `signoff run signoff/nlc_slice_kit.toml --only timing` on the slice's trial reads the derived files as given |
+| Kit update | `make kit-test` passes (about 85 s, in `make ci`): the derived kit, the banned-instance report, and each check's failure on a bad input. Slice run 20's final slice (`make slice-kit`): 128 banned instances swapped, none left, setup -26.2 ps at the updated kit and +5.3 ps after swaps, hold +4.3 ps, 23 pins over 310 ps in the stage's reading, GDS and views; its sign-off (`signoff/nlc_slice_kit.toml`) running. The top's kit update has not run on a final top yet |
 | `make eco-test` | passes at 2700e08 (3 minutes, the loop with its default of four check rounds, which the slice's `eco_clock` now sets to none) and at 663077d (about 4 minutes), the guided route included; seen to fail on a copy of the loop that stops before its first round, and the guided route seen to fail on a database with a net that has no guides (part of the test) |
 | `make straps-test` | passes at a97f470 (about 7 minutes, on the routed top before its patch): the move of the slices' straps, the clearance check on the wire of top run 32's short, and a failure on a grid whose straps over one slice lost their vias to M8 (PSM-0069) |
 
-Known weaknesses: the rebuild at this commit is not signed off, and the
-signed-off figures rest on databases of the older flow and RTL that are not on
-this machine; the symbol reset flag's two flops (`DFFASRHQNx1`) have no scan
+Known weaknesses: the top at this commit is not signed off, and its last
+signed-off figures (top run 34) rest on a database of the older flow and RTL
+that is not on this machine; a slice's timing view holds the slice's clock
+insertion delay in its hold arcs without the 5 % on-chip variation that flat
+timing puts on that clock path, so the top's sign-off, which reads the views,
+judges hold into the slices about 9 to 12 ps better than flat timing does
+(top run 40); the top's patch covers it with a margin on the slices' pins of
+3 ps over 5 % of the slice's insertion delay at each corner, an allowance from
+that one reading, and only the flat check judges the result; the symbol reset flag's two flops (`DFFASRHQNx1`) have no scan
 twin and stay out of the chains, and `test_mode` holds their set off; sign-off
 does not time through their asynchronous set pins, so only the project's flat
 timing check holds the path from `sym_rst_n` to the port's ready register to
@@ -227,8 +200,7 @@ stage since its rounds of routing them again diverged) that only the `eco`
 stage's full route replaces; each full route takes as long as a first detailed route (1.7
 hours on the slice) and moves slack by up to 50 ps from what the repair saw,
 so closure by full routes converges slowly; the guided route of the patch
-keeps slack but takes as long (1 h 45 min on the slice), and the top has
-not used it; the swap stage reads the kit's
+keeps slack but takes as long (1 h 43 min on the slice); the swap stage reads the kit's
 RVT views, which disagree between corners on the arcs of XOR, XNOR and half
 adders (STA-1111), so it never swaps those; with several corners loaded the
 constraints' reference register for port delays is not the one that
@@ -268,10 +240,10 @@ misses (slice run 14: `wire20994`); the patch's swap stages now speed up the
 drivers of pins over 310 ps after the hold swaps, but the earlier swap
 stages do not; the second repair's clock-leaf splits delay their flops by up
 to 48 ps, which that repair cannot time before the route, and they caused
-slice run 14's last hold misses, which the patch's hold buffers mended; the
-top's patch adds no buffer: a hold path from a slice output straight into a
-strip register is mended only by its capturing register's flavor, which
-left +1.3 ps at SS in sign-off on top run 34, little margin; the IR figure
+slice run 14's last hold misses, which the patch's hold buffers mended; a
+hold path from a slice output straight into a strip register is mended only by
+its capturing register's flavor or a buffer at the register, and top run 34
+left +1.3 ps at SS on one in sign-off, little margin; the IR figure
 of the top moved from 1.83 % to 1.74 % by moving the straps over the slices
 nearer the line where sign-off feeds each slice, which its model of a slice
 rewards and the slices' real current, spread over their pins, does not see;
@@ -292,16 +264,15 @@ changed in 663077d, so a plain `make` runs the slice's ECO chain again from
 final stages, and those of top runs 32 to 34, ran on slice run 15's views,
 their `eco_swap` and ECO stages on slice run 14's, whose timing differs from run 15's by the patch; `eco_again`'s own log was lost
 when make restarted the stage, and its database was restored from the
-stage's `full_route.odb` (`runs/slice_run14.rst`); the flat check counts the
-top's port budgets from the mean arrival over every register of the flat
-top, slices included, where sign-off reads the slices as views, so the two
-judge the output ports against different references (top run 40: output hold
-at FF -19.5 ps flat, met in sign-off); the top's final
-database, read back from its DEF, does not take its own or the ECO's
-extraction (most drivers stay unannotated), so the top's views time the
-patch's database instead, and the top's kit update, which starts from the
-final database, stops at the annotation check and has not been run on a
-final top; the cells over
+stage's `full_route.odb` (`runs/slice_run14.rst`); the flat check chooses the
+port budgets' reference among the top's own registers by replacing the
+sign-off helper's register list in its own session, so it depends on that
+helper's internal procedure (`::clock_arrival::latencies`) and fails if the
+helper no longer defines it; the top's final database is flat and read back
+from its DEF, and the kit update reads its SPEF with '|' as divider only when
+its names hold plain slashes alone, which `flow/nlc/final_db.tcl` makes so
+(the slice's flat database, with both forms, reads with '/'), and the top's
+views time the patch's hierarchical database instead; the cells over
 all levels exceed the plan's window (`signoff/pending`, `cells_all_levels`).
 
 ## RTL freeze
@@ -333,15 +304,15 @@ cells.
 
 Targets hold at SS (0.63 V, 100 C) with 5 % OCV unless the row says otherwise.
 Macro figures rest on the macro's typical-only view and are estimates. The
-slice's figures are signed off (slice run 15), and the top's (top run 34);
-those over all levels come from the project's own checks.
+slice's figures are signed off (slice run 20), and the top's (top run 34, on
+slice run 15); those over all levels come from the project's own checks.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Symbol clock | 1.0 GHz, 30 ps setup uncertainty | met in sign-off at every corner on both levels: slice +5.0 ps, top +15.5 ps at SS; +5.0 ps flat over the routed levels at SS | slice run 15, top run 34, `make checks-flat CHECKS_STAGE=final` on top run 32 |
+| Symbol clock | 1.0 GHz, 30 ps setup uncertainty | met in sign-off at every corner on both levels: slice +6.1 ps (slice run 20), top +15.5 ps at SS (top run 34); +5.0 ps flat over the routed levels at SS (top run 32 with slice run 15) | slice run 20, top run 34, `make checks-flat CHECKS_STAGE=final` on top run 32 |
 | Configuration clock | 400 MHz, 75 ps setup uncertainty | met in sign-off; +865.1 ps routed and extracted in the flow | top run 34 |
-| Hold | met at every corner | slice +8.2 ps at FF in sign-off; top +1.3 ps at SS (a slice output into a strip register), +9.5 ps at FF; flat +3.4 ps at FF in func | slice run 15, top run 34, `make checks-flat CHECKS_STAGE=final` on top run 32 |
-| Registers on port paths | within 5 % of the period of the mean arrival | slice 31.3 ps at SS in sign-off (54.4 ps on 1 register in slice run 14); top 31.5 ps at SS in sign-off | slice run 15, top run 34 |
+| Hold | met at every corner | slice +5.6 ps at FF and +13.1 ps at SS in sign-off (slice run 20); top +1.3 ps at SS (a slice output into a strip register), +9.5 ps at FF (top run 34); flat +3.4 ps at FF in func (top run 32, before the flat check judged SS and took the top's own port reference) | slice run 20, top run 34, `make checks-flat CHECKS_STAGE=final` on top run 32 |
+| Registers on port paths | within 5 % of the period of the mean arrival | slice 29.1 ps in sign-off (slice run 20); top 31.5 ps at SS in sign-off (top run 34) | slice run 20, top run 34 |
 | Throughput | 32 symbols a cycle | 32.0 | bench `test=workload` |
 | Scan | full scan, chains of at most 1,000 flops | slice 8 chains of at most 770, top 12 of at most 886 (76 with the slices'); every chain of the final netlists shifts | slice run 15, top run 32 (the same netlist as top run 34), `scripts/checks/scan_shift.py` on the final databases |
 | Outline | 2:1, long side south | 745.2 x 372.6 um | top run 17 |
@@ -349,7 +320,7 @@ those over all levels come from the project's own checks.
 | Channels between slices | at most 12 um | 10.152 um | top run 17 |
 | Layers | slice M1 to M6, top M1 to M7, supply M8 and M9 | both routed with no router violation; sign-off's routing passes on both, and drc finds no judged marker on either (the slice in 58 of 288 windows with each of three seeds, the top in 570 of 2,850 windows) | slice run 15, top run 34 |
 | SLVT share | at most 32 % | slice 0.7 %, top 0.1 %, all levels 0.7 % routed (`make checks-targets CHECKS_STAGE=final`) | slice run 15, top run 32 |
-| Static IR drop | at most 2.5 % a rail (1.8 % top, 0.7 % slice) | slice 0.58 % and top 1.74 % (VSS) in sign-off, 2.3 % over both levels; the top's figure is an estimate | slice run 15, top run 34 |
+| Static IR drop | at most 2.5 % a rail (1.8 % top, 0.7 % slice) | slice 0.52 % (slice run 20) and top 1.74 % (VSS, top run 34) in sign-off, 2.3 % over both levels; the top's figure is an estimate | slice run 20, top run 34 |
 | Write-back bound | 7 cycles | 7 cycles (16 of 16 updates on slice run 15's database); assertion on in every bench run | `scripts/checks/targets.tcl` |
 | Placed cells | about 222,000 and 128 macros | 575,552 placed (slice run 4, top run 9; the plan's size is corrected to 576,000); 643,898 routed, taps and fill aside, 1.6 % over the window of a tenth (`cells_all_levels` pending); 612,182 at global route in the rebuild (8 x 72,196 + 34,614), before its ECO stages | slice run 15, top runs 31 to 34; slice run 16, top run 35 |
 
