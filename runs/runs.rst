@@ -1189,3 +1189,53 @@ not make. The records beside this table give the causes and fixes.
      - 0
      - 5,715.6
      - :doc:`slice_run19`
+   * - nlc_slice
+     - 20
+     - eco_patch
+     - -15.6
+     - -15.6
+     - +8.9
+     - -
+     - 0
+     - 9,453.9
+     - :doc:`slice_run20`
+   * - nlc_slice
+     - 20
+     - eco_patch_swap
+     - +6.1
+     - 0.0
+     - +8.9
+     - -
+     - -
+     - 9,453.9
+     - :doc:`slice_run20`
+   * - nlc_slice
+     - 20
+     - final
+     - +6.1
+     - 0.0
+     - +5.6
+     - -
+     - -
+     - 20,477.3 (with fill)
+     - :doc:`slice_run20`
+   * - nlc
+     - 41
+     - eco_clock
+     - +55.3
+     - 0.0
+     - -85.8
+     - -
+     - 0
+     - 5,715.6
+     - :doc:`slice_run20`
+   * - nlc
+     - 41
+     - eco
+     - +56.0
+     - 0.0
+     - -6.3
+     - -
+     - 0
+     - 5,827.2
+     - :doc:`slice_run20`
