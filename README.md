@@ -10,18 +10,18 @@ configuration packet network. Eight placed copies of the hardened partition
 `nlc_slice` each correct four positions on both polarizations, with 16
 `fakeregfile_64x64` table macros each, 128 in all. The process is ASAP7.
 
-<img src="doc/pictures/nlc_slice_routed.png" alt="Routed slice" width="120" align="right">
+<img src="doc/pictures/nlc_slice_run20_routed.png" alt="Routed slice" width="120" align="right">
 
-The picture shows the routed slice of slice run 15, the final database
-(81.0 x 318.6 um), with the supply grid left out: the 16 table macros in
-two columns along the edges with their pins facing the logic, the M5 wires
-that dominate the view, and the filled band at the top where the placer left
-rows empty. It was drawn by `scripts/routed_picture.tcl` and reduced with
-ImageMagick; `doc/pictures/nlc_slice_placed.png` shows slice run 7 placed,
+The picture shows the routed slice of slice run 20, the signed-off final
+database (81.0 x 318.6 um), with the supply grid left out: the 16 table
+macros in two columns along the edges with their pins facing the logic, the
+M5 wires that dominate the view, and the band at the top where the placer
+left rows empty. It was drawn by `scripts/routed_picture.tcl` at 0.1 um a
+pixel and reduced with ImageMagick; `doc/pictures/nlc_slice_routed.png`
+shows slice run 15, `doc/pictures/nlc_slice_placed.png` slice run 7 placed,
 and `doc/pictures/nlc_routed.png` the final top level of top run 30: eight
 slices over the 51.84 um strip along the south edge, where all of the top's
-own wiring runs (top runs 31 to 34 change only cell flavors and the supply
-straps over the slices, no signal wire).
+own wiring runs.
 
 ## Status
 
