@@ -111,12 +111,14 @@ $(SLICE_KIT_VIEWS) &: build/nlc_slice/kit/kit.odb eco/kit/slice_views.tcl flow/c
 	done
 
 build/nlc_slice/kit/kit.odb: build/nlc_slice/final/final.odb $(KIT) eco/kit/nlc_slice.tcl eco/kit/kit.tcl flow/common/annotation.tcl \
-    eco/kit/swap_banned.tcl eco/kit/extract.tcl
+    eco/kit/swap_banned.tcl eco/kit/extract.tcl eco/kit/vt_only.tcl
 	mkdir -p $(@D)
 	openroad -no_init -exit -threads $(SLICE_THREADS) eco/kit/nlc_slice.tcl > $(@D)/kit.log 2>&1 \
 	    || { tail -30 $(@D)/kit.log; exit 1; }
 	DATABASE=$@ BANNED=$(KIT) REPORT=$(@D)/banned.txt openroad -no_init -exit eco/kit/banned_instances.tcl \
 	    > $(@D)/banned.log 2>&1 || { tail -30 $(@D)/banned.log; exit 1; }
+	START=build/nlc_slice/final/final.odb FINAL=$@ REPORT=$(@D)/vt_only.txt openroad -no_init -exit eco/kit/vt_only.tcl \
+	    > $(@D)/vt_only.log 2>&1 || { tail -30 $(@D)/vt_only.log; exit 1; }
 	@cat $(@D)/figures.txt
 
 # Kit update of the signed-off top on the slices' updated views, its GDS with the updated
@@ -133,12 +135,14 @@ $(TOP_KIT_VIEWS) &: build/nlc/kit/kit.odb eco/kit/top_views.tcl flow/common/anno
 	done
 
 build/nlc/kit/kit.odb: build/nlc/final/final.odb $(SLICE_KIT_VIEWS) $(KIT) eco/kit/nlc.tcl eco/kit/kit.tcl flow/common/annotation.tcl \
-    eco/kit/swap_banned.tcl eco/kit/extract.tcl
+    eco/kit/swap_banned.tcl eco/kit/extract.tcl eco/kit/vt_only.tcl
 	mkdir -p $(@D)
 	openroad -no_init -exit -threads $(TOP_THREADS) eco/kit/nlc.tcl > $(@D)/kit.log 2>&1 \
 	    || { tail -30 $(@D)/kit.log; exit 1; }
 	DATABASE=$@ BANNED=$(KIT) REPORT=$(@D)/banned.txt openroad -no_init -exit eco/kit/banned_instances.tcl \
 	    > $(@D)/banned.log 2>&1 || { tail -30 $(@D)/banned.log; exit 1; }
+	START=build/nlc/final/final.odb FINAL=$@ REPORT=$(@D)/vt_only.txt openroad -no_init -exit eco/kit/vt_only.tcl \
+	    > $(@D)/vt_only.log 2>&1 || { tail -30 $(@D)/vt_only.log; exit 1; }
 	@cat $(@D)/figures.txt
 
 build/nlc/kit/nlc.gds: build/nlc/kit/kit.odb build/nlc_slice/kit/nlc_slice.gds flow/nlc/gds.sh flow/nlc/slice_gds.py

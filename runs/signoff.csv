@@ -26,3 +26,16 @@ nlc_slice,setup_slack_ns,0.006073
 nlc_slice,synth_cells,64508
 nlc_slice,timed_endpoints,27638
 nlc_slice,wire_length_um,625866
+nlc_slice_kit,bench_symbols_per_cycle,32
+nlc_slice_kit,cell_area_um2,9347.11
+nlc_slice_kit,core_area_um2,25376.2
+nlc_slice_kit,die_area_um2,25806.6
+nlc_slice_kit,excepted_endpoints,0
+nlc_slice_kit,exceptions,2
+nlc_slice_kit,hold_slack_ns,0.004299
+nlc_slice_kit,period_ns,1
+nlc_slice_kit,power_mw,147.573
+nlc_slice_kit,setup_slack_ns,0.005338
+nlc_slice_kit,synth_cells,64508
+nlc_slice_kit,timed_endpoints,27638
+nlc_slice_kit,wire_length_um,625866

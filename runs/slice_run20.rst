@@ -106,3 +106,33 @@ clock-pin slew 54.2 ps (limit 60; slice run 19: 68.7 ps), IR drop 0.52 %
 no router violation, lvs, equiv, gatesim, mutants and coverage among the rest.
 ``make -o build/nlc_slice/final/final.odb CHECKS_STAGE=final checks-slice``:
 every one of the slice's 8 chains shifts.
+
+Kit update of slice run 20
+--------------------------
+
+``make -o build/nlc_slice/final/final.odb kit slice-kit``: 128 banned
+instances swapped to LVT, none left (the banned-instance report); at the
+updated kit the slice read setup -26.2 ps and hold +3.4 ps, and 723 hold, 93
+setup and 2 slew swaps brought it to +5.3 ps and +4.3 ps, 23 pins left over 310
+ps of slew in the stage's reading; the annotation check passed; GDS and views
+at the updated kit followed. The first attempt stopped before its timing: the
+rule that chose the SPEF divider for a flat database failed on the slice's
+names, which hold both escaped and plain slashes; ``read_block_spef`` now
+reads a flat database with '|' only where its names hold plain slashes alone.
+
+``signoff run signoff/nlc_slice_kit.toml -j 3 --record`` (36 minutes):
+``SIGNOFF FAIL nlc_slice_kit: 27 passed; failed: frozen``. Setup +5.3 ps at
+SS, hold +4.3 ps at FF, port skew 32.8 ps, clock-pin slew 56.2 ps, IR 0.52 %,
+drc, lvs, routing, equiv, gatesim and the rest pass at the updated kit. The
+one failure is ``frozen``'s logic comparison: 2,528 changes, first
+``clear_addr[0]`` from ``_2185_.Y`` on. The two structural netlists that the
+check wrote (``frozen/start.v`` and ``frozen/final.v``) differ only in cell
+flavors; the check reads the start with the updated kit's Liberty, in which
+the banned cells have no function, so every cone through a swapped banned
+instance reads as changed. It stands in ``signoff/pending`` as a tool row, and
+the project's own check ``eco/kit/vt_only.tcl`` (run by ``make slice-kit`` and
+``make top-kit`` after the banned-instance report, and seen to fail on a
+drive change, a moved instance, a disconnected pin and a missing database in
+``make kit-test``) compares instance names, places, orientations, pins' nets,
+ports and every net's wire: on slice run 20's kit update, 465,747 instances,
+946 flavor swaps, nothing else changed (40 s).

@@ -233,6 +233,51 @@ expect_failure "names no master" "banned_instances.tcl with a banned list of no 
 expect_failure "missing or empty" "banned_instances.tcl on a missing database" \
     report "$work/none.odb" "$banned"
 
+# Check the threshold-voltage-only check on a two-cell database and its edits
+cat > "$work/vt.tcl" <<'TCL'
+set platform $::env(FLOW_HOME)/platforms/asap7
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+set db [ord::get_db]
+set chip [odb::dbChip_create $db [$db getTech]]
+set block [odb::dbBlock_create $chip vt_test]
+set a [odb::dbInst_create $block [$db findMaster INVx1_ASAP7_75t_L] a]
+set b [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] b]
+$a setLocation 1080 1080
+$a setPlacementStatus PLACED
+$b setLocation 2160 1080
+$b setPlacementStatus PLACED
+set net [odb::dbNet_create $block n]
+[$a findITerm Y] connect $net
+[$b findITerm A] connect $net
+write_db $::env(WORK)/vt_start.odb
+$a swapMaster [$db findMaster INVx1_ASAP7_75t_SL]
+write_db $::env(WORK)/vt_swapped.odb
+$b swapMaster [$db findMaster BUFx3_ASAP7_75t_L]
+write_db $::env(WORK)/vt_other_cell.odb
+$b swapMaster [$db findMaster BUFx2_ASAP7_75t_L]
+$b setLocation 3240 1080
+write_db $::env(WORK)/vt_moved.odb
+$b setLocation 2160 1080
+[$b findITerm A] disconnect
+write_db $::env(WORK)/vt_unhooked.odb
+puts "test: vt databases written"
+TCL
+if ! WORK=$work openroad -no_init -exit "$work/vt.tcl" > "$work/vt.log" 2>&1; then
+    tail -5 "$work/vt.log"
+    echo "FAIL: cannot build the vt test databases"
+    exit 1
+fi
+vt_only() {
+    START=$work/vt_start.odb FINAL=$1 REPORT=$work/vt_report.txt openroad -no_init -exit eco/kit/vt_only.tcl
+}
+expect_pass "vt_only.tcl on a flavor swap" vt_only "$work/vt_swapped.odb"
+expect_failure "another cell" "vt_only.tcl on a drive change" vt_only "$work/vt_other_cell.odb"
+expect_failure "moved" "vt_only.tcl on a moved instance" vt_only "$work/vt_moved.odb"
+expect_failure "pins" "vt_only.tcl on a disconnected pin" vt_only "$work/vt_unhooked.odb"
+expect_failure "missing or empty" "vt_only.tcl on a missing database" vt_only "$work/none.odb"
+
 # Read the derived SLVT Liberty files at TT
 cat > "$work/liberty.tcl" <<'TCL'
 suppress_message STA 1212
