@@ -68,7 +68,7 @@ $(CHECKS_BUILD)/routed/nlc_slice/%.spef: build/nlc_slice/final/nlc_slice_%.spef
 	rm -f $@
 	cp $< $@
 
-$(CHECKS_BUILD)/routed/nlc/%.spef: build/nlc/eco_patch/eco_patch.spef
+$(CHECKS_BUILD)/routed/nlc/%.spef: build/nlc/eco_slew/eco_slew.spef
 	mkdir -p $(@D)
 	rm -f $@
 	cp $< $@

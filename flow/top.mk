@@ -11,14 +11,17 @@ TOP_THREADS_drt := 6
 TOP_THREADS_eco_clock := 10
 TOP_THREADS_eco := 10
 TOP_THREADS_eco_patch := 10
+TOP_THREADS_eco_slew := 10
 TOP_STAGES := floorplan pins rows pdn scan gpl repair dpl
-TOP_TREE_STAGES := cts_repair grt drt eco_clock eco eco_swap eco_patch final
+TOP_TREE_STAGES := cts_repair grt drt eco_clock eco eco_swap eco_patch eco_slew final
 TOP_INPUTS_eco_clock := flow/common/eco.tcl flow/common/eco_round.tcl flow/common/extract.tcl flow/common/cuts.tcl flow/nlc/eco_routing.tcl \
     flow/common/eco_full.tcl flow/common/eco_full_route.tcl
 TOP_INPUTS_eco := $(TOP_INPUTS_eco_clock) flow/nlc/reset_hold.tcl
 TOP_INPUTS_eco_swap := flow/common/eco.tcl flow/common/eco_swap.tcl flow/nlc/reset_hold.tcl
 TOP_INPUTS_eco_patch := $(TOP_INPUTS_eco_swap) flow/common/eco_patch.tcl flow/common/eco_capture.tcl flow/nlc/slice_straps.tcl \
     flow/common/eco_guided.tcl flow/common/eco_guided_route.tcl flow/common/extract.tcl flow/common/cuts.tcl flow/nlc/eco_routing.tcl
+TOP_INPUTS_eco_slew := flow/common/eco.tcl flow/common/eco_guided.tcl flow/common/eco_guided_route.tcl flow/common/extract.tcl \
+    flow/common/cuts.tcl flow/nlc/eco_routing.tcl flow/nlc/reset_hold.tcl
 TOP_INPUTS_final := flow/nlc/final_db.tcl
 TOP_COMMON := flow/common/platform.tcl flow/common/stage.tcl flow/common/kit_margin.tcl flow/common/derates.tcl \
     flow/common/scan.tcl flow/nlc/settings.tcl flow/nlc/bumps.tcl constraints/nlc.sdc
@@ -33,7 +36,7 @@ top_openroad = openroad -no_init -exit -threads $(or $(TOP_THREADS_$(1)),$(TOP_T
 # against the routed slice's own timing, and hand sign-off the abstract that it compares.
 TOP_SLICE_VIEWS := $(patsubst $(SLICE_BUILD)/final/%,$(TOP_BUILD)/slice/%,$(SLICE_VIEWS))
 TOP_EARLY_SLICE_VIEWS := $(patsubst $(SLICE_BUILD)/final/%,$(TOP_BUILD)/slice_early/%,$(SLICE_VIEWS))
-TOP_FINAL_VIEW_STAGES := eco_clock eco eco_swap eco_patch final
+TOP_FINAL_VIEW_STAGES := eco_clock eco eco_swap eco_patch eco_slew final
 top_views = $(if $(filter $(TOP_FINAL_VIEW_STAGES),$(1)),$(TOP_SLICE_VIEWS),$(TOP_EARLY_SLICE_VIEWS))
 top_view_dir = $(if $(filter $(TOP_FINAL_VIEW_STAGES),$(1)),$(TOP_BUILD)/slice,$(TOP_BUILD)/slice_early)
 
@@ -107,7 +110,7 @@ $(TOP_BUILD)/final/nlc.gds: $(TOP_BUILD)/final/final.odb flow/nlc/gds.sh flow/nl
 	flow/nlc/gds.sh > $(TOP_BUILD)/final/gds.log 2>&1 || { tail -30 $(TOP_BUILD)/final/gds.log; exit 1; }
 
 # Abstract and one timing view per corner, each corner in a session of its own
-$(TOP_VIEWS) &: $(TOP_BUILD)/final/final.odb $(TOP_BUILD)/eco_patch/eco_patch.odb flow/nlc/views.tcl flow/nlc/abstract.tcl \
+$(TOP_VIEWS) &: $(TOP_BUILD)/final/final.odb $(TOP_BUILD)/eco_slew/eco_slew.odb flow/nlc/views.tcl flow/nlc/abstract.tcl \
     flow/common/annotation.tcl
 	rm -f $(TOP_VIEWS)
 	for corner in SS FF TT; do \

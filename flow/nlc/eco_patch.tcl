@@ -2,7 +2,8 @@
 # (flow/common/eco_swap.tcl, flow/common/eco_capture.tcl, flow/common/eco_patch.tcl), the
 # slices' M7 straps moved (flow/nlc/slice_straps.tcl), and buffers for the last hold and
 # slew misses, routed again inside the first route's guides (flow/common/eco_guided.tcl).
-# The stage extracts its own wires (eco_patch.spef), which the final stage and the views read.
+# The stage extracts its own wires (eco_patch.spef), which the slew stage reads
+# (flow/nlc/eco_slew.tcl).
 
 source flow/nlc/settings.tcl
 source flow/common/tree.tcl

@@ -6,7 +6,7 @@ source flow/nlc/settings.tcl
 source flow/common/tree.tcl
 # The swap stage may have placed RVT cells (flow/common/eco_swap.tcl)
 lappend flavors R
-open_tree_stage final eco_patch
+open_tree_stage final eco_slew
 source flow/nlc/tree_constraints.tcl
 
 # Fill the empty sites with fill of each row's Vt. Fill cells carry only the rails, so routed
@@ -15,9 +15,9 @@ filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL F
     FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 check_placement
 
-# Time the patch's extraction of the routed wires (fill has no signal pin)
+# Time the slew stage's extraction of the routed wires (fill has no signal pin)
 foreach corner {SS FF} {
-    read_spef -corner $corner $build_dir/eco_patch/eco_patch.spef
+    read_spef -corner $corner $build_dir/eco_slew/eco_slew.spef
 }
 save_stage [clock_figures]
 write_def $build_dir/final/final.def

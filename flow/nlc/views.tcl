@@ -7,15 +7,15 @@ source flow/nlc/settings.tcl
 set corner $::env(CORNER)
 set final $build_dir/final
 
-# Read the patched top with the slices' final views, and time its routed wires from the
-# patch's extraction, as the final stage does: the final database, read back from its DEF,
+# Read the repaired top with the slices' final views, and time its routed wires from the
+# slew stage's extraction, as the final stage does: the final database, read back from its DEF,
 # leaves 21,665 drivers unannotated from that extraction and from its own (top run 40), so
 # it gives only the abstract. Fill has no signal pin.
 lappend flavors R
 read_platform_libs $corner
-read_db $build_dir/eco_patch/eco_patch.odb
+read_db $build_dir/eco_slew/eco_slew.odb
 set_platform_rules
-read_spef $build_dir/eco_patch/eco_patch.spef
+read_spef $build_dir/eco_slew/eco_slew.spef
 source flow/common/annotation.tcl
 check_annotation
 
@@ -33,4 +33,4 @@ write_timing_model -library_name nlc_$corner -cell_name nlc $final/nlc_$corner.l
 if {$corner eq "SS"} {
     exec openroad -no_init -exit flow/nlc/abstract.tcl >@stdout 2>@1
 }
-puts "nlc views at $corner from $build_dir/eco_patch/eco_patch.odb with $build_dir/eco_patch/eco_patch.spef"
+puts "nlc views at $corner from $build_dir/eco_slew/eco_slew.odb with $build_dir/eco_slew/eco_slew.spef"
