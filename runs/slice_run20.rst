@@ -104,8 +104,11 @@ SS and hold +5.6 ps at FF (+13.1 ps at SS), port skew 29.1 ps (limit 50),
 clock-pin slew 54.2 ps (limit 60; slice run 19: 68.7 ps), IR drop 0.52 %
 (limit 0.7 %), no drc marker judged on the deck's 58 windows of the die's 288,
 no router violation, lvs, equiv, gatesim, mutants and coverage among the rest.
-``make -o build/nlc_slice/final/final.odb CHECKS_STAGE=final checks-slice``:
-every one of the slice's 8 chains shifts.
+``make -o build/nlc_slice/final/final.odb CHECKS_STAGE=final checks-slice``
+passed first on the checks' netlist of slice run 19, which ``-o`` kept from
+being written again from the new final database; with that netlist removed
+first, the same command wrote slice run 20's netlist, and every one of its 8
+chains shifts.
 
 Kit update of slice run 20
 --------------------------

@@ -230,7 +230,10 @@ slice's scan-out buffers share their names with their nets until the ECO
 stage renames such nets, so a netlist written before it cannot be read by
 Yosys; the project's checks on final databases must be run with make's
 `-o` on those databases while a level's views are newer than its ECO, or
-make runs the ECO again (it did once here, and was stopped); the slice's own
+make runs the ECO again (it did once here, and was stopped), and with `-o`
+the checks' netlists (`build/checks/netlist/`) are not written again from a
+new final database unless they are removed first (the first scan check of
+slice run 20 ran on slice run 19's netlist so, and was run again); the slice's own
 drc ran on 58 of its 288 windows and found none of the 9,190 `M4.W.3`
 markers that the top's windows found on the slice's macro-grid vias, so the
 slice's drc pass does not cover its macro columns (the windows that it
