@@ -139,3 +139,48 @@ drive change, a moved instance, a disconnected pin and a missing database in
 ``make kit-test``) compares instance names, places, orientations, pins' nets,
 ports and every net's wire: on slice run 20's kit update, 465,747 instances,
 946 flavor swaps, nothing else changed (40 s).
+
+Top run 41
+----------
+
+``make top-final`` (beside the slice's sign-off and kit update): ``eco_clock``
+on slice run 20's views read the same figures as top run 40's (33,343 cells,
+setup +55.3 ps, hold -85.8 ps before its repair; 28 minutes); ``eco`` routed the
+top again with no violation, 34,436 cells, +56.0 ps and -6.3 ps extracted;
+``eco_swap`` (1,830 hold swaps) left -3.6 ps at FF. The patch swapped 41
+drivers for slew and one capturing register, then put 210 hold buffers at
+the pins of the endpoints under their margin (4,348 endpoints under 21.8 ps
+at some corner) and 50 slew buffers, and routed every net again in its guides
+with no violation after 4 passes (peak 10.3 GB, 29 minutes for the stage):
+setup +55.7 ps, hold +11.9 ps on its own extraction. Final stage, GDS and
+views followed.
+
+``signoff run signoff/nlc.toml -j 8 --record`` on that top: slack passed (33
+items: setup and hold met at every corner in both modes, among them
+``scan_in[50]``, which top run 40 missed by 7.9 ps), with clocks, lvs,
+routing, ir, gatesim (22 of 22), mutants and the rest, but ``electrical``
+failed on five pins over 320 ps of slew at SS::
+
+    patch_slew_010891/Y           402.2 ps
+    g_strip[6].u_strip/_1387_/Y   369.2 ps
+    g_strip[0].u_bus/_278_/Y      344.7 ps
+    g_strip[0].u_bus/_289_/Y      329.5 ps
+    place4699/A                   325.8 ps
+
+The flow's own extraction reads the same figures on the patched database (a
+probe). ``patch_slew_010891`` is the patch's buffer for the eight slices'
+``test_mode`` pins: placed halfway between the input's buffer and the pins'
+center, it drives 640 um of strip alone (614 ps at the farthest slice pin).
+The three inverters each drive one slice pin 137 to 145 um away; the patch
+read those nets under 290 ps before its route, which moved their wires. The
+run was stopped in its drc (193 of 570 windows, none judged at that point)
+once the slew stage below had its result, so that the top's sign-off could
+run on the repaired layout.
+
+The slew stage (``flow/nlc/eco_slew.tcl``, after the patch) reads the
+patch's extraction, repairs with ``repair_design`` to 10 % under the limit
+(288 ps), routes every net again in its guides and fails on any pin over 320
+ps on its own extraction. On top run 41 it read 21 pins over 320 ps (the five
+above and the slices' pins behind them; the eight ``test_mode`` pins up to
+613.8 ps), and ``repair_design`` found 23 nets, resized 6 drivers and put in
+31 buffers.
