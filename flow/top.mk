@@ -20,7 +20,7 @@ TOP_INPUTS_eco := $(TOP_INPUTS_eco_clock) flow/nlc/reset_hold.tcl
 TOP_INPUTS_eco_swap := flow/common/eco.tcl flow/common/eco_swap.tcl flow/nlc/reset_hold.tcl
 TOP_INPUTS_eco_patch := $(TOP_INPUTS_eco_swap) flow/common/eco_patch.tcl flow/common/eco_capture.tcl flow/nlc/slice_straps.tcl \
     flow/common/eco_guided.tcl flow/common/eco_guided_route.tcl flow/common/extract.tcl flow/common/cuts.tcl flow/nlc/eco_routing.tcl
-TOP_INPUTS_eco_slew := flow/common/eco.tcl flow/common/eco_guided.tcl flow/common/eco_guided_route.tcl flow/common/extract.tcl \
+TOP_INPUTS_eco_slew := flow/common/eco.tcl flow/common/eco_swap.tcl flow/common/eco_guided.tcl flow/common/eco_guided_route.tcl flow/common/extract.tcl \
     flow/common/cuts.tcl flow/nlc/eco_routing.tcl flow/nlc/reset_hold.tcl
 TOP_INPUTS_final := flow/nlc/final_db.tcl
 TOP_COMMON := flow/common/platform.tcl flow/common/stage.tcl flow/common/kit_margin.tcl flow/common/derates.tcl \

@@ -173,8 +173,8 @@ probe). ``patch_slew_010891`` is the patch's buffer for the eight slices'
 center, it drives 640 um of strip alone (614 ps at the farthest slice pin).
 The three inverters each drive one slice pin 137 to 145 um away; the patch
 read those nets under 290 ps before its route, which moved their wires. The
-run was stopped in its drc (193 of 570 windows, none judged at that point)
-once the slew stage below had its result, so that the top's sign-off could
+run is to be stopped in its drc (193 of 570 windows done at 19:10, not
+judged) once the slew stage below had its result, so that the top's sign-off could
 run on the repaired layout.
 
 The slew stage (``flow/nlc/eco_slew.tcl``, after the patch) reads the

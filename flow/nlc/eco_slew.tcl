@@ -16,6 +16,7 @@
 source flow/nlc/settings.tcl
 source flow/common/tree.tcl
 source flow/common/eco.tcl
+source flow/common/eco_swap.tcl
 source flow/common/eco_guided.tcl
 
 lappend flavors R
