@@ -59,11 +59,14 @@ dict for {name slack} $before {
 # Routing as in grt.tcl
 source flow/nlc/eco_routing.tcl
 
-# Repair to 10 % under the limit (288 ps), then route again inside the guides
+# Repair to 25 % under the limit (240 ps), then route again inside the guides. With 10 %
+# (288 ps), the guided route moved an untouched strip bus net to a slice pin from under 288
+# ps to 355.6 ps at the slice's pin (top run 41: g_strip[0].u_bus/_283_ to
+# u_slice_0/reg_wdata[8]), so the margin covers what a route of the whole top moves.
 set cells_before [llength [[ord::get_db_block] getInsts]]
 lassign [repair_routed_guided {
     set_max_transition $slew_limit [current_design]
-    repair_design -slew_margin 10
+    repair_design -slew_margin 25
     global_connect
 } $eco_corners] routed violations
 set added [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}]
