@@ -29,10 +29,13 @@ The slice **`nlc_slice`** at this commit is **signed off**: slice run 20,
 built by the flow of 973345b on the RTL of 182445a, passes `signoff run
 signoff/nlc_slice.toml` (SIGNOFF PASS, 27 checks, `build/signoff/nlc_slice`,
 recorded in `runs/signoff.csv`; figures below). The top **`nlc`** is **not
-signed off** at this commit: top run 41, its ECO on slice run 20's views with
-the flow of 986ba1e, is being built, and the last top to reach sign-off, top
-run 40 on slice run 19, failed it (below). The kit update of the slice has run
-on slice run 20; its sign-off and the top's kit update have not ended.
+signed off** at this commit. Top run 41, its ECO on slice run 20's views,
+passed slack in sign-off at every corner and mode but failed `electrical` on
+five pins over 320 ps of slew that its patch's route left; the slew stage
+that mends them (`flow/nlc/eco_slew.tcl`, 240 ps target) is running, and the
+top's sign-off, the checks over both levels and the top's kit update follow
+it. The kit update of the slice has run on slice run 20, and its sign-off
+fails only on a tool row (`signoff/pending`).
 
 Since the last signed-off pair (slice run 15, top run 34, flow of a97f470):
 
