@@ -1239,3 +1239,23 @@ not make. The records beside this table give the causes and fixes.
      - 0
      - 5,827.2
      - :doc:`slice_run20`
+   * - nlc
+     - 41
+     - eco_swap
+     - +56.0
+     - 0.0
+     - -3.6
+     - -
+     - -
+     - 5,827.2
+     - :doc:`slice_run20`
+   * - nlc
+     - 41
+     - eco_patch
+     - +55.7
+     - 0.0
+     - +11.9
+     - -
+     - 0
+     - 5,847.7
+     - :doc:`slice_run20`
