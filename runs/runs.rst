@@ -1259,3 +1259,23 @@ not make. The records beside this table give the causes and fixes.
      - 0
      - 5,847.7
      - :doc:`slice_run20`
+   * - nlc
+     - 41
+     - eco_slew
+     - +55.9
+     - 0.0
+     - +6.1
+     - -
+     - 0
+     - 5,857.7
+     - :doc:`slice_run20`
+   * - nlc
+     - 41
+     - final
+     - +55.9
+     - 0.0
+     - +4.6
+     - -
+     - -
+     - 38,318.6 (with fill)
+     - :doc:`slice_run20`

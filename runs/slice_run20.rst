@@ -184,3 +184,14 @@ ps on its own extraction. On top run 41 it read 21 pins over 320 ps (the five
 above and the slices' pins behind them; the eight ``test_mode`` pins up to
 613.8 ps), and ``repair_design`` found 23 nets, resized 6 drivers and put in
 31 buffers.
+
+The first slew stage, to 288 ps, left two pins over the limit after its
+guided route: ``g_strip[0].u_bus/_283_/Y`` (355.6 ps) into
+``u_slice_0/reg_wdata[8]`` (364.1 ps), a net that ``repair_design`` had not
+touched and that the route of the whole top moved, and the stage stopped on
+them. Run again to 240 ps (25 % under the limit), ``repair_design`` found 99
+nets, resized 48 drivers and put in 90 buffers; the guided route ended with no
+violation after 4 passes (peak 10.4 GB, 23 minutes for the stage), and the
+stage's own extraction reads no pin over 320 ps, setup +55.9 ps and hold +6.1
+ps (34,786 cells). The final stage reads +55.9 ps and +4.6 ps; GDS and views
+followed.
