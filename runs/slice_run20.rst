@@ -195,3 +195,7 @@ violation after 4 passes (peak 10.4 GB, 23 minutes for the stage), and the
 stage's own extraction reads no pin over 320 ps, setup +55.9 ps and hold +6.1
 ps (34,786 cells). The final stage reads +55.9 ps and +4.6 ps; GDS and views
 followed.
+
+With the tool row in ``signoff/pending``, the same sign-off run again
+(``-j 2``, beside the top's runs) reads ``SIGNOFF OPEN nlc_slice_kit: 27
+passed; open: frozen`` (recorded).
