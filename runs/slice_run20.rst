@@ -199,3 +199,40 @@ followed.
 With the tool row in ``signoff/pending``, the same sign-off run again
 (``-j 2``, beside the top's runs) reads ``SIGNOFF OPEN nlc_slice_kit: 27
 passed; open: frozen`` (recorded).
+
+Checks over both levels on slice run 20 and top run 41
+------------------------------------------------------
+
+``make -o build/nlc_slice/final/final.odb -o build/nlc/final/final.odb -o
+build/nlc/eco_patch/eco_patch.odb CHECKS_STAGE=final checks-top four-state``,
+with the checks' top netlist removed first so that it was written from the
+new final database. Flat timing of both final netlists with the slew stage's
+and the slice's own extractions, the port budgets counted from the top's own
+registers (``g_strip[5].u_strip/soft_t2_current[34]`` at SS and
+``g_strip[0].u_strip/corr_out_data[89]`` at FF for ``sym_clk``):
+
+- SS, functional mode: setup +6.1 ps, hold +12.1 ps; kit margin 36.6 ps in the
+  update loop and 206.9 ps on the strip (at least 25 ps); the symbol reset
+  flag's set path 285.8 ps to ``cfg_in_ready``'s register, slack 682.2 ps.
+  PASS.
+- FF, functional mode: setup +243.2 ps, hold -2.7 ps (-4.2 ps in all): from
+  ``scan_in[32]`` into ``u_slice_4`` (-2.7 ps), from ``scan_in[26]`` into
+  ``u_slice_3`` (-1.2 ps) and from ``g_strip[1].u_strip/win_soft[98]`` into
+  ``u_slice_1/soft_symbol[50]`` (-0.2 ps). FAIL. Sign-off, which reads the
+  slices' views, meets hold there; the patch's margin on the slices' pins (3
+  ps over 5 % of the slice's insertion delay) left these three paths 0.2 to
+  2.7 ps short in flat timing, and the slew stage, which came after it, took
+  hold from 11.9 ps to 6.1 ps in the flow's own reading.
+
+Kit update of top run 41
+------------------------
+
+``make top-kit`` (after the slice's): the top's final database, read back
+from its DEF with its names' slashes made plain, took every loaded driver's
+parasitics from its extraction at the updated rules (962 drivers without
+loads left out). No banned instance; at the updated kit and capacitance the
+top read setup +44.6 ps and hold +0.4 ps, and 3,160 hold swaps and 436
+capturing-register swaps brought hold to +2.4 ps; one pin left over 310 ps in
+the stage's reading. ``eco/kit/vt_only.tcl``: 1,158,236 instances (fill
+included), 3,596 flavor swaps, nothing else changed. GDS with the updated
+slice merged, abstract and views at the updated kit followed.
