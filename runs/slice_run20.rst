@@ -236,3 +236,12 @@ capturing-register swaps brought hold to +2.4 ps; one pin left over 310 ps in
 the stage's reading. ``eco/kit/vt_only.tcl``: 1,158,236 instances (fill
 included), 3,596 flavor swaps, nothing else changed. GDS with the updated
 slice merged, abstract and views at the updated kit followed.
+
+The make stopped at the flat check, so ``checks-targets`` and ``four-state``
+were run after it with the same ``-o`` options: slice utilization 52.0 %, SLVT
+1.6 % in the slice, 0.1 % in the top and 1.5 % over all levels, 614,730
+cells over all levels (34,786 + 8 x 72,493), 1.07 of the plan's 576,000 and
+inside its window of a tenth, so the pending row of top runs 31 to 34
+(643,898 cells) is removed; the write-back bound holds (16 of 16 updates, 7
+cycles); ``FOUR-STATE PASS``. Every one of the 76 chains over the whole top
+shifts.

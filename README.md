@@ -28,14 +28,13 @@ own wiring runs.
 The slice **`nlc_slice`** at this commit is **signed off**: slice run 20,
 built by the flow of 973345b on the RTL of 182445a, passes `signoff run
 signoff/nlc_slice.toml` (SIGNOFF PASS, 27 checks, `build/signoff/nlc_slice`,
-recorded in `runs/signoff.csv`; figures below). The top **`nlc`** is **not
-signed off** at this commit. Top run 41, its ECO on slice run 20's views,
-passed slack in sign-off at every corner and mode but failed `electrical` on
-five pins over 320 ps of slew that its patch's route left; the slew stage
-that mends them (`flow/nlc/eco_slew.tcl`, 240 ps target) is running, and the
-top's sign-off, the checks over both levels and the top's kit update follow
-it. The kit update of the slice has run on slice run 20, and its sign-off
-fails only on a tool row (`signoff/pending`).
+recorded in `runs/signoff.csv`; figures below). The top **`nlc`**, top run 41
+(its ECO on slice run 20's views, flow of 2dc2852), is **not signed off** at this commit:
+its sign-off is TOP_VERDICT. The flat check over both levels meets setup and
+hold at SS with the kit margin, but misses hold at FF by 2.7 ps on three paths
+into the slices (below). The kit update has run on both levels: the slice's
+sign-off at the updated kit is SIGNOFF OPEN on one tool row
+(`signoff/pending`), and the top's is TOP_KIT_VERDICT.
 
 Since the last signed-off pair (slice run 15, top run 34, flow of a97f470):
 
@@ -76,16 +75,24 @@ slice run 19 from the patch on (`runs/slice_run20.rst`); slice run 19 had
 failed only on one clock pin's slew (68.7 ps), which the patch's register
 move caused and 973345b avoids.
 
-**Top, top run 40 on slice run 19: SIGNOFF FAIL** (`build/signoff/nlc` until
-top run 41's sign-off replaces it): hold -7.9 ps at FF on `scan_in[50]` into
-`u_slice_6`, one strip register's data pin at 326 ps of slew against 320,
-gatesim from the bench's own monitor (fixed in e01313e; 22 of 22 items then
-pass on the same netlists) and `levels`; drc, clocks, crossings, equiv, lvs,
-routing, ir and mutants passed, setup +59.3 ps (`runs/slice_run19.rst`). The
-last signed-off top is top run 34 on slice run 15 (SIGNOFF PASS, 29 checks,
-setup +15.5 ps, hold +1.3 ps at SS and +9.5 ps at FF, IR 1.74 %;
-`runs/top_run34.rst`), whose database is not on this machine and predates the
-RTL change.
+**Top, top run 41 on slice run 20: TOP_VERDICT_BOLD** (`build/signoff/nlc`,
+recorded): TOP_FIGURES. Its first sign-off, before the slew stage, had failed
+`electrical` on five pins over 320 ps of slew that the patch's route left, and
+passed slack, among it `scan_in[50]`, which top run 40 had missed by 7.9 ps
+(`runs/slice_run20.rst`). The last signed-off top is top run 34 on slice run
+15 (SIGNOFF PASS, 29 checks; `runs/top_run34.rst`), whose database is not on
+this machine and predates the RTL change.
+
+Over both levels (`make checks-top CHECKS_STAGE=final`, with `-o` on the final
+databases and the checks' netlists written again): every one of the 76 chains
+over the whole top shifts; flat timing meets setup and hold at SS in both
+modes (setup +6.1 ps, hold +12.1 ps), holds the kit margin at SS (36.6 ps in
+the update loop, 206.9 ps on the strip, against 25 ps) and the symbol reset
+flag's path (285.8 ps, slack 682.2 ps), and meets setup at FF (+243.2 ps), but
+**misses hold at FF by 2.7 ps** in both modes on three paths into the slices
+(from `scan_in[32]` into `u_slice_4`, -2.7 ps; from `scan_in[26]` into
+`u_slice_3`, -1.2 ps; from a strip register into `u_slice_1`, -0.2 ps), which
+sign-off, reading the slices' views, meets.
 
 How these runs got here. The routed ECO routes the whole repaired block
 again from a timing-driven global route (`flow/common/eco_full.tcl`), since
@@ -118,20 +125,19 @@ move shorted two strip signals and overlapped the strip's straps at the
 slices' lower edges; the move now keeps 0.1 um from both and fails if it
 cannot (`runs/top_run34.rst`).
 
-Open next: top run 41's ECO stages, GDS and views on slice run 20's views and
-its sign-off; the project's checks over both final levels (flat timing at SS
-and FF in both modes with the kit margin and the symbol reset flag's path,
-scan, targets); the top's kit update from its final database and the sign-off
-of both levels at the updated kit (`signoff/nlc_slice_kit.toml`,
-`signoff/nlc_kit.toml`), all of which `make signoff` runs in that order. The
-kit update (`eco/kit/`, `make kit slice-kit top-kit`) derives the updated kit
-from the installed one (40 SLVT cells banned, wire capacitance raised), swaps
-banned cells to LVT, mends timing by threshold-voltage swaps at the updated
-capacitance, writes the updated views and GDS of both levels, and reports
-banned instances, failing on any. On slice run 20's final slice it swapped 128
-banned instances to LVT, none left; setup read -26.2 ps at the updated kit and
-+5.3 ps after its swaps (723 hold, 93 setup, 2 slew), hold +4.3 ps, 23 pins
-left over 310 ps of slew in the stage's reading (the limit is 320).
+Open next: the flat hold miss at FF (a larger margin on the slices' pins in
+the top's patch, or hold buffers after the slew stage, which took 5.8 ps of
+the patch's hold margin), then the top's sign-off again, and the sign-off of
+the top at the updated kit if it is not yet closed. The kit update
+(`eco/kit/`, `make kit slice-kit top-kit`) derives the updated kit from the
+installed one (40 SLVT cells banned, wire capacitance raised), swaps banned
+cells to LVT, mends timing by threshold-voltage swaps at the updated
+capacitance, writes the updated views and GDS of both levels, reports banned
+instances and checks that only flavors changed (`eco/kit/vt_only.tcl`), each
+failing on any finding. On slice run 20: 128 banned instances swapped, setup
+-26.2 ps at the updated kit and +5.3 ps after its swaps, hold +4.3 ps, 946
+flavor swaps in all; on top run 41: no banned instance, setup +44.6 ps, hold
++0.4 ps and +2.4 ps after 3,596 swaps.
 
 | Item | State |
 |---|---|
@@ -145,28 +151,33 @@ left over 310 ps of slew in the stage's reading (the limit is 320).
 | Slice sign-off | whole run on slice run 20 (`build/signoff/nlc_slice`, 31 minutes, recorded): SIGNOFF PASS, 27 checks. Slice run 19: FAIL on one clock pin's slew (68.7 ps at TT), everything else passing; slice run 15: SIGNOFF PASS (`build/signoff/nlc_slice_run15`, not on this machine) |
 | Top clock tree | top run 20: slice clock pins within 1.7 ps; top registers 427.3 ps behind them at SS against the early views' 417.3 ps, which the final views lower to 373.4 ps; 7,644 hold buffers |
 | Top route | top runs 22 and 24 (the same figures): global route +8.2 ps with no overflow; detailed route with no violation after 7 passes (43 minutes on six threads in top run 24), on the early abstract that covers the whole die. Top run 30's ECO on slice run 14's views: `eco_clock` and `eco` each route the whole top again (0 violations, 51 and 43 minutes on five threads), 823 hold buffers with the resets' hold timed; its swaps (2,449 hold). Top run 31's patch on slice run 15's views: swaps only (1 setup, 44 slew), no wire changed; top run 34's patch adds 33 capturing registers to RVT and moves the 592 M7 straps over the slices 0.54 um west (39 vias left out near signals and the strip's straps), no signal wire changed |
-| Top GDS | top run 34 with slice run 15's GDS merged, the slice's own cells renamed (292a75a), from a final database read back from its DEF with the slice's final abstract (33ed788) and its core kept (1d8f772) |
-| Top sign-off | whole run on top run 34 (`build/signoff/nlc_run34`, 66 minutes, recorded): SIGNOFF PASS, 29 checks. Top run 32: FAIL on two shorts and 34 drc markers of the first strap move, hold and IR met; top run 31: OPEN on hold -0.4 ps at SS and VSS 1.83 % |
-| Scan | every chain shifts in the simulation of the final netlists: the 8 chains of slice run 15 (`make checks-scan-slice CHECKS_STAGE=final`) and the 76 chains over the whole top of top run 32 with slice run 15 (`make checks-scan-top CHECKS_STAGE=final`, 24 minutes; top run 34's netlist is the same file) |
+| Top GDS | top run 41 with slice run 20's GDS merged, the slice's own cells renamed (292a75a), from a final database read back from its DEF with the slice's final abstract (33ed788), its core kept (1d8f772) and its names' escaped slashes made plain (9700f4e); abstract and SS, TT and FF timing views of the top from the slew stage's database, one corner a session, at both kits |
+| Top sign-off | whole run on top run 41 (`build/signoff/nlc`, recorded): TOP_ROW. Top run 41 before its slew stage: FAIL on five slew pins (stopped in its drc); top run 40: FAIL on hold -7.9 ps, one slew pin and the bench's gatesim monitor; top run 34: SIGNOFF PASS, 29 checks (`build/signoff/nlc_run34`, not on this machine) |
+| Scan | every chain shifts in the simulation of the final netlists: the 8 chains of slice run 20 (`make checks-scan-slice CHECKS_STAGE=final`) and the 76 chains over the whole top of top run 41 with slice run 20 (`make checks-scan-top CHECKS_STAGE=final`) |
 | Static IR drop | slice 0.58 % in sign-off on slice run 15, against 0.7 %; top 1.74 % (VSS; VDD 1.71 %) in sign-off from the bumps on top run 34, against 1.8 % (1.83 % on top run 31, before the straps over the slices moved), an estimate, since the slices' power comes from their own runs and sign-off feeds each slice at the middle of its supply pins; 2.3 % over both levels against 2.5 % |
 | `make ci` | passes through `.ci/run` at 54c8802 in a fresh clone with an empty build folder and an empty HOME on this machine (1,078 s, beside the slice's first stages), the bench's 11 runs, mutants, coverage and `make kit-test` included; earlier at 6985873 (21 min) and b2213fd (816 s) |
-| Rebuild (slice run 20, top run 41) | slice run 19's database through `eco_again_swap`, then the patch of 973345b (7 registers and 3 clock-slew buffers to earlier clock nets, 440 hold and 19 slew buffers) routed in its guides with no violation after 17 passes (1 h 43 min on fourteen threads, peak 35.9 GB), -15.6 ps and +8.9 ps extracted, +6.1 ps (kit margin included) and +8.9 ps after `eco_patch_swap`, +6.1 ps and +5.6 ps in the final stage, 72,493 cells; slice SIGNOFF PASS; top run 41 from `eco_clock` on those views: `eco_clock` +55.3 ps and -85.8 ps before its repair, the rest running (`runs/slice_run20.rst`) |
+| Rebuild (slice run 20, top run 41) | slice run 19's database through `eco_again_swap`, then the patch of 973345b (7 registers and 3 clock-slew buffers to earlier clock nets, 440 hold and 19 slew buffers) routed in its guides with no violation after 17 passes (1 h 43 min on fourteen threads, peak 35.9 GB), +6.1 ps and +8.9 ps after `eco_patch_swap`, +6.1 ps and +5.6 ps in the final stage, 72,493 cells; slice SIGNOFF PASS. Top run 41 from `eco_clock` on those views: `eco` 34,436 cells, +56.0 ps, -6.3 ps; `eco_swap` -3.6 ps; the patch's 210 hold and 50 slew buffers routed in the guides with no violation, +55.7 ps and +11.9 ps; the slew stage's 90 buffers and 48 resizes (to 240 ps) routed in the guides with no violation, no pin over 320 ps, +55.9 ps and +6.1 ps; final +55.9 ps and +4.6 ps, 34,786 cells without fill (`runs/slice_run20.rst`) |
 | Rebuild (slice run 19, top run 40) | RTL of 182445a, flow of 4fb8757 (541b8bd from the slice's patch on), from an empty build folder: the slice's stages repeat slice run 18 through global route (71,503 cells, no overflow, setup -64.6 ps on `u_stats` behind the slice's late reset register, whose hold buffers sit ahead of its whole fanout, hold -5.5 ps at FF); detailed route with no violation after 22 passes (1 h 49 min on twelve threads); `eco_clock` routes 29 nets, -86.6 ps and -43.3 ps on its extraction, its marker rounds left to the next stage's full route (they diverged: 39, 61, 402 markers); the top on the early views: tree repair 33,121 cells, +11.1 ps, +9.7 ps; global route 33,257 cells, +6.6 ps, +4.9 ps, no overflow; detailed route with no violation (38 minutes on six threads); the slice's `eco` stage repaired to +10.1 ps and +10.0 ps in its own reading (82 cells resized, 3 slew and 218 hold buffers, the `u_stats` paths among those mended) and its full route ended with no violation after 22 passes (1 h 47 min on fourteen threads), -20.7 ps and -18.4 ps extracted; `eco_swap` then read +5.5 ps with the kit margin and -11.1 ps of hold (743 hold and 41 setup swaps); `eco_swap`'s database still had 17 clock pins over 55 ps at TT, 6 port registers over 40 ps from the mean and 90 pins over the 320 ps slew limit; the second repair `eco_again` (run again from its start on the flow of 541b8bd) repaired to +10.3 ps and +10.1 ps and routed the slice again with no violation after 23 passes (1 h 40 min on fourteen threads, peak 46.6 GB), -106.8 ps and -9.3 ps extracted, +5.2 ps and +0.3 ps after `eco_again_swap` (1,350 hold and 43 setup swaps); the patch (438 hold and 19 slew buffers, ten registers and one clock-slew buffer moved to earlier clock nets) routed every net again in its guides with no violation after 17 passes (1 h 33 min, peak 31.4 GB), -18.2 ps and +9.0 ps extracted, +5.1 ps (kit margin included) and +10.2 ps after `eco_patch_swap`; final database 72,489 cells without taps and fill, 9,453.4 um2, views with insertion 375.1, 288.4 and 238.3 ps at SS, TT and FF; slice sign-off FAIL on one clock pin's slew (above), everything else passing; `make CHECKS_STAGE=final checks-slice` passes; the top's `eco_clock` on those views: 33,343 cells, setup +55.3 ps, hold -85.8 ps before its repair; its `eco` stage (1,126 hold buffers) routed the top again with no violation after 7 passes, 34,476 cells, +56.0 ps and -6.8 ps; `eco_swap` (2,098 hold swaps) left -3.9 ps on `scan_in[50]` into a slice; patch, final database, GDS and views (timed again on the patch's database, every loaded driver annotated); top sign-off FAIL on that hold (-7.9 ps), one slew pin (326 ps) and gatesim from the bench's monitor (fixed since); flat check: SS met in both modes with the kit margin, output hold at FF -19.5 ps; every chain over the whole top shifts (`runs/slice_run19.rst`) |
 | Rebuild (slice run 18, top run 39) | lost with its machine; the same figures as slice run 19 and top run 40 as far as each got (`runs/slice_run17.rst`) |
 | Rebuild (slice run 16, top run 35) | superseded by slice run 18 and top run 39; flow of 2401b0a and a172ea5 from an empty build folder: the slice's stages through global route first repeated slice run 9's figures to the last digit; with the chains ordered by clock leaf, 2,240 hold buffers after the slice's tree (5,926) and 4,449 after the top's (7,644 in top run 20); slice global route 72,196 cells, +1.0 ps, +5.0 ps at FF, no overflow; slice detailed route with no violation after 18 passes (1.68 hours on twelve threads); top global route 34,614 cells, +28.4 ps, +4.6 ps at FF, no overflow |
-| Kit update | `make kit-test` passes (about 85 s, in `make ci`): the derived kit, the banned-instance report, and each check's failure on a bad input. Slice run 20's final slice (`make slice-kit`): 128 banned instances swapped, none left, setup -26.2 ps at the updated kit and +5.3 ps after swaps, hold +4.3 ps, 23 pins over 310 ps in the stage's reading, GDS and views; its sign-off (`signoff/nlc_slice_kit.toml`) running. The top's kit update has not run on a final top yet |
+| Kit update | `make kit-test` passes (about 80 s, in `make ci`): the derived kit, the banned-instance report, the flavor-only check, and each check's failure on a bad input. Slice run 20 (`make slice-kit`): 128 banned instances swapped, setup -26.2 ps at the updated kit and +5.3 ps after swaps, hold +4.3 ps, sign-off at the updated kit SIGNOFF OPEN (frozen's logic comparison, a tool row). Top run 41 (`make top-kit`): no banned instance, +44.6 ps, hold +2.4 ps after swaps, sign-off at the updated kit TOP_KIT_VERDICT |
 | `make eco-test` | passes at 2700e08 (3 minutes, the loop with its default of four check rounds, which the slice's `eco_clock` now sets to none) and at 663077d (about 4 minutes), the guided route included; seen to fail on a copy of the loop that stops before its first round, and the guided route seen to fail on a database with a net that has no guides (part of the test) |
 | `make straps-test` | passes at a97f470 (about 7 minutes, on the routed top before its patch): the move of the slices' straps, the clearance check on the wire of top run 32's short, and a failure on a grid whose straps over one slice lost their vias to M8 (PSM-0069) |
 
-Known weaknesses: the top at this commit is not signed off, and its last
-signed-off figures (top run 34) rest on a database of the older flow and RTL
-that is not on this machine; a slice's timing view holds the slice's clock
+Known weaknesses: the top at this commit is not signed off (TOP_WEAK), and
+flat timing misses hold at FF by 2.7 ps on three paths into the slices; its
+last signed-off figures (top run 34) rest on a database of the older flow and
+RTL that is not on this machine; the slew stage repairs with `repair_design`
+before a route of the whole top in its guides, which moves untouched wires
+(one by 67 ps of slew in its first try), so its 240 ps target is a margin
+found on one run, and it took 5.8 ps of hold from the patch's margin; a slice's timing view holds the slice's clock
 insertion delay in its hold arcs without the 5 % on-chip variation that flat
 timing puts on that clock path, so the top's sign-off, which reads the views,
 judges hold into the slices about 9 to 12 ps better than flat timing does
 (top run 40); the top's patch covers it with a margin on the slices' pins of
 3 ps over 5 % of the slice's insertion delay at each corner, an allowance from
-that one reading, and only the flat check judges the result; the symbol reset flag's two flops (`DFFASRHQNx1`) have no scan
+that one reading, which the later slew stage eroded (flat hold -2.7 ps at FF
+on top run 41), and only the flat check judges the result; the symbol reset flag's two flops (`DFFASRHQNx1`) have no scan
 twin and stay out of the chains, and `test_mode` holds their set off; sign-off
 does not time through their asynchronous set pins, so only the project's flat
 timing check holds the path from `sym_rst_n` to the port's ready register to
@@ -278,8 +289,7 @@ helper no longer defines it; the top's final database is flat and read back
 from its DEF, and the kit update reads its SPEF with '|' as divider only when
 its names hold plain slashes alone, which `flow/nlc/final_db.tcl` makes so
 (the slice's flat database, with both forms, reads with '/'), and the top's
-views time the patch's hierarchical database instead; the cells over
-all levels exceed the plan's window (`signoff/pending`, `cells_all_levels`).
+views time the slew stage's hierarchical database instead.
 
 ## RTL freeze
 
@@ -320,15 +330,15 @@ slice run 15); those over all levels come from the project's own checks.
 | Hold | met at every corner | slice +5.6 ps at FF and +13.1 ps at SS in sign-off (slice run 20); top +1.3 ps at SS (a slice output into a strip register), +9.5 ps at FF (top run 34); flat +3.4 ps at FF in func (top run 32, before the flat check judged SS and took the top's own port reference) | slice run 20, top run 34, `make checks-flat CHECKS_STAGE=final` on top run 32 |
 | Registers on port paths | within 5 % of the period of the mean arrival | slice 29.1 ps in sign-off (slice run 20); top 31.5 ps at SS in sign-off (top run 34) | slice run 20, top run 34 |
 | Throughput | 32 symbols a cycle | 32.0 | bench `test=workload` |
-| Scan | full scan, chains of at most 1,000 flops | slice 8 chains of at most 770, top 12 of at most 886 (76 with the slices'); every chain of the final netlists shifts | slice run 15, top run 32 (the same netlist as top run 34), `scripts/checks/scan_shift.py` on the final databases |
+| Scan | full scan, chains of at most 1,000 flops | slice 8 chains of at most 770, top 12 of at most 886 (76 with the slices'); every chain of the final netlists shifts | slice run 20, top run 41, `scripts/checks/scan_shift.py` on the final databases |
 | Outline | 2:1, long side south | 745.2 x 372.6 um | top run 17 |
-| Slice utilization | 53 % | 52.9 % routed (window 45 to 54 % in `scripts/checks/targets.tcl`) | slice run 15 |
+| Slice utilization | 53 % | 52.0 % routed (window 45 to 54 % in `scripts/checks/targets.tcl`) | slice run 20 |
 | Channels between slices | at most 12 um | 10.152 um | top run 17 |
 | Layers | slice M1 to M6, top M1 to M7, supply M8 and M9 | both routed with no router violation; sign-off's routing passes on both, and drc finds no judged marker on either (the slice in 58 of 288 windows with each of three seeds, the top in 570 of 2,850 windows) | slice run 15, top run 34 |
-| SLVT share | at most 32 % | slice 0.7 %, top 0.1 %, all levels 0.7 % routed (`make checks-targets CHECKS_STAGE=final`) | slice run 15, top run 32 |
+| SLVT share | at most 32 % | slice 1.6 %, top 0.1 %, all levels 1.5 % routed (`make checks-targets CHECKS_STAGE=final`) | slice run 20, top run 41 |
 | Static IR drop | at most 2.5 % a rail (1.8 % top, 0.7 % slice) | slice 0.52 % (slice run 20) and top 1.74 % (VSS, top run 34) in sign-off, 2.3 % over both levels; the top's figure is an estimate | slice run 20, top run 34 |
-| Write-back bound | 7 cycles | 7 cycles (16 of 16 updates on slice run 15's database); assertion on in every bench run | `scripts/checks/targets.tcl` |
-| Placed cells | about 222,000 and 128 macros | 575,552 placed (slice run 4, top run 9; the plan's size is corrected to 576,000); 643,898 routed, taps and fill aside, 1.6 % over the window of a tenth (`cells_all_levels` pending); 612,182 at global route in the rebuild (8 x 72,196 + 34,614), before its ECO stages | slice run 15, top runs 31 to 34; slice run 16, top run 35 |
+| Write-back bound | 7 cycles | 7 cycles (16 of 16 updates on slice run 20's database); assertion on in every bench run | `scripts/checks/targets.tcl` |
+| Placed cells | about 222,000 and 128 macros | 575,552 placed (slice run 4, top run 9; the plan's size is corrected to 576,000); 614,730 routed over all levels in slice run 20 and top run 41 (34,786 + 8 x 72,493, taps and fill aside), 1.07 of the plan's size, inside the window of a tenth (`make checks-targets`); top runs 31 to 34 with slice run 15 had 643,898, over it | slice run 20, top run 41 |
 
 ## Using the repository
 
