@@ -1,18 +1,18 @@
 name,figure,value
 nlc,bench_symbols_per_cycle,32
-nlc,cell_area_um2,5738.63
+nlc,cell_area_um2,5764.96
 nlc,core_area_um2,275252
 nlc,die_area_um2,277662
 nlc,excepted_endpoints,476
 nlc,exceptions,10
-nlc,hold_slack_ns,-0.007851
+nlc,hold_slack_ns,0.00123
 nlc,max_delays_ns,13.5
 nlc,period_ns,1
-nlc,power_mw,1198.11
-nlc,setup_slack_ns,0.059348
+nlc,power_mw,1198.17
+nlc,setup_slack_ns,0.058808
 nlc,synth_cells,23454
 nlc,timed_endpoints,47938
-nlc,wire_length_um,398167
+nlc,wire_length_um,399578
 nlc_slice,bench_symbols_per_cycle,32
 nlc_slice,cell_area_um2,9347.11
 nlc_slice,core_area_um2,25376.2

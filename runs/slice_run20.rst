@@ -245,3 +245,15 @@ inside its window of a tenth, so the pending row of top runs 31 to 34
 (643,898 cells) is removed; the write-back bound holds (16 of 16 updates, 7
 cycles); ``FOUR-STATE PASS``. Every one of the 76 chains over the whole top
 shifts.
+
+Sign-off of top run 41
+----------------------
+
+``signoff run signoff/nlc.toml -j 8 --record`` on the final top after the slew
+stage (67 minutes, drc 66 of them, beside the flat check and the top's kit
+update): ``SIGNOFF PASS nlc: 29 passed``. Setup +58.8 ps at SS, hold +1.2 ps
+at FF and +12.1 ps at SS, port registers within 28.3 ps of the mean on
+``sym_clk`` (limit 50) and 59.9 ps on ``cfg_clk`` (limit 125), clock-pin slew
+46.9 ps, no pin over 320 ps of slew, IR 1.74 % against 1.8 % (an estimate),
+no router violation, drc with no judged marker on 570 of 2,850 windows, lvs,
+gatesim (22 of 22), crossings, mutants, coverage and ``levels``.

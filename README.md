@@ -28,11 +28,13 @@ own wiring runs.
 The slice **`nlc_slice`** at this commit is **signed off**: slice run 20,
 built by the flow of 973345b on the RTL of 182445a, passes `signoff run
 signoff/nlc_slice.toml` (SIGNOFF PASS, 27 checks, `build/signoff/nlc_slice`,
-recorded in `runs/signoff.csv`; figures below). The top **`nlc`**, top run 41
-(its ECO on slice run 20's views, flow of 2dc2852), is **not signed off** at this commit:
-its sign-off is TOP_VERDICT. The flat check over both levels meets setup and
-hold at SS with the kit margin, but misses hold at FF by 2.7 ps on three paths
-into the slices (below). The kit update has run on both levels: the slice's
+recorded in `runs/signoff.csv`; figures below). The top **`nlc`** at this
+commit is **signed off** too: top run 41, its ECO on slice run 20's views with
+the flow of 2dc2852, passes `signoff run signoff/nlc.toml` (SIGNOFF PASS, 29
+checks, `build/signoff/nlc`, recorded). The project's own flat check over both
+levels, which is not part of sign-off, meets setup and hold at SS with the kit
+margin but **misses hold at FF by 2.7 ps** on three paths into the slices
+(below), so the pair is not closed by the project's own measure. The kit update has run on both levels: the slice's
 sign-off at the updated kit is SIGNOFF OPEN on one tool row
 (`signoff/pending`), and the top's is TOP_KIT_VERDICT.
 
@@ -75,8 +77,15 @@ slice run 19 from the patch on (`runs/slice_run20.rst`); slice run 19 had
 failed only on one clock pin's slew (68.7 ps), which the patch's register
 move caused and 973345b avoids.
 
-**Top, top run 41 on slice run 20: TOP_VERDICT_BOLD** (`build/signoff/nlc`,
-recorded): TOP_FIGURES. Its first sign-off, before the slew stage, had failed
+**Top, top run 41 on slice run 20: SIGNOFF PASS** (`build/signoff/nlc`, 67
+minutes on eight jobs, recorded), 29 checks pass: setup +58.8 ps at SS, hold
++1.2 ps at FF and +12.1 ps at SS, port registers within 28.3 ps of the mean
+on `sym_clk` (limit 50) and 59.9 ps on `cfg_clk` (limit 125), clock-pin slew
+46.9 ps, no pin over the 320 ps slew limit, IR 1.74 % (limit 1.8 %; an
+estimate, since the slices' power comes from their own runs), no router
+violation, drc with no judged marker on 570 of the die's 2,850 windows, lvs,
+routing, gatesim (22 of 22), crossings, mutants, coverage and `levels` (the
+slice's own run says PASS). Its first sign-off, before the slew stage, had failed
 `electrical` on five pins over 320 ps of slew that the patch's route left, and
 passed slack, among it `scan_in[50]`, which top run 40 had missed by 7.9 ps
 (`runs/slice_run20.rst`). The last signed-off top is top run 34 on slice run
@@ -152,9 +161,9 @@ flavor swaps in all; on top run 41: no banned instance, setup +44.6 ps, hold
 | Top clock tree | top run 20: slice clock pins within 1.7 ps; top registers 427.3 ps behind them at SS against the early views' 417.3 ps, which the final views lower to 373.4 ps; 7,644 hold buffers |
 | Top route | top runs 22 and 24 (the same figures): global route +8.2 ps with no overflow; detailed route with no violation after 7 passes (43 minutes on six threads in top run 24), on the early abstract that covers the whole die. Top run 30's ECO on slice run 14's views: `eco_clock` and `eco` each route the whole top again (0 violations, 51 and 43 minutes on five threads), 823 hold buffers with the resets' hold timed; its swaps (2,449 hold). Top run 31's patch on slice run 15's views: swaps only (1 setup, 44 slew), no wire changed; top run 34's patch adds 33 capturing registers to RVT and moves the 592 M7 straps over the slices 0.54 um west (39 vias left out near signals and the strip's straps), no signal wire changed |
 | Top GDS | top run 41 with slice run 20's GDS merged, the slice's own cells renamed (292a75a), from a final database read back from its DEF with the slice's final abstract (33ed788), its core kept (1d8f772) and its names' escaped slashes made plain (9700f4e); abstract and SS, TT and FF timing views of the top from the slew stage's database, one corner a session, at both kits |
-| Top sign-off | whole run on top run 41 (`build/signoff/nlc`, recorded): TOP_ROW. Top run 41 before its slew stage: FAIL on five slew pins (stopped in its drc); top run 40: FAIL on hold -7.9 ps, one slew pin and the bench's gatesim monitor; top run 34: SIGNOFF PASS, 29 checks (`build/signoff/nlc_run34`, not on this machine) |
+| Top sign-off | whole run on top run 41 (`build/signoff/nlc`, 67 minutes, recorded): SIGNOFF PASS, 29 checks. Top run 41 before its slew stage: FAIL on five slew pins (stopped in its drc); top run 40: FAIL on hold -7.9 ps, one slew pin and the bench's gatesim monitor; top run 34: SIGNOFF PASS, 29 checks (`build/signoff/nlc_run34`, not on this machine) |
 | Scan | every chain shifts in the simulation of the final netlists: the 8 chains of slice run 20 (`make checks-scan-slice CHECKS_STAGE=final`) and the 76 chains over the whole top of top run 41 with slice run 20 (`make checks-scan-top CHECKS_STAGE=final`) |
-| Static IR drop | slice 0.58 % in sign-off on slice run 15, against 0.7 %; top 1.74 % (VSS; VDD 1.71 %) in sign-off from the bumps on top run 34, against 1.8 % (1.83 % on top run 31, before the straps over the slices moved), an estimate, since the slices' power comes from their own runs and sign-off feeds each slice at the middle of its supply pins; 2.3 % over both levels against 2.5 % |
+| Static IR drop | at most 2.5 % a rail (1.8 % top, 0.7 % slice) | slice 0.52 % and top 1.74 % in sign-off, 2.3 % over both levels; the top's figure is an estimate | slice run 20, top run 41 |
 | `make ci` | passes through `.ci/run` at 54c8802 in a fresh clone with an empty build folder and an empty HOME on this machine (1,078 s, beside the slice's first stages), the bench's 11 runs, mutants, coverage and `make kit-test` included; earlier at 6985873 (21 min) and b2213fd (816 s) |
 | Rebuild (slice run 20, top run 41) | slice run 19's database through `eco_again_swap`, then the patch of 973345b (7 registers and 3 clock-slew buffers to earlier clock nets, 440 hold and 19 slew buffers) routed in its guides with no violation after 17 passes (1 h 43 min on fourteen threads, peak 35.9 GB), +6.1 ps and +8.9 ps after `eco_patch_swap`, +6.1 ps and +5.6 ps in the final stage, 72,493 cells; slice SIGNOFF PASS. Top run 41 from `eco_clock` on those views: `eco` 34,436 cells, +56.0 ps, -6.3 ps; `eco_swap` -3.6 ps; the patch's 210 hold and 50 slew buffers routed in the guides with no violation, +55.7 ps and +11.9 ps; the slew stage's 90 buffers and 48 resizes (to 240 ps) routed in the guides with no violation, no pin over 320 ps, +55.9 ps and +6.1 ps; final +55.9 ps and +4.6 ps, 34,786 cells without fill (`runs/slice_run20.rst`) |
 | Rebuild (slice run 19, top run 40) | RTL of 182445a, flow of 4fb8757 (541b8bd from the slice's patch on), from an empty build folder: the slice's stages repeat slice run 18 through global route (71,503 cells, no overflow, setup -64.6 ps on `u_stats` behind the slice's late reset register, whose hold buffers sit ahead of its whole fanout, hold -5.5 ps at FF); detailed route with no violation after 22 passes (1 h 49 min on twelve threads); `eco_clock` routes 29 nets, -86.6 ps and -43.3 ps on its extraction, its marker rounds left to the next stage's full route (they diverged: 39, 61, 402 markers); the top on the early views: tree repair 33,121 cells, +11.1 ps, +9.7 ps; global route 33,257 cells, +6.6 ps, +4.9 ps, no overflow; detailed route with no violation (38 minutes on six threads); the slice's `eco` stage repaired to +10.1 ps and +10.0 ps in its own reading (82 cells resized, 3 slew and 218 hold buffers, the `u_stats` paths among those mended) and its full route ended with no violation after 22 passes (1 h 47 min on fourteen threads), -20.7 ps and -18.4 ps extracted; `eco_swap` then read +5.5 ps with the kit margin and -11.1 ps of hold (743 hold and 41 setup swaps); `eco_swap`'s database still had 17 clock pins over 55 ps at TT, 6 port registers over 40 ps from the mean and 90 pins over the 320 ps slew limit; the second repair `eco_again` (run again from its start on the flow of 541b8bd) repaired to +10.3 ps and +10.1 ps and routed the slice again with no violation after 23 passes (1 h 40 min on fourteen threads, peak 46.6 GB), -106.8 ps and -9.3 ps extracted, +5.2 ps and +0.3 ps after `eco_again_swap` (1,350 hold and 43 setup swaps); the patch (438 hold and 19 slew buffers, ten registers and one clock-slew buffer moved to earlier clock nets) routed every net again in its guides with no violation after 17 passes (1 h 33 min, peak 31.4 GB), -18.2 ps and +9.0 ps extracted, +5.1 ps (kit margin included) and +10.2 ps after `eco_patch_swap`; final database 72,489 cells without taps and fill, 9,453.4 um2, views with insertion 375.1, 288.4 and 238.3 ps at SS, TT and FF; slice sign-off FAIL on one clock pin's slew (above), everything else passing; `make CHECKS_STAGE=final checks-slice` passes; the top's `eco_clock` on those views: 33,343 cells, setup +55.3 ps, hold -85.8 ps before its repair; its `eco` stage (1,126 hold buffers) routed the top again with no violation after 7 passes, 34,476 cells, +56.0 ps and -6.8 ps; `eco_swap` (2,098 hold swaps) left -3.9 ps on `scan_in[50]` into a slice; patch, final database, GDS and views (timed again on the patch's database, every loaded driver annotated); top sign-off FAIL on that hold (-7.9 ps), one slew pin (326 ps) and gatesim from the bench's monitor (fixed since); flat check: SS met in both modes with the kit margin, output hold at FF -19.5 ps; every chain over the whole top shifts (`runs/slice_run19.rst`) |
@@ -164,8 +173,10 @@ flavor swaps in all; on top run 41: no banned instance, setup +44.6 ps, hold
 | `make eco-test` | passes at 2700e08 (3 minutes, the loop with its default of four check rounds, which the slice's `eco_clock` now sets to none) and at 663077d (about 4 minutes), the guided route included; seen to fail on a copy of the loop that stops before its first round, and the guided route seen to fail on a database with a net that has no guides (part of the test) |
 | `make straps-test` | passes at a97f470 (about 7 minutes, on the routed top before its patch): the move of the slices' straps, the clearance check on the wire of top run 32's short, and a failure on a grid whose straps over one slice lost their vias to M8 (PSM-0069) |
 
-Known weaknesses: the top at this commit is not signed off (TOP_WEAK), and
-flat timing misses hold at FF by 2.7 ps on three paths into the slices; its
+Known weaknesses: flat timing over both levels misses hold at FF by 2.7 ps
+on three paths into the slices, while sign-off, which reads the slices' views,
+meets them (+1.2 ps at FF at the top), so hold into the slices at FF rests on
+views that the flat check disputes; its
 last signed-off figures (top run 34) rest on a database of the older flow and
 RTL that is not on this machine; the slew stage repairs with `repair_design`
 before a route of the whole top in its guides, which moves untouched wires
@@ -320,21 +331,21 @@ cells.
 
 Targets hold at SS (0.63 V, 100 C) with 5 % OCV unless the row says otherwise.
 Macro figures rest on the macro's typical-only view and are estimates. The
-slice's figures are signed off (slice run 20), and the top's (top run 34, on
-slice run 15); those over all levels come from the project's own checks.
+slice's figures are signed off (slice run 20), and the top's (top run 41);
+those over all levels come from the project's own checks.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Symbol clock | 1.0 GHz, 30 ps setup uncertainty | met in sign-off at every corner on both levels: slice +6.1 ps (slice run 20), top +15.5 ps at SS (top run 34); +5.0 ps flat over the routed levels at SS (top run 32 with slice run 15) | slice run 20, top run 34, `make checks-flat CHECKS_STAGE=final` on top run 32 |
-| Configuration clock | 400 MHz, 75 ps setup uncertainty | met in sign-off; +865.1 ps routed and extracted in the flow | top run 34 |
-| Hold | met at every corner | slice +5.6 ps at FF and +13.1 ps at SS in sign-off (slice run 20); top +1.3 ps at SS (a slice output into a strip register), +9.5 ps at FF (top run 34); flat +3.4 ps at FF in func (top run 32, before the flat check judged SS and took the top's own port reference) | slice run 20, top run 34, `make checks-flat CHECKS_STAGE=final` on top run 32 |
-| Registers on port paths | within 5 % of the period of the mean arrival | slice 29.1 ps in sign-off (slice run 20); top 31.5 ps at SS in sign-off (top run 34) | slice run 20, top run 34 |
+| Symbol clock | 1.0 GHz, 30 ps setup uncertainty | met in sign-off at every corner on both levels: slice +6.1 ps, top +58.8 ps at SS; +6.1 ps flat over the routed levels at SS | slice run 20, top run 41, `make checks-flat CHECKS_STAGE=final` |
+| Configuration clock | 400 MHz, 75 ps setup uncertainty | met in sign-off; +782.8 ps routed and extracted in the flow | top run 41 |
+| Hold | met at every corner | slice +5.6 ps at FF and +13.1 ps at SS, top +1.2 ps at FF and +12.1 ps at SS in sign-off; flat over both levels +12.1 ps at SS, **-2.7 ps at FF** on three paths into the slices (missed) | slice run 20, top run 41, `make checks-flat CHECKS_STAGE=final` |
+| Registers on port paths | within 5 % of the period of the mean arrival | slice 29.1 ps, top 28.3 ps (`sym_clk`) and 59.9 ps (`cfg_clk`, limit 125 ps) in sign-off | slice run 20, top run 41 |
 | Throughput | 32 symbols a cycle | 32.0 | bench `test=workload` |
 | Scan | full scan, chains of at most 1,000 flops | slice 8 chains of at most 770, top 12 of at most 886 (76 with the slices'); every chain of the final netlists shifts | slice run 20, top run 41, `scripts/checks/scan_shift.py` on the final databases |
 | Outline | 2:1, long side south | 745.2 x 372.6 um | top run 17 |
 | Slice utilization | 53 % | 52.0 % routed (window 45 to 54 % in `scripts/checks/targets.tcl`) | slice run 20 |
 | Channels between slices | at most 12 um | 10.152 um | top run 17 |
-| Layers | slice M1 to M6, top M1 to M7, supply M8 and M9 | both routed with no router violation; sign-off's routing passes on both, and drc finds no judged marker on either (the slice in 58 of 288 windows with each of three seeds, the top in 570 of 2,850 windows) | slice run 15, top run 34 |
+| Layers | slice M1 to M6, top M1 to M7, supply M8 and M9 | both routed with no router violation; sign-off's routing passes on both, and drc finds no judged marker on either (the slice in 58 of 288 windows, the top in 570 of 2,850 windows) | slice run 20, top run 41 |
 | SLVT share | at most 32 % | slice 1.6 %, top 0.1 %, all levels 1.5 % routed (`make checks-targets CHECKS_STAGE=final`) | slice run 20, top run 41 |
 | Static IR drop | at most 2.5 % a rail (1.8 % top, 0.7 % slice) | slice 0.52 % (slice run 20) and top 1.74 % (VSS, top run 34) in sign-off, 2.3 % over both levels; the top's figure is an estimate | slice run 20, top run 34 |
 | Write-back bound | 7 cycles | 7 cycles (16 of 16 updates on slice run 20's database); assertion on in every bench run | `scripts/checks/targets.tcl` |
