@@ -168,7 +168,7 @@ flavor swaps in all; on top run 41: no banned instance, setup +44.6 ps, hold
 | Top sign-off | whole run on top run 41 (`build/signoff/nlc`, 67 minutes, recorded): SIGNOFF PASS, 29 checks. Top run 41 before its slew stage: FAIL on five slew pins (stopped in its drc); top run 40: FAIL on hold -7.9 ps, one slew pin and the bench's gatesim monitor; top run 34: SIGNOFF PASS, 29 checks (`build/signoff/nlc_run34`, not on this machine) |
 | Scan | every chain shifts in the simulation of the final netlists: the 8 chains of slice run 20 (`make checks-scan-slice CHECKS_STAGE=final`) and the 76 chains over the whole top of top run 41 with slice run 20 (`make checks-scan-top CHECKS_STAGE=final`) |
 | Static IR drop | at most 2.5 % a rail (1.8 % top, 0.7 % slice) | slice 0.52 % and top 1.74 % in sign-off, 2.3 % over both levels; the top's figure is an estimate | slice run 20, top run 41 |
-| `make ci` | passes through `.ci/run` at 54c8802 in a fresh clone with an empty build folder and an empty HOME on this machine (1,078 s, beside the slice's first stages), the bench's 11 runs, mutants, coverage and `make kit-test` included; earlier at 6985873 (21 min) and b2213fd (816 s) |
+| `make ci` | passes through `.ci/run` at b6c403c in a fresh clone with an empty build folder and an empty HOME on this machine (1,030 s, beside the top's kit sign-off), the bench's 11 runs, mutants, coverage and `make kit-test` with the flavor-only check's tests included; earlier at 54c8802 (1,078 s) |
 | Rebuild (slice run 20, top run 41) | slice run 19's database through `eco_again_swap`, then the patch of 973345b (7 registers and 3 clock-slew buffers to earlier clock nets, 440 hold and 19 slew buffers) routed in its guides with no violation after 17 passes (1 h 43 min on fourteen threads, peak 35.9 GB), +6.1 ps and +8.9 ps after `eco_patch_swap`, +6.1 ps and +5.6 ps in the final stage, 72,493 cells; slice SIGNOFF PASS. Top run 41 from `eco_clock` on those views: `eco` 34,436 cells, +56.0 ps, -6.3 ps; `eco_swap` -3.6 ps; the patch's 210 hold and 50 slew buffers routed in the guides with no violation, +55.7 ps and +11.9 ps; the slew stage's 90 buffers and 48 resizes (to 240 ps) routed in the guides with no violation, no pin over 320 ps, +55.9 ps and +6.1 ps; final +55.9 ps and +4.6 ps, 34,786 cells without fill (`runs/slice_run20.rst`) |
 | Rebuild (slice run 19, top run 40) | RTL of 182445a, flow of 4fb8757 (541b8bd from the slice's patch on), from an empty build folder: the slice's stages repeat slice run 18 through global route (71,503 cells, no overflow, setup -64.6 ps on `u_stats` behind the slice's late reset register, whose hold buffers sit ahead of its whole fanout, hold -5.5 ps at FF); detailed route with no violation after 22 passes (1 h 49 min on twelve threads); `eco_clock` routes 29 nets, -86.6 ps and -43.3 ps on its extraction, its marker rounds left to the next stage's full route (they diverged: 39, 61, 402 markers); the top on the early views: tree repair 33,121 cells, +11.1 ps, +9.7 ps; global route 33,257 cells, +6.6 ps, +4.9 ps, no overflow; detailed route with no violation (38 minutes on six threads); the slice's `eco` stage repaired to +10.1 ps and +10.0 ps in its own reading (82 cells resized, 3 slew and 218 hold buffers, the `u_stats` paths among those mended) and its full route ended with no violation after 22 passes (1 h 47 min on fourteen threads), -20.7 ps and -18.4 ps extracted; `eco_swap` then read +5.5 ps with the kit margin and -11.1 ps of hold (743 hold and 41 setup swaps); `eco_swap`'s database still had 17 clock pins over 55 ps at TT, 6 port registers over 40 ps from the mean and 90 pins over the 320 ps slew limit; the second repair `eco_again` (run again from its start on the flow of 541b8bd) repaired to +10.3 ps and +10.1 ps and routed the slice again with no violation after 23 passes (1 h 40 min on fourteen threads, peak 46.6 GB), -106.8 ps and -9.3 ps extracted, +5.2 ps and +0.3 ps after `eco_again_swap` (1,350 hold and 43 setup swaps); the patch (438 hold and 19 slew buffers, ten registers and one clock-slew buffer moved to earlier clock nets) routed every net again in its guides with no violation after 17 passes (1 h 33 min, peak 31.4 GB), -18.2 ps and +9.0 ps extracted, +5.1 ps (kit margin included) and +10.2 ps after `eco_patch_swap`; final database 72,489 cells without taps and fill, 9,453.4 um2, views with insertion 375.1, 288.4 and 238.3 ps at SS, TT and FF; slice sign-off FAIL on one clock pin's slew (above), everything else passing; `make CHECKS_STAGE=final checks-slice` passes; the top's `eco_clock` on those views: 33,343 cells, setup +55.3 ps, hold -85.8 ps before its repair; its `eco` stage (1,126 hold buffers) routed the top again with no violation after 7 passes, 34,476 cells, +56.0 ps and -6.8 ps; `eco_swap` (2,098 hold swaps) left -3.9 ps on `scan_in[50]` into a slice; patch, final database, GDS and views (timed again on the patch's database, every loaded driver annotated); top sign-off FAIL on that hold (-7.9 ps), one slew pin (326 ps) and gatesim from the bench's monitor (fixed since); flat check: SS met in both modes with the kit margin, output hold at FF -19.5 ps; every chain over the whole top shifts (`runs/slice_run19.rst`) |
 | Rebuild (slice run 18, top run 39) | lost with its machine; the same figures as slice run 19 and top run 40 as far as each got (`runs/slice_run17.rst`) |
