@@ -42,7 +42,7 @@ folder runs the top again from its patch. The kit update has run on both levels:
 sign-off at the updated kit is SIGNOFF OPEN on one tool row
 (`signoff/pending`), and the top's is running.
 
-Since the last signed-off pair (slice run 15, top run 34, flow of a97f470):
+Since the previous signed-off pair (slice run 15, top run 34, flow of a97f470):
 
 - The RTL has changed (see RTL freeze): a symbol reset now closes the
   configuration port before the symbol registers take it, through a flag in
@@ -64,6 +64,11 @@ Since the last signed-off pair (slice run 15, top run 34, flow of a97f470):
   that the slice's timing view leaves out, and slew buffers before loads over
   290 ps, and routes every net again inside the first route's guides
   (`flow/nlc/eco_patch.tcl`).
+- A slew stage after the top's patch repairs to 240 ps and routes every net
+  again inside the guides, failing on any pin over 320 ps
+  (`flow/nlc/eco_slew.tcl`).
+- The kit update checks that only cell flavors changed (`eco/kit/vt_only.tcl`),
+  which stands in for sign-off's frozen logic comparison at the updated kit.
 - The top's final database, read back from its DEF, makes the escaped slashes
   in its names plain, as sign-off reads a flat layout, so that its parasitics
   annotate and its kit update can time it (`flow/nlc/final_db.tcl`,
