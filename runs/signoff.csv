@@ -13,6 +13,20 @@ nlc,setup_slack_ns,0.058808
 nlc,synth_cells,23454
 nlc,timed_endpoints,47938
 nlc,wire_length_um,399578
+nlc_kit,bench_symbols_per_cycle,32
+nlc_kit,cell_area_um2,5764.96
+nlc_kit,core_area_um2,275252
+nlc_kit,die_area_um2,277662
+nlc_kit,excepted_endpoints,476
+nlc_kit,exceptions,10
+nlc_kit,hold_slack_ns,0.002236
+nlc_kit,max_delays_ns,13.5
+nlc_kit,period_ns,1
+nlc_kit,power_mw,1201.95
+nlc_kit,setup_slack_ns,0.04765
+nlc_kit,synth_cells,23454
+nlc_kit,timed_endpoints,47938
+nlc_kit,wire_length_um,399578
 nlc_slice,bench_symbols_per_cycle,32
 nlc_slice,cell_area_um2,9347.11
 nlc_slice,core_area_um2,25376.2

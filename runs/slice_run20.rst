@@ -257,3 +257,14 @@ at FF and +12.1 ps at SS, port registers within 28.3 ps of the mean on
 46.9 ps, no pin over 320 ps of slew, IR 1.74 % against 1.8 % (an estimate),
 no router violation, drc with no judged marker on 570 of 2,850 windows, lvs,
 gatesim (22 of 22), crossings, mutants, coverage and ``levels``.
+
+Sign-off of top run 41 at the updated kit
+-----------------------------------------
+
+``signoff run signoff/nlc_kit.toml -j 5 --record`` (99 minutes, drc 84 of
+them): ``SIGNOFF OPEN nlc_kit: 29 passed; open: levels``. Setup +47.7 ps at
+SS, hold +2.2 ps at FF and +24.1 ps at SS, clock-pin slew 50.3 ps, IR 1.75 %,
+drc with no judged marker on 570 windows, lvs, routing and ``frozen`` (the
+top swapped no banned cell, so its logic comparison reads only flavor
+swaps). ``levels`` is open because the slice's own run at the updated kit says
+OPEN, on the tool row of its frozen logic comparison.

@@ -40,7 +40,8 @@ its slew stage on; the patch's script has since changed only in a comment,
 which its stage's input stamp counts, so a plain `make` from this build
 folder runs the top again from its patch. The kit update has run on both levels: the slice's
 sign-off at the updated kit is SIGNOFF OPEN on one tool row
-(`signoff/pending`), and the top's is running.
+(`signoff/pending`), and the top's is SIGNOFF OPEN only on `levels`, which
+follows the slice's OPEN (setup +47.7 ps, hold +2.2 ps at the updated kit).
 
 Since the previous signed-off pair (slice run 15, top run 34, flow of a97f470):
 
@@ -145,8 +146,9 @@ cannot (`runs/top_run34.rst`).
 
 Open next: the flat hold miss at FF (a larger margin on the slices' pins in
 the top's patch, or hold buffers after the slew stage, which took 5.8 ps of
-the patch's hold margin), then the top's sign-off again, and the sign-off of
-the top at the updated kit if it is not yet closed. The kit update
+the patch's hold margin), then the top's sign-off again, and the tool row of
+sign-off's frozen logic comparison at the updated kit, which keeps both kit
+sign-offs OPEN. The kit update
 (`eco/kit/`, `make kit slice-kit top-kit`) derives the updated kit from the
 installed one (40 SLVT cells banned, wire capacitance raised), swaps banned
 cells to LVT, mends timing by threshold-voltage swaps at the updated
@@ -178,7 +180,7 @@ flavor swaps in all; on top run 41: no banned instance, setup +44.6 ps, hold
 | Rebuild (slice run 19, top run 40) | RTL of 182445a, flow of 4fb8757 (541b8bd from the slice's patch on), from an empty build folder: the slice's stages repeat slice run 18 through global route (71,503 cells, no overflow, setup -64.6 ps on `u_stats` behind the slice's late reset register, whose hold buffers sit ahead of its whole fanout, hold -5.5 ps at FF); detailed route with no violation after 22 passes (1 h 49 min on twelve threads); `eco_clock` routes 29 nets, -86.6 ps and -43.3 ps on its extraction, its marker rounds left to the next stage's full route (they diverged: 39, 61, 402 markers); the top on the early views: tree repair 33,121 cells, +11.1 ps, +9.7 ps; global route 33,257 cells, +6.6 ps, +4.9 ps, no overflow; detailed route with no violation (38 minutes on six threads); the slice's `eco` stage repaired to +10.1 ps and +10.0 ps in its own reading (82 cells resized, 3 slew and 218 hold buffers, the `u_stats` paths among those mended) and its full route ended with no violation after 22 passes (1 h 47 min on fourteen threads), -20.7 ps and -18.4 ps extracted; `eco_swap` then read +5.5 ps with the kit margin and -11.1 ps of hold (743 hold and 41 setup swaps); `eco_swap`'s database still had 17 clock pins over 55 ps at TT, 6 port registers over 40 ps from the mean and 90 pins over the 320 ps slew limit; the second repair `eco_again` (run again from its start on the flow of 541b8bd) repaired to +10.3 ps and +10.1 ps and routed the slice again with no violation after 23 passes (1 h 40 min on fourteen threads, peak 46.6 GB), -106.8 ps and -9.3 ps extracted, +5.2 ps and +0.3 ps after `eco_again_swap` (1,350 hold and 43 setup swaps); the patch (438 hold and 19 slew buffers, ten registers and one clock-slew buffer moved to earlier clock nets) routed every net again in its guides with no violation after 17 passes (1 h 33 min, peak 31.4 GB), -18.2 ps and +9.0 ps extracted, +5.1 ps (kit margin included) and +10.2 ps after `eco_patch_swap`; final database 72,489 cells without taps and fill, 9,453.4 um2, views with insertion 375.1, 288.4 and 238.3 ps at SS, TT and FF; slice sign-off FAIL on one clock pin's slew (above), everything else passing; `make CHECKS_STAGE=final checks-slice` passes; the top's `eco_clock` on those views: 33,343 cells, setup +55.3 ps, hold -85.8 ps before its repair; its `eco` stage (1,126 hold buffers) routed the top again with no violation after 7 passes, 34,476 cells, +56.0 ps and -6.8 ps; `eco_swap` (2,098 hold swaps) left -3.9 ps on `scan_in[50]` into a slice; patch, final database, GDS and views (timed again on the patch's database, every loaded driver annotated); top sign-off FAIL on that hold (-7.9 ps), one slew pin (326 ps) and gatesim from the bench's monitor (fixed since); flat check: SS met in both modes with the kit margin, output hold at FF -19.5 ps; every chain over the whole top shifts (`runs/slice_run19.rst`) |
 | Rebuild (slice run 18, top run 39) | lost with its machine; the same figures as slice run 19 and top run 40 as far as each got (`runs/slice_run17.rst`) |
 | Rebuild (slice run 16, top run 35) | superseded by slice run 18 and top run 39; flow of 2401b0a and a172ea5 from an empty build folder: the slice's stages through global route first repeated slice run 9's figures to the last digit; with the chains ordered by clock leaf, 2,240 hold buffers after the slice's tree (5,926) and 4,449 after the top's (7,644 in top run 20); slice global route 72,196 cells, +1.0 ps, +5.0 ps at FF, no overflow; slice detailed route with no violation after 18 passes (1.68 hours on twelve threads); top global route 34,614 cells, +28.4 ps, +4.6 ps at FF, no overflow |
-| Kit update | `make kit-test` passes (about 80 s, in `make ci`): the derived kit, the banned-instance report, the flavor-only check, and each check's failure on a bad input. Slice run 20 (`make slice-kit`): 128 banned instances swapped, setup -26.2 ps at the updated kit and +5.3 ps after swaps, hold +4.3 ps, sign-off at the updated kit SIGNOFF OPEN (frozen's logic comparison, a tool row). Top run 41 (`make top-kit`): no banned instance, +44.6 ps, hold +2.4 ps after swaps, sign-off at the updated kit running at this commit |
+| Kit update | `make kit-test` passes (about 80 s, in `make ci`): the derived kit, the banned-instance report, the flavor-only check, and each check's failure on a bad input. Slice run 20 (`make slice-kit`): 128 banned instances swapped, setup -26.2 ps at the updated kit and +5.3 ps after swaps, hold +4.3 ps, sign-off at the updated kit SIGNOFF OPEN (frozen's logic comparison, a tool row). Top run 41 (`make top-kit`): no banned instance, +44.6 ps, hold +2.4 ps after swaps, sign-off at the updated kit SIGNOFF OPEN, open only on `levels`, which follows the slice's tool row (setup +47.7 ps, hold +2.2 ps) |
 | `make eco-test` | passes at 2700e08 (3 minutes, the loop with its default of four check rounds, which the slice's `eco_clock` now sets to none) and at 663077d (about 4 minutes), the guided route included; seen to fail on a copy of the loop that stops before its first round, and the guided route seen to fail on a database with a net that has no guides (part of the test) |
 | `make straps-test` | passes at a97f470 (about 7 minutes, on the routed top before its patch): the move of the slices' straps, the clearance check on the wire of top run 32's short, and a failure on a grid whose straps over one slice lost their vias to M8 (PSM-0069) |
 
